@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and again when the
+second set of cases below was raised. Each row gives the failing case, its severity, the fix
+taken into the specification, and the test or run that covers it. Tests are runs of the
+testbench (``tb/dmdn_tb.sv``, named by their ``+test`` plusarg) unless stated otherwise.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Latency window. At a latency of 9,900 cycles the odd LL1' row is read from inverse
+       level 2 during the level-2 burst of input row 8m+21, whose port is full, and a
+       delay-line read pass meets the level-2 shrink burst (4.5 coefficients a cycle against
+       four lanes).
+     - serious
+     - L = 10,240 + P with P = 320 (L = 10,560), between the bounds 10,240 + P and
+       10,752 + P. Bursts fall in even output Haar rows and read passes in odd ones, so the
+       shrink peak is 2.25 a cycle.
+     - Port schedule in the specification. Every SRAM wrapper asserts that a read and a
+       write never meet. ``workload`` checks L on every row pair and prints
+       pixels_per_cycle and latency_cycles.
+   * - Reset behind clock gates. A gate that opens only on its enable keeps a synchronous
+       reset from its flops, and registered readies stay high on the edge at which reset
+       asserts, so a beat or a write is accepted and lost.
+     - serious
+     - Gate enables ORed with the in-reset flag. Handshake outputs ANDed with the
+       synchronized reset. Minimum reset length of 4 cycles of the domain's clock.
+     - ``reset_core``, ``reset_cfg``, ``reset_both`` (values after reset, no handshake during
+       reset). The four-state Icarus run.
+   * - One shadow set. A start of frame after a short blanking reloads the parameters under
+       the previous frame's last rows, which run about 20 rows behind.
+     - moderate
+     - Front set at start of frame, back set at the frame's priming pass, loaded from the
+       front set.
+     - ``frames`` (back-to-back frames at the minimum blanking with changed parameters).
+   * - Reset hold-off across domains. Core leaves reset before cfg, and a start of frame in
+       the gap loads shadows from registers still in reset. Core in reset alone: a status
+       read returns flops held in reset.
+     - moderate
+     - ``s_pix_ready`` low while either domain is in reset. STATUS and ERROR accesses wait
+       while core is in reset.
+     - ``reset_both`` (released together and apart, access in the first cycle after),
+       ``regs``.
+   * - Events at half rate. A one-cycle core pulse is lost between cfg edges, and a cfg strobe
+       lasting two core cycles acts twice.
+     - moderate
+     - Core events held as sticky bits in core flops. Clears cross as a toggle that the core
+       acts on once.
+     - ``malformed`` (errors injected at both core phases, bits read back and cleared once).
+   * - Delay-line read register. Registering ``rd_out`` in the wrappers and again after the
+       bank select made a two-cycle read and added 468 flops.
+     - moderate
+     - Banks feed the 4:1 select unregistered, into one capture register in the cycle after
+       the read.
+     - Timing of each bank's path to the capture register at SS, listed in the memory map.
+   * - Latency definition. With both rows of a pair leaving together, the latency of the
+       pixels of one row spans 1,024 cycles.
+     - moderate
+     - L counted from the first beat of the even input row. The requirement is held at the
+       worst pixel, L + 512 = 11,072, against 12,544.
+     - ``workload`` prints latency_cycles for the worst pixel and checks L on every row
+       pair.
+   * - Floorplan. Macros on both edges of a core 119 to 125 um tall leave no straight band.
+     - serious
+     - All macros in one row flush south, 256x64 in stacked pairs. The band above holds the
+       pixel flow, AXI and the clock root.
+     - The floorplan check in CI and the layout picture in ``runs/``.
+   * - Utilization. The stated core gave 44.7%, not 53%, and signoff's utilisation_pct counts
+       the macros.
+     - serious
+     - Utilization defined as cell area over core less macros. Die 2:1, core = die less a
+       uniform margin, sized by the floorplan script from the synthesized area.
+     - The utilization script at floorplan.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Bank reuse across frames. With the bank index restarting at each frame, the first
+       level-1 rows of a frame that starts right after the flush go to the banks still holding
+       the previous frame's last unread rows (height 1,080, level-1 rows 268 and 269).
+     - serious
+     - The bank base runs on across frames and travels with the frame to the read side.
+     - ``frames`` (back-to-back frames at the minimum blanking, heights not divisible by 16).
+   * - Asynchronous reset assertion reaches running logic through the handshakes: a reset of
+       one domain falls inside the setup window of the other domain's flops.
+     - serious
+     - Reset synchronizers assert and release on the clock edge. Their outputs are timed as
+       ordinary paths, and the minimum reset length covers the two stages.
+     - Timing of the synchronizer outputs in both modes. ``reset_core``, ``reset_cfg``.
+   * - No common stall rule. Forward engines following input and inverse engines following
+       ``m_pix_ready`` drift apart and overwrite unread details or move a level-2 burst.
+     - serious
+     - One ``advance`` for the whole pipeline. It waits for input only in a real input row,
+       and for the output only when a beat is ready and the buffer is full. It runs freely
+       in blanking and the flush.
+     - ``stalls`` (long and random gaps on both sides), ``workload``.
+   * - Level-1 details need 14 bits. An alternating black and white pattern gives HH of
+       -8,190, which wraps in 13 bits.
+     - serious
+     - Luma is centred on zero, and level-1 details and LL1 are 14 bits exact (nine in bits
+       125:0 of a delay-line word). The withdrawn 39-bit words map to 42-bit fields.
+     - ``extreme``.
+   * - The first level-1 row of a frame is shrunk with the previous frame's parameters,
+       because the back set loaded at the first output row pair.
+     - moderate
+     - The back set loads when the priming pass (level-1 row 0) starts. The minimum blanking
+       keeps that pass at least 2.5 Haar rows after the previous frame's output.
+     - ``frames``.

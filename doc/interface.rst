@@ -1,0 +1,286 @@
+Hayward-DMDN interface
+======================
+
+The block has a Bayer input stream on the west edge, an RGB output stream on the east edge,
+an AXI4-Lite register slave and the clock, reset and test pins on the north edge. Both
+streams are on core_clk and the registers on cfg_clk. This page gives what is seen at the
+ports and registers. The arithmetic and the timing behind it are in :doc:`spec`.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - pipeline clock, 1.06 GHz
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - register clock, core_clk divided by 2, rising edges aligned
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core_clk
+     - pipeline reset, active low, at least 4 core_clk cycles
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - cfg_clk
+     - register reset, active low, at least 4 cfg_clk cycles
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 1 bypasses the reset synchronizers; 0 in functional mode
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, also opens every clock gate; 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     -
+     - eight scan chains
+   * - ``s_pix_valid``, ``s_pix_ready``
+     - in, out
+     - 1, 1
+     - core_clk
+     - input handshake
+   * - ``s_pix_data``
+     - in
+     - 24
+     - core_clk
+     - two Bayer samples, column 2b in bits 11:0 and 2b+1 in bits 23:12
+   * - ``s_pix_sof``
+     - in
+     - 1
+     - core_clk
+     - first beat of a frame
+   * - ``s_pix_eol``
+     - in
+     - 1
+     - core_clk
+     - last beat of a row (beat 511)
+   * - ``m_pix_valid``, ``m_pix_ready``
+     - out, in
+     - 1, 1
+     - core_clk
+     - output handshake
+   * - ``m_pix_data``
+     - out
+     - 72
+     - core_clk
+     - pixel (2h, k) in bits 35:0 and (2h+1, k) in bits 71:36, each {R, G, B} of 12 bits
+   * - ``m_pix_sof``
+     - out
+     - 1
+     - core_clk
+     - first beat of an output frame
+   * - ``m_pix_eol``
+     - out
+     - 1
+     - core_clk
+     - last beat of a row pair (beat 1,023)
+   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``
+     - 
+     - 
+     - cfg_clk
+     - AXI4-Lite write: 8-bit address, 32-bit data, 4-bit strobe, no protection bits
+   * - ``s_axi_ar*``, ``s_axi_r*``
+     - 
+     - 
+     - cfg_clk
+     - AXI4-Lite read: 8-bit address, 32-bit data
+
+A transfer takes place in a cycle in which valid and ready are both high. Every ready and
+valid output comes from a register, and none depends on an input in the same cycle.
+
+Pixel streams
+-------------
+
+The input is a stripe 1,024 samples wide, two samples a beat, 512 beats a row. A frame is
+HEIGHT rows sent row after row. The block may hold ``s_pix_ready`` low at any time, and the
+sender may pause at any time. The output carries the two rows of a row pair together, column
+by column, 1,024 beats a row pair, in raster order of the row pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - output pixels a cycle, sustained
+     - 2
+   * - latency L, first beat of input row 2h to first output beat of row pair h
+     - 10,560 cycles, with no stall
+   * - worst pixel latency, pixel (2h, 1023)
+     - 11,072 cycles
+   * - minimum vertical blanking, last beat of a frame to the next start of frame
+     - 3,584 cycles
+   * - first output beat after the start of frame
+     - 10,560 cycles
+
+A stall at either side holds the whole pipeline, so every cycle in which the block waits for
+an input beat of a row in progress, or for ``m_pix_ready`` while it has a beat to give, adds
+one cycle to the latency of every beat that was in flight. Between frames the pipeline runs
+on, so the tail of a frame leaves without further input.
+
+Malformed input
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - beat without ``s_pix_sof`` while no frame is in progress
+     - dropped, ERROR.SOF_MISSING set
+   * - beat with ``s_pix_sof`` inside a frame
+     - used as data in its counted place, ERROR.SOF_EARLY set
+   * - ``s_pix_eol`` on a beat other than 511 (short row)
+     - used as data, the row still takes 512 beats, ERROR.ROW_LENGTH set
+   * - ``s_pix_eol`` clear on beat 511 (long row)
+     - used as data, the next beat starts the next row, ERROR.ROW_LENGTH set
+   * - start of frame offered during the forward flush
+     - waits at the port (``s_pix_ready`` low) until the flush ends
+   * - HEIGHT below 32 rows
+     - the frame has 32 rows
+
+Registers
+---------
+
+Addresses are byte addresses. Every register is 32 bits wide, and bits not listed read 0
+and ignore writes. A write honours ``s_axi_wstrb`` byte by byte. An address outside the
+table reads 0 and ignores writes. Every response is OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+     - reset
+   * - 0x00
+     - ID
+     - RO
+     - 31:0 block identifier
+     - 0x444D0100
+   * - 0x04
+     - CTRL
+     - RW
+     - 1:0 CFA_PHASE (0 RGGB, 1 GRBG, 2 GBRG, 3 BGGR)
+     - 0
+   * - 0x08
+     - HEIGHT
+     - RW
+     - 8:0 ROWS_DIV8, the frame height in units of 8 rows; values below 4 act as 4
+     - 135 (1,080 rows)
+   * - 0x0C
+     - NOISE
+     - RW
+     - 15:0 READ, 31:16 SHOT
+     - 0
+   * - 0x10
+     - GAIN_L1_Y
+     - RW
+     - 7:0 HL, 15:8 LH, 23:16 HH, in steps of 1/16
+     - 0
+   * - 0x14
+     - GAIN_L1_C1
+     - RW
+     - as GAIN_L1_Y
+     - 0
+   * - 0x18
+     - GAIN_L1_C2
+     - RW
+     - as GAIN_L1_Y
+     - 0
+   * - 0x1C
+     - GAIN_L2_Y
+     - RW
+     - as GAIN_L1_Y
+     - 0
+   * - 0x20
+     - GAIN_L2_C1
+     - RW
+     - as GAIN_L1_Y
+     - 0
+   * - 0x24
+     - GAIN_L2_C2
+     - RW
+     - as GAIN_L1_Y
+     - 0
+   * - 0x28
+     - STATUS
+     - RO
+     - 0 IN_FRAME, 1 OUT_FRAME, 31:16 FRAMES_DONE
+     - 0
+   * - 0x2C
+     - ERROR
+     - RW1C
+     - 0 ROW_LENGTH, 1 SOF_EARLY, 2 SOF_MISSING
+     - 0
+
+- IN_FRAME is 1 from the first beat of a frame to the end of its forward flush.
+- OUT_FRAME is 1 from the start of a frame's priming pass to its last output beat.
+- FRAMES_DONE counts output frames whose last beat has left, and wraps at 65,536.
+- STATUS and ERROR are held in core flops. The other registers are cfg flops.
+
+Parameters and frames
+~~~~~~~~~~~~~~~~~~~~~
+
+CTRL, HEIGHT, NOISE and the gains are copied into the frame's front shadow set in the cycle
+that takes its first beat. A write therefore never changes a frame in progress. It acts
+from the next start of frame. A write that completes in the same cycle as the first beat is
+taken after it, so the frame keeps the old value.
+
+Order of requests
+~~~~~~~~~~~~~~~~~
+
+- The slave accepts the write address and the write data independently, one write at a
+  time. The write takes effect in the cycle of the later of the two handshakes, and the
+  response follows in the next cycle.
+- A read samples the register in the cycle of its address handshake, and its data is valid
+  in the next cycle. A read and a write to one register whose handshakes fall in one cycle:
+  the read returns the value from before the write.
+- ERROR: a core event and a clear of the same bit in one core cycle leave the bit set. Only
+  the bits written as 1 are cleared.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - pixel ports
+     - AXI
+     - state
+   * - ``core_rst_n`` alone
+     - ``s_pix_ready`` and ``m_pix_valid`` low
+     - reads and writes of STATUS and ERROR wait, others complete
+     - pipeline, shadow sets, STATUS and ERROR cleared, frame in flight lost, registers kept
+   * - ``cfg_rst_n`` alone
+     - ``s_pix_ready`` low, the output runs on as far as it can without input
+     - every ready and valid low
+     - registers to reset values, frame in flight kept
+   * - both
+     - as core reset
+     - as cfg reset
+     - everything cleared
+
+The outputs fall on the clock edge at which the synchronized reset asserts, two cycles of the
+domain's clock after the pin falls, and rise in the first cycle after it is released, which
+is two cycles after the pin rises. A transfer offered in that first cycle is taken. After a
+core reset, the first beat taken must carry ``s_pix_sof``.

@@ -1,0 +1,747 @@
+Hayward-DMDN specification
+==========================
+
+Hayward-DMDN is the wavelet-domain joint demosaic and denoise block of the camera ISP.
+One instance sits in each of the three pixel pipes. It takes Bayer samples in stripes of
+1,024 columns, two 12-bit samples a cycle, and returns RGB pixels of 36 bits, two a cycle.
+Inside, a quad transform turns each 2x2 Bayer quad into luma and two chroma channels, two
+levels of LeGall 5/3 lifting split them into subbands, four shrink lanes soft-threshold the
+details against a noise model, and inverse lifting rebuilds the image.
+
+The block is one flat level, ``dmdn``, closed in ASAP7 at 1.06 GHz. Its ports and registers
+are in the interface notes (:doc:`interface`). This document fixes the arithmetic bit for
+bit, the memories and their port schedules, the timing of every row, the frame rules, the
+clocks and resets, and the floorplan. The reference model in ``model/`` follows it exactly.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - memory
+     - rate
+   * - row pairing
+     - ``dmdn_row_pair``
+     - one 256x64
+     - one quad a cycle in odd rows
+   * - quad transform
+     - ``dmdn_haar``
+     -
+     - one quad a cycle
+   * - forward level 1 (Y, C1, C2)
+     - ``dmdn_fwd_l1``
+     - one 256x64 each
+     - one position per two cycles
+   * - forward level 2
+     - ``dmdn_fwd_l2``
+     - one 256x128
+     - one column per two cycles
+   * - delay lines
+     - ``dmdn_delay_lines``
+     - four 256x128
+     - write one word per two cycles, read one per four
+   * - shrink
+     - ``dmdn_shrink``, ``dmdn_shrink_lane``
+     -
+     - nine coefficients per four cycles
+   * - inverse level 2
+     - ``dmdn_inv_l2``
+     - one 256x128
+     - one column per two cycles
+   * - inverse level 1 (Y, C1, C2)
+     - ``dmdn_inv_l1``
+     - one 256x64 each
+     - one position per four cycles
+   * - RGB reconstruction
+     - ``dmdn_rgb``
+     -
+     - two pixels a cycle
+   * - control
+     - ``dmdn_sequencer``, ``dmdn_axil_regs``
+     -
+     -
+
+Thirteen macros are used, of the fourteen allowed.
+
+Names used below:
+
+- A *Haar row* h is the row of quads made from input rows 2h and 2h+1. A frame of H input
+  rows has R = H/2 Haar rows, J = H/4 level-1 rows and K = H/8 level-2 rows.
+- A *position* is one of the 256 level-1 columns (n = 0 to 255) or 128 level-2 columns
+  (q = 0 to 127).
+- A *tick* is a core_clk cycle in which the pipeline advances (see `Common advance`_). With
+  no stall, ticks and cycles are the same.
+
+Arithmetic
+----------
+
+Every operation below is on signed integers. ``>>>`` is an arithmetic right shift, that is a
+division rounded towards minus infinity. ``sat14(x)`` limits x to -8,192 to 8,191 and
+``clamp(x)`` limits it to 0 to 4,095. No other step saturates or wraps, because the ranges
+derived in `Widths`_ hold for every input.
+
+Quad transform
+~~~~~~~~~~~~~~
+
+Beat b of input row i carries samples (i, 2b) in bits 11:0 and (i, 2b+1) in bits 23:12. Quad
+q of Haar row h holds a = (2h, 2q), b = (2h, 2q+1), c = (2h+1, 2q) and d = (2h+1, 2q+1).
+The CFA phase (CTRL.CFA_PHASE) names the red sample:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - pattern
+     - R
+     - G1 (on the red row)
+     - G2 (on the blue row)
+     - B
+   * - 0
+     - RGGB
+     - a
+     - b
+     - c
+     - d
+   * - 1
+     - GRBG
+     - b
+     - a
+     - d
+     - c
+   * - 2
+     - GBRG
+     - c
+     - d
+     - a
+     - b
+   * - 3
+     - BGGR
+     - d
+     - c
+     - b
+     - a
+
+The three channels are
+
+- Y = ((R + G1 + G2 + B + 2) >>> 2) - 2048
+- C1 = (R - B) >>> 1
+- C2 = (R + B - G1 - G2) >>> 2
+
+Each lies in -2,048 to 2,047. The diagonal residue G1 - G2 is the green imbalance. Its
+correction sets it to zero, so it is not carried further. Luma is centred on zero so that
+every level-1 coefficient fits 14 bits.
+
+Lifting
+~~~~~~~
+
+Both levels use the reversible LeGall 5/3 lifting steps with whole-sample symmetric
+extension. For a sequence x[0] to x[N-1], N even:
+
+- predict: d[n] = x[2n+1] - ((x[2n] + x[2n+2]) >>> 1), with x[N] taken as x[N-2]
+- update: s[n] = x[2n] + ((d[n-1] + d[n] + 2) >>> 2), with d[-1] taken as d[0]
+
+and the inverse:
+
+- x[2n] = s[n] - ((d[n-1] + d[n] + 2) >>> 2), with d[-1] taken as d[0]
+- x[2n+1] = d[n] + ((x[2n] + x[2n+2]) >>> 1), with x[N] taken as x[N-2]
+
+A level transforms each row horizontally (512 quads give 256 s and 256 d per channel at level
+1; 256 LL1 samples give 128 and 128 at level 2), then each of the resulting columns
+vertically. The column made of the s values is the L column and the one of d values the H
+column. The vertical step on the L column gives LL (its s) and LH (its d); on the H column it
+gives HL and HH.
+
+The frame height is a multiple of 8, so every vertical sequence has an even length, and the
+last row of a level is always odd.
+
+Vertical lifting in a stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engines see one row at a time. Each keeps two fields, F0 and F1, per column in its macro.
+For the forward step, with X the column's value in row h of R rows (R even):
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - reads
+     - computes and emits
+     - writes F0, F1
+   * - h = 0
+     -
+     -
+     - X, 0
+   * - h odd, h < R-1
+     - Xe = F0, Dp = F1
+     -
+     - P = 2X - Xe, A = 4Xe + Dp + 2
+   * - h = 2m+2, even
+     - P = F0, A = F1
+     - D = (P - X + 1) >>> 1, S = (A + D + (m = 0 ? D : 0)) >>> 2, emits row m as (S, D)
+     - X, D
+   * - h = R-1
+     - Xe = F0, Dp = F1
+     - D = X - Xe, S = (4Xe + Dp + D + 2) >>> 2
+     - S, D
+   * - h = R (virtual)
+     - S = F0, D = F1
+     - emits row R/2 - 1 as (S, D)
+     -
+
+These rows give the same S and D as the lifting equations. P and A fold the three terms of a
+predict and update into two fields, so one 64-bit word holds the state of both columns of a
+level-1 position. The virtual row R is not an input row. It is the time slot in which the
+regular schedule would have emitted the last row, so the last row leaves on time.
+
+The inverse step at level 1 keeps E (the last even row) and D per column. Output Haar row r
+of R:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output row
+     - reads
+     - outputs
+     - writes E, D
+   * - priming (before r = 0), with level-1 row 0 (S, D0)
+     -
+     -
+     - S - ((D0 + D0 + 2) >>> 2), D0
+   * - r even
+     - E
+     - E
+     -
+   * - r = 2m+1 < R-1, with level-1 row m+1 (S, D1)
+     - E, D
+     - Xo = D + ((E + Xn) >>> 1), where Xn = S - ((D + D1 + 2) >>> 2)
+     - Xn, D1
+   * - r = R-1
+     - E, D
+     - D + E
+     -
+
+Inverse level 2 keeps three fields per column and channel, all through ``sat14`` when
+written: E (the even LL1' row), D and O (the odd LL1' row). With level-2 row k giving (S, D1)
+for the column:
+
+- k = 0: E = S - ((D1 + D1 + 2) >>> 2), D = D1, O = 0
+- k > 0: Xn = S - ((D + D1 + 2) >>> 2), O = D + ((E + Xn) >>> 1), E = Xn, D = D1, using the
+  fields as read
+
+LL1' row 2k is read from E after level-2 row k, and LL1' row 2k-1 from O after the same row.
+The last row, 2K-1, is read as sat14(D + E) after the last level-2 row. The read-out applies
+the inverse horizontal step of level 2 to the 256 column values of the row and passes every
+sample through ``sat14``.
+
+Shrink
+~~~~~~
+
+Each detail coefficient x (HL, LH or HH of a channel) is shrunk with a gain g from the
+registers, the local coarse luma and the noise model (NOISE.SHOT and NOISE.READ):
+
+- lum = clamp(Yc + 2048), where Yc is LL2 of the luma channel at the same level-2 position
+  for level-2 details, and LL1' of the luma channel at the same position for level-1 details
+- var = ((SHOT x lum) >> 8) + READ, at most 21 bits
+- sigma = floor(sqrt(var)), 11 bits
+- T = (g x sigma) >> 4, so g is a gain in steps of 1/16
+- x' = x - T when x > T, x + T when x < -T, and 0 otherwise
+
+LL2 and LL1' are not shrunk. A gain of 0 passes every coefficient unchanged.
+
+RGB reconstruction
+~~~~~~~~~~~~~~~~~~
+
+Inverse level 1 gives Y', C1' and C2' for quad q (0 to 511) of an output Haar row. Chroma is
+interpolated along the row, since no memory holds a previous row. For each chroma channel C:
+
+- left pixel, column 2q: CL = (3C(q) + C(q-1) + 2) >>> 2, with C(-1) taken as C(0)
+- right pixel, column 2q+1: CR = (3C(q) + C(q+1) + 2) >>> 2, with C(512) taken as C(511)
+
+With t = Y' + 2048 and the pixel's interpolated C1 and C2:
+
+- G = clamp(t - C2)
+- R = clamp(t + C2 + C1)
+- B = clamp(t + C2 - C1)
+
+Both pixels of a column of the quad (rows 2h and 2h+1) take the same value.
+
+Widths
+~~~~~~
+
+The ranges below follow from the input range by the equations above, taking each operand at
+its extreme. They set the field widths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - range
+     - width
+   * - Y, C1, C2
+     - -2,048 to 2,047
+     - 12
+   * - level-1 horizontal s and d
+     - -4,095 to 4,095
+     - 13
+   * - level-1 details and LL1
+     - -8,190 to 8,190
+     - 14
+   * - level-1 vertical fields P, A
+     - -12,285 to 24,572
+     - 16
+   * - level-2 horizontal s and d
+     - -16,380 to 16,380
+     - 15
+   * - level-2 details and LL2
+     - -32,760 to 32,760
+     - 16
+   * - level-2 vertical fields P, A
+     - -131,040 to 131,040
+     - 21 (field), 18 used
+   * - inverse level-1 fields E, D
+     - -12,285 to 12,285
+     - 16
+   * - inverse level-1 outputs
+     - -20,475 to 20,475
+     - 16
+   * - Y', C1', C2'
+     - -51,188 to 51,188
+     - 18
+
+The shrink lanes take 18-bit coefficients. Level-1 details (14 bits) fit unchanged, as do
+level-2 details (16 bits). The only saturation inside the transform is in inverse level 2,
+whose word holds nine fields of 14 bits. Natural images keep far inside it. A synthetic
+pattern whose level-2 values pass 8,191 is changed there, identically in the model.
+
+Memories
+--------
+
+Every macro is single-ported. The wrappers (``dmdn_sram_256x64``, ``dmdn_sram_256x128``)
+take a read request and a write request on separate pins and assert that the two never meet
+in one cycle. Read data is used only in the cycle after the read, because the model returns
+an unknown value after a cycle without ``ce_in``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - address
+     - word layout
+   * - ``u_row_pair.u_ram``
+     - fakeram_256x64
+     - quad pair, beat / 2
+     - samples 4w to 4w+3 of the even row, 12 bits each, bits 47:0
+   * - ``u_fwd_l1_{y,c1,c2}.u_ram``
+     - fakeram_256x64
+     - position n
+     - L column F0 15:0, F1 31:16; H column F0 47:32, F1 63:48
+   * - ``u_fwd_l2.u_ram``
+     - fakeram_256x128
+     - column, 2q (L) or 2q+1 (H)
+     - channel c in bits 42c+41:42c, F0 in the low 21 bits
+   * - ``u_delay.u_bank{0..3}``
+     - fakeram_256x128
+     - position n
+     - detail i = 3c + s in bits 14i+13:14i (s: HL 0, LH 1, HH 2; c: Y 0, C1 1, C2 2)
+   * - ``u_inv_l2.u_ram``
+     - fakeram_256x128
+     - column, 2q (L) or 2q+1 (H)
+     - channel c in bits 42c+41:42c: E 13:0, D 27:14, O 41:28
+   * - ``u_inv_l1_{y,c1,c2}.u_ram``
+     - fakeram_256x64
+     - position n
+     - L column E 15:0, D 31:16; H column E 47:32, D 63:48
+
+Level-1 row j of a frame goes to bank (B + j) mod 4, where B is the frame's bank base. The
+base runs on from frame to frame (B of the next frame is B + J mod 4), so the spacing of four
+level-1 rows between a write and the next write of a bank holds across a frame boundary.
+Bits 127:126 of a delay-line word are zero. The memory map (:doc:`memory_map`) ties the
+withdrawn 2048x39 instances to these banks.
+
+The delay-line banks drive a 4:1 bank select without a register in between. The select,
+driven by the bank index registered with the read, feeds one 126-bit capture register that is
+loaded in the cycle after the read. That path, from the macro clock to the capture register,
+is the delay-line read of one cycle.
+
+Schedule
+--------
+
+Frame timeline
+~~~~~~~~~~~~~~
+
+Tick 0 of a frame is the tick in which its first beat (with ``s_pix_sof``) enters the
+pipeline. Input row i (0 to H-1) takes its beat b in tick 512i + b, and rows follow each
+other with no gap. Rows H to H+6 are virtual: the forward engines run their boundary and
+flush steps in them and take no beats. The forward side of the frame ends at tick 512(H+7),
+and the next frame can start there. That is the minimum vertical blanking, 3,584 cycles.
+
+Haar row h is formed during input row 2h+1, one quad per tick, and forward level 1 runs on
+it in the same burst. Level-1 row m leaves forward level 1 during Haar row 2m+2 (row R for
+the last one), and level-2 row k leaves forward level 2 during Haar row 4k+6 (row R+2 for the
+last one).
+
+The output side runs L = 10,560 ticks behind. Output beat k (0 to 1,023) of output Haar row r
+leaves the block in tick L + 1,024r + k. It carries pixels (2r, k) and (2r+1, k). Inverse
+level 1 reads level-1 row j in output Haar row 2j-1, and row 0 in a priming pass during the
+1,024 ticks before output Haar row 0.
+
+Latency
+~~~~~~~
+
+Output Haar row 4m+1 needs level-1 row 2m+1, whose LL1' needs level-2 row m+1, which leaves
+forward level 2 during Haar row 4m+10 (input row 8m+21). Let P be the time from the last beat
+of that input row to the first output beat of output Haar row 4m+1, through level 2 and back.
+Then L = 10,240 + P. Two rules bound P:
+
+- Inverse level 2 is busy every cycle of a level-2 burst, so the odd LL1' row can only be
+  read after it. This needs P > F + Q, where F (at most 160 ticks) is the depth from the input
+  pins to the last write of the burst into the inverse level-2 macro, and Q (at most 128) is
+  the depth from a read of that macro to the output pins.
+- The even LL1' row must be read before the next burst, and a delay-line bank must be read
+  before it is written again. Both need P < 512.
+
+We take P = 320, so L = 10,560. Per pixel the latency runs from L - 512 (pixel (2h+1, 0))
+to L + 512 (pixel (2h, 1023)). The worst pixel waits 11,072 cycles, below the required 24
+input rows plus 256 cycles (12,544). The bank margin is 512 - P = 192 ticks plus the
+pipeline depths, which is the least time between the end of a read pass of a bank and the
+start of the next write to it.
+
+With this L, each level-2 burst falls in an even output Haar row, and delay-line read passes
+fall only in odd output Haar rows and the priming pass. A level-2 burst and a delay-line read
+pass never overlap.
+
+Common advance
+~~~~~~~~~~~~~~
+
+Both schedules hold only while input and output keep the fixed offset L, so the whole
+pipeline advances together. In every cycle one signal, ``advance``, decides whether all of
+it moves. It is low when the input row in progress needs a beat and none is buffered, or when
+the output has a beat to give and the output buffer is full. Otherwise it is high, and the
+pipeline runs freely during blanking, the forward flush and the frame tail.
+
+Small buffers at both edges keep ``advance`` a function of registers: a two-entry input
+buffer behind ``s_pix_ready`` and a two-entry output buffer ahead of ``m_pix_valid``. Every
+engine sits behind a clock gate whose enable includes ``advance``, and the macros are
+clocked from those gated branches.
+
+Port schedules
+~~~~~~~~~~~~~~
+
+Each engine gives a macro its reads and writes on a fixed pattern of ticks within a slot, so
+that a read and a write never fall in one tick. The offsets of each pattern are set by the
+pipeline in the RTL and are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - when
+     - reads
+     - writes
+   * - row buffer
+     - even input row
+     -
+     - word w after beat 2w+1, one per two ticks
+   * -
+     - odd input row
+     - word w ahead of beat 2w, one per two ticks
+     -
+   * - forward level 1
+     - odd input row (Haar row burst)
+     - position n, even tick of its two-tick slot
+     - position n, odd tick, three ticks after its read
+   * -
+     - virtual Haar row R
+     - position n, one per two ticks
+     -
+   * - forward level 2
+     - burst of an emitting Haar row
+     - column a, even tick of its two-tick slot
+     - column a, odd tick, three ticks after its read
+   * - delay-line bank being written
+     - burst of Haar row 2j+2
+     -
+     - position n, one per two ticks
+   * - delay-line bank being read
+     - output Haar row 2j-1 (or priming)
+     - position n, first tick of its four-tick slot
+     -
+   * - inverse level 2
+     - level-2 burst (even output Haar row)
+     - column a, even tick of its two-tick slot
+     - column a, odd tick, three ticks after its read
+   * -
+     - odd output Haar row (LL1' read-out)
+     - column a, one per four ticks
+     -
+   * - inverse level 1
+     - priming pass
+     -
+     - position n, third tick of its four-tick slot
+   * -
+     - even output Haar row
+     - position n, first tick of its four-tick slot
+     -
+   * -
+     - odd output Haar row
+     - position n, first tick (second reading of the state)
+     - position n, third tick
+
+Inverse level 2 answers two readers at different times: the level-2 burst (read and
+write-back of every column, so its port is full for the 512 ticks of the burst) and the LL1'
+read-outs of inverse level 1 (one column per four ticks). The burst comes in an even output
+Haar row and the read-outs in odd ones, so the two never meet.
+
+Shrink capacity
+~~~~~~~~~~~~~~~
+
+Each position brings nine details (three channels by HL, LH and HH) in a slot of four
+ticks: a delay-line word during a read pass, or a level-2 position during a burst. Detail
+i = 3c + s goes to lane i mod N in tick i div N of the slot, for N lanes. Four lanes use
+three ticks of the slot and three lanes use three ticks too, so both keep two pixels a cycle.
+The demand averages 1.41 coefficients a cycle (1.125 for level 1 and 0.28 for level 2) and
+peaks at 2.25, since the two kinds of pass never overlap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - slots used per position
+     - capacity (coefficients a cycle)
+     - pixels a cycle
+   * - 4
+     - 3 of 4 ticks
+     - 4
+     - 2
+   * - 3
+     - 3 of 4 ticks
+     - 3
+     - 2
+
+Frames
+------
+
+Parameters travel with the frame in two shadow sets, held in core flops:
+
+- The front set loads from the registers in the tick that takes the first beat of a frame.
+  It serves the quad transform (CFA phase), the forward schedule (frame height), the level-2
+  shrink (noise model and level-2 gains) and the bank base.
+- The back set loads from the front set when the frame's priming pass starts. It serves the
+  level-1 shrink (noise model and level-1 gains), the inverse schedule, the bank base and the
+  output framing.
+
+A register written during a frame therefore acts from the next start of frame. The priming
+pass of a frame starts at least 2.5 Haar rows after the previous frame's last output beat,
+because the minimum blanking holds the two frames apart, and it starts long before the next
+start of frame can reload the front set.
+
+Start of frame and malformed input
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- While the forward side is idle, the block accepts beats. A beat with ``s_pix_sof`` starts a
+  frame. A beat without it is dropped and sets ERROR.SOF_MISSING.
+- From the last beat of a frame to the end of its forward flush, ``s_pix_ready`` is low. A
+  start of frame offered then waits at the port, so every frame keeps the same latency.
+- Rows are counted, not delimited. Each row takes exactly 512 beats. A beat whose
+  ``s_pix_eol`` disagrees with that count (set before beat 511, or clear on beat 511) sets
+  ERROR.ROW_LENGTH and is used as data in its counted place.
+- A beat with ``s_pix_sof`` inside a frame sets ERROR.SOF_EARLY and is used as data.
+- A frame height below 32 rows is taken as 32. The height counts in steps of 8.
+
+The output frame starts with ``m_pix_sof`` on beat 0 of output Haar row 0, and each row pair
+ends with ``m_pix_eol`` on its beat 1,023.
+
+Clocks, resets and modes
+------------------------
+
+core_clk runs at 1.06 GHz (943.4 ps). cfg_clk is core_clk divided by 2 upstream, with rising
+edges aligned, so the two are timed together and no synchronizer sits between them.
+Configuration enters core_clk only through the front shadow set. Status returns to cfg_clk
+as plain timed paths from core flops. Core events (errors, frame counts) are held in core
+flops and read as status. A write that clears ERROR bits toggles a cfg flop, and the core
+acts on the toggle once, so a strobe that lasts two core cycles acts once.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``cfg_rst_n`` are active low. Each passes through a two-stage
+synchronizer in its own domain that is not cleared asynchronously, so both assertion and
+release reach the logic on a clock edge and every path from the synchronizer is an ordinary
+timed one. The synchronizer flops are the only unscanned flops, and ``test_mode`` bypasses
+them. All other flops take a synchronous reset or none. Every clock gate's enable is ORed
+with its domain's in-reset flag, so the reset reaches flops behind a closed gate.
+
+Each reset must stay asserted for at least 4 cycles of its own clock (core_clk for
+``core_rst_n``, cfg_clk for ``cfg_rst_n``). Two cycles pass through the synchronizer, the
+gate latch takes one more edge, and the flops take the reset on the next.
+
+- Core reset alone clears the pipeline, the buffers, the sequencer, the shadow sets and the
+  status. A frame in flight is lost. ``s_pix_ready`` and ``m_pix_valid`` are low from the
+  edge at which the synchronized reset asserts until it is released. An AXI access to
+  STATUS or ERROR waits until the core leaves reset. The registers keep their values.
+- Cfg reset alone returns the registers to their reset values and holds the AXI ready and
+  valid outputs low. The core keeps its frame and its shadow sets. ``s_pix_ready`` is low
+  while cfg is in reset, so an input row in progress stalls, and the output runs on as far as
+  the schedule allows without input. The next frame takes the reset values.
+- With both asserted, both sides reset. After release, ``s_pix_ready`` rises only when both
+  domains are out of reset.
+
+Modes
+~~~~~
+
+- ``func``: ``scan_en`` = 0 and ``test_mode`` = 0.
+- ``shift``: ``scan_en`` = 1 and ``test_mode`` = 1, both clock ports at 100 MHz.
+
+Full scan uses eight chains of equal length within 1%, stitched by location, with a lockup
+latch wherever a chain changes clock tree. The clock gates' test enables take ``scan_en``.
+
+Clock gates
+~~~~~~~~~~~
+
+There is one gate per engine (row buffer, each forward and inverse engine, the delay lines,
+each shrink lane, RGB) and one per register bank with a common enable, all from
+``dmdn_clock_gate``. The SRAM clock pins hang on the gated branches of their engines, which
+belong to the register tree. Insertion delay must stay at most 350 ps at SS to every register
+and macro clock pin, so that the block balances with its neighbours on the same root.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle and the core is the die less a uniform margin. Utilization is
+standard-cell area after scan insertion, taps excluded, over core area less macro area, and
+starts at 53%. The macros take 13,343 um2: seven 256x64 at 16.72 x 42 um and six 256x128 at
+16.72 x 84 um. The core size is computed
+by the floorplan script from the synthesized area, so the figure below is the current one:
+
+- cell area after scan: see the run table in ``runs/``
+- core: width 2h, height h, with h from (cell area / 0.53 + macro area) = 2h^2
+
+All thirteen macros stand in one row flush with the south core edge, in data-flow order from
+west to east: row buffer over forward level 1 Y, forward level 1 C1 over C2, forward level 2,
+delay-line banks 0 to 3, inverse level 2, inverse level 1 Y over C1, inverse level 1 C2.
+Each 256x64 pair makes a column 84 um tall, as tall as a 256x128. Every macro is mirrored so
+that its pin edge faces its own engine, and columns that face each other share a channel of at
+least 10 um.
+
+The band above the row is free of macros from the west pins to the east pins, so the pixel
+flow and the 72-bit output bus cross no macro. It also holds the AXI logic, the registers and
+the clock root. Bayer pins sit on the west edge and RGB pins on the east edge, both in the
+band. AXI, clocks, resets and test pins are on the north edge.
+
+Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh,
+with the block's supply pins on the M9 straps. The static drop must stay below 2% on each
+rail at SS with the workload's activity and the macros' stated power (3 mW per 256x64, 5 mW
+per 256x128).
+
+Internal streams
+----------------
+
+The units talk over timed streams. Every engine takes the ungated core clock, the core
+in-reset flag ``rst`` (synchronous, active high), ``advance`` and ``scan_en``, and clocks
+itself from its own ``dmdn_clock_gate`` whose enable is ``advance | rst``. All timing below
+is in ticks of those gated clocks. Each element carries its own row and position, so the
+depth of a unit is its own affair, except where the latency budget below limits it.
+
+Forward timeline (``ft_``, from the sequencer, one value per tick):
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``ft_run``
+     - 1
+     - the forward timeline runs in this tick
+   * - ``ft_row``
+     - 13
+     - input row i, 0 to H+6 (rows from H on are virtual)
+   * - ``ft_slot``
+     - 9
+     - tick within the row, 0 to 511
+   * - ``ft_beat_valid``
+     - 1
+     - a beat is taken in this tick (``ft_run`` and i < H)
+   * - ``ft_beat_data``
+     - 24
+     - the beat
+   * - ``ft_rows_div8``
+     - 9
+     - frame height / 8 from the front set, at least 4
+   * - ``ft_cfa_phase``
+     - 2
+     - CFA phase from the front set
+   * - ``ft_bank_base``
+     - 2
+     - bank base from the front set
+
+Level-1 stream (``l1_``, from forward level 1 to forward level 2 and the delay lines), one
+element per position, at most one per two ticks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``l1_valid``
+     - 1
+     - an element in this tick
+   * - ``l1_virtual``
+     - 1
+     - element of the virtual LL1 row J, which carries no data and only paces level 2
+   * - ``l1_row``
+     - 11
+     - level-1 row j, 0 to J
+   * - ``l1_pos``
+     - 8
+     - position n
+   * - ``l1_ll``
+     - 3 x 14
+     - LL1 of Y, C1, C2
+   * - ``l1_detail``
+     - 9 x 14
+     - detail 3c + s
+
+Level-2 stream (``l2_``, from forward level 2 to the shrink), one element per level-2
+position, at most one per four ticks: ``l2_valid``, ``l2_row`` (k, 10 bits), ``l2_pos`` (q, 7
+bits), ``l2_ll`` (3 x 16, LL2 of Y, C1, C2) and ``l2_detail`` (9 x 16).
+
+Shrink groups (``dmdn_shrink``) take nine coefficients (18 bits each), nine gains, one luma
+value, the noise model and a tag of 72 bits from one of two sources: level 2 (``l2_`` with
+the front set) or level 1 (the delay-line read with the back set). At most one group arrives
+in four ticks, and the two sources never offer one in the same tick. The shrunk group leaves
+``SHRINK_LATENCY`` ticks later with its source bit and its tag.
+
+Inverse timeline (``it_``, from the sequencer):
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``it_run``
+     - 1
+     - the inverse timeline runs in this tick
+   * - ``it_row``
+     - 12
+     - output Haar row r + 1 (0 is the priming pass, 1 to R the rows 0 to R-1)
+   * - ``it_slot``
+     - 10
+     - tick within the row, 0 to 1,023
+   * - ``it_rows_div8``
+     - 9
+     - frame height / 8 from the back set
+   * - ``it_bank_base``
+     - 2
+     - bank base from the back set
+
+The output stream (``ob_valid``, ``ob_data``, ``ob_sof``, ``ob_eol``) reaches the output
+buffer exactly ``INV_LEAD`` ticks after the inverse timeline tick of the same row and slot.
+The sequencer starts the inverse timeline so that beat 0 of output Haar row 0 leaves the
+block L ticks after the first beat of the frame entered it.

@@ -1,0 +1,84 @@
+kind = "block"
+kit = "asap7"
+cells = 100000                      # ceiling: twice the planned 50,000 placed instances
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+corner = "SS"
+macro_mw = { fakeram_256x64 = 3.0, fakeram_256x128 = 5.0 }
+
+# CLOCKS
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.9434
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = ["cfg_clk"]
+modes = ["func"]
+period_ns = 1.8868
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+# PORTS
+[[timing.port]]
+name = ["s_pix_*"]
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["m_pix_*"]
+modes = ["func"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["func"]
+input_ns = [0.0, 0.940]
+output_ns = [0.0, 0.940]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# THROUGHPUT AND LATENCY
+[[goal]]
+figure = "pixel_rate_gpix_s"
+value = "bench_pixels_per_cycle / period_ns"
+min = 1.57
+
+[[goal]]
+figure = "pixels_per_lane_pair"
+value = "2 * bench_pixels_per_cycle / bench_shrink_lanes"
+min = 0.99
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 12544
