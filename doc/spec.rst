@@ -473,7 +473,7 @@ pipeline in the RTL and are listed in the table below.
    * - inverse level 2
      - level-2 burst (even output Haar row)
      - column a, even tick of its two-tick slot
-     - column a, odd tick, three ticks after its read
+     - column a, odd tick, five ticks after its read
    * -
      - odd output Haar row (LL1' read-out)
      - column a, one per four ticks
@@ -527,8 +527,8 @@ Frames
 
 Parameters travel with the frame in two shadow sets, held in core flops:
 
-- The front set loads from the registers in the tick that takes the first beat of a frame.
-  It serves the quad transform (CFA phase), the forward schedule (frame height), the level-2
+- The front set loads from the registers in the cycle in which the port accepts the first
+  beat of a frame, one cycle ahead of tick 0. It serves the quad transform (CFA phase), the forward schedule (frame height), the level-2
   shrink (noise model and level-2 gains) and the bank base.
 - The back set loads from the front set when the frame's priming pass starts. It serves the
   level-1 shrink (noise model and level-1 gains), the inverse schedule, the bank base and the

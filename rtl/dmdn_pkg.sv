@@ -24,9 +24,17 @@ package dmdn_pkg;
 
   // LATENCY
   localparam int LATENCY_TICKS = 10560;
-  localparam int SHRINK_LATENCY = 20;     // group in to group out, set by dmdn_shrink
+  localparam int SHRINK_LATENCY = 19;     // group in to group out, set by dmdn_shrink
   localparam int INV_LEAD = 64;           // inverse timeline to output stream, set by the inverse path
   localparam int TAG_W = 72;
+
+  // INVERSE PATH
+  // Ticks from the LL1' column read to the output beat without the shrink, and the lags
+  // of the three inverse timelines that follow from it and INV_LEAD.
+  localparam int INV_DEPTH       = 31;
+  localparam int INV_READOUT_LAG = INV_LEAD - INV_DEPTH - SHRINK_LATENCY;
+  localparam int INV_DELAY_LAG   = INV_READOUT_LAG + 14;
+  localparam int INV_L1_LAG      = INV_LEAD - 16;
 
   // REGISTER ADDRESSES
   localparam logic [7:0] REG_ID        = 8'h00;
