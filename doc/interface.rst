@@ -125,7 +125,8 @@ by column, 1,024 beats a row pair, in raster order of the row pairs.
      - 10,560 cycles, with no stall
    * - worst pixel latency, pixel (2h, 1023)
      - 11,072 cycles
-   * - minimum vertical blanking, last beat of a frame to the next start of frame
+   * - minimum vertical blanking, idle cycles between the last beat of a frame and the next
+       start of frame
      - 3,584 cycles
    * - first output beat after the start of frame
      - 10,560 cycles
@@ -274,7 +275,7 @@ Resets
    * - ``cfg_rst_n`` alone
      - ``s_pix_ready`` low, the output runs on as far as it can without input
      - every ready and valid low
-     - registers to reset values, frame in flight kept
+     - cfg registers to reset values, STATUS and ERROR kept, frame in flight kept
    * - both
      - as core reset
      - as cfg reset

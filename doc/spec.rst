@@ -229,12 +229,13 @@ for the column:
 
 - k = 0: E = S - ((D1 + D1 + 2) >>> 2), D = D1, O = 0
 - k > 0: Xn = S - ((D + D1 + 2) >>> 2), O = D + ((E + Xn) >>> 1), E = Xn, D = D1, using the
-  fields as read
+  fields as read and Xn at full width (it passes through ``sat14`` only where it is stored)
 
 LL1' row 2k is read from E after level-2 row k, and LL1' row 2k-1 from O after the same row.
 The last row, 2K-1, is read as sat14(D + E) after the last level-2 row. The read-out applies
-the inverse horizontal step of level 2 to the 256 column values of the row and passes every
-sample through ``sat14``.
+the inverse horizontal step of level 2 to the 256 column values of the row at full width,
+and only then passes every sample through ``sat14``, so the odd samples are computed from
+unsaturated even ones.
 
 Shrink
 ~~~~~~
@@ -377,7 +378,8 @@ Tick 0 of a frame is the tick in which its first beat (with ``s_pix_sof``) enter
 pipeline. Input row i (0 to H-1) takes its beat b in tick 512i + b, and rows follow each
 other with no gap. Rows H to H+6 are virtual: the forward engines run their boundary and
 flush steps in them and take no beats. The forward side of the frame ends at tick 512(H+7),
-and the next frame can start there. That is the minimum vertical blanking, 3,584 cycles.
+and the next frame can start there. That is the minimum vertical blanking, 3,584 idle
+cycles between the last beat of one frame and the first beat of the next.
 
 Haar row h is formed during input row 2h+1, one quad per tick, and forward level 1 runs on
 it in the same burst. Level-1 row m leaves forward level 1 during Haar row 2m+2 (row R for
@@ -583,10 +585,11 @@ gate latch takes one more edge, and the flops take the reset on the next.
   status. A frame in flight is lost. ``s_pix_ready`` and ``m_pix_valid`` are low from the
   edge at which the synchronized reset asserts until it is released. An AXI access to
   STATUS or ERROR waits until the core leaves reset. The registers keep their values.
-- Cfg reset alone returns the registers to their reset values and holds the AXI ready and
-  valid outputs low. The core keeps its frame and its shadow sets. ``s_pix_ready`` is low
-  while cfg is in reset, so an input row in progress stalls, and the output runs on as far as
-  the schedule allows without input. The next frame takes the reset values.
+- Cfg reset alone returns the cfg registers to their reset values and holds the AXI ready
+  and valid outputs low. STATUS and ERROR are core flops and keep their values. The core
+  keeps its frame and its shadow sets. ``s_pix_ready`` is low while cfg is in reset, so an
+  input row in progress stalls, and the output runs on as far as the schedule allows without
+  input. The next frame takes the reset values.
 - With both asserted, both sides reset. After release, ``s_pix_ready`` rises only when both
   domains are out of reset.
 
