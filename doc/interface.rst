@@ -131,9 +131,9 @@ by column, 1,024 beats a row pair, in raster order of the row pairs.
    * - first output beat after the start of frame
      - 10,560 cycles
 
-A stall at either side holds the whole pipeline, so every cycle in which the block waits for
-an input beat of a row in progress, or for ``m_pix_ready`` while it has a beat to give, adds
-one cycle to the latency of every beat that was in flight. Between frames the pipeline runs
+A stall at either side holds the whole pipeline. With stalls, the latency of a beat is L plus
+the cycles in which the pipeline did not advance while the beat was inside it, plus any cycles
+beyond one that it waited in each of the two-entry port buffers. Between frames the pipeline runs
 on, so the tail of a frame leaves without further input.
 
 Malformed input

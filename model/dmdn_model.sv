@@ -267,9 +267,9 @@ package dmdn_model;
     endfunction
 
     // INVERSE LEVEL 2
-    // The vertical step is the spec's recurrence over stored 14-bit fields. It is the
-    // textbook inverse lifting except that E, D and O saturate when written, and that the
-    // next row's even sample and the incoming detail are used at full width.
+    // The vertical step keeps E, D and O as stored 14-bit fields. It is textbook inverse
+    // lifting except that each field saturates when written. The new even sample and the
+    // incoming detail are used at full width before they are stored.
     function void inverse_level2();
       l2_column = new[CHANNELS * l1_rows * L1_POSITIONS];
       for (int channel = 0; channel < CHANNELS; channel++) begin

@@ -19,6 +19,8 @@ package dmdn_tb_pkg;
     longint           sof_cycle;
     longint           last_beat_cycle;
     longint           row_pair_start [];
+    longint           row_pair_pop [];         // cycle in which the pipeline took the beat
+    longint           row_pair_pop_stalls [];  // stall cycles before that
     bit               complete;
     bit               exact_latency;
     logic [71:0]      received [$];
@@ -32,12 +34,28 @@ package dmdn_tb_pkg;
       this.sof_cycle     = sof_cycle;
       this.exact_latency = exact_latency;
       row_pair_start     = new[params.height / 2];
+      row_pair_pop       = new[params.height / 2];
+      row_pair_pop_stalls = new[params.height / 2];
       beats_in           = 0;
       beats_out          = 0;
       checked            = 0;
       complete           = 0;
     endfunction
   endclass
+
+  // One beat in a port buffer of the advance model
+  typedef struct {
+    frame_record record;      // null for a beat dropped before any frame
+    bit          sof;
+    longint      cycle;       // cycle of the push, output side only
+    longint      stalls;      // stall cycles before the push
+    longint      left;        // cycle of the output handshake
+  } buffered_t;
+
+  typedef struct {
+    frame_record record;
+    longint      start_tick;
+  } timeline_t;
 endpackage
 
 module dmdn_tb;
@@ -46,6 +64,7 @@ module dmdn_tb;
 
   // TIMING
   localparam int LATENCY     = 10560;
+  localparam int PUSH_OFFSET = LATENCY - 2;   // tick 0 to the push of output beat 0
   localparam int BLANK_ROWS  = 7;
   localparam int ROW_BEATS   = 512;
   localparam int PAIR_BEATS  = 1024;
@@ -148,7 +167,7 @@ module dmdn_tb;
   int unsigned  seed           = 1;
   real          period_ns      = 0.9434;
   longint       watchdog_limit = 400000;
-  longint       core_cycle     = 0;       // index of the current core_clk edge
+  longint       core_cycle     = 0;       // index of the next core_clk rising edge
   int unsigned  random_state   = 32'h1234_5678;
 
   bit [1:0]     core_sync      = 2'b00;   // expected synchronizer, never the dut's own
@@ -187,6 +206,8 @@ module dmdn_tb;
   bit           s_valid_before = 1'b0;
   bit           m_valid_before = 1'b0;
   bit           m_ready_before = 1'b0;
+  int           fall_checks    = 0;
+  longint       held_max       = 0;
 
   logic [31:0]  register_mirror [12];
   bit           aw_pending     = 1'b0;
@@ -290,6 +311,81 @@ module dmdn_tb;
     foreach (frame_queue[index]) frame_queue[index].exact_latency = 0;
   endfunction
 
+  // ADVANCE MODEL
+  // The bench predicts the common advance from the port traffic and the frame timelines, so
+  // that under stalls every output handshake still has an exact expected cycle.
+  longint       model_tick     = 0;
+  longint       model_stalls   = 0;       // cycles without advance
+  buffered_t    model_in [$];
+  buffered_t    model_out [$];
+  buffered_t    model_left [$];           // beats whose output handshake the model predicts
+  timeline_t    model_frames [$];
+
+  function automatic void model_reset();
+    model_in.delete();
+    model_out.delete();
+    model_left.delete();
+    model_frames.delete();
+  endfunction
+
+  function automatic void model_cycle();
+    bit          need_beat    = 0;
+    bit          forward_busy = 0;
+    bit          output_due   = 0;
+    bit          advance;
+    frame_record owner;
+    longint      position;
+    buffered_t   beat;
+
+    // Timelines of the frames in flight
+    foreach (model_frames[index]) begin
+      longint offset = model_tick - model_frames[index].start_tick;
+      int     height = model_frames[index].record.height;
+      if (offset >= 1 && offset < ROW_BEATS * height) begin
+        need_beat = 1;
+        owner     = model_frames[index].record;
+        position  = offset;
+      end
+      if (offset >= 1 && offset < ROW_BEATS * (height + BLANK_ROWS)) forward_busy = 1;
+      if (offset >= PUSH_OFFSET && offset < PUSH_OFFSET + ROW_BEATS * height) output_due = 1;
+    end
+    advance = !(need_beat && model_in.size() == 0) && !(output_due && model_out.size() == 2);
+
+    // Output handshake
+    if (model_out.size() > 0 && m_pix_ready) begin
+      beat = model_out.pop_front();
+      beat.left = core_cycle;
+      model_left.push_back(beat);
+    end
+
+    if (!advance) begin
+      model_stalls++;
+      return;
+    end
+
+    // Input buffer head, taken by a frame row or by an idle forward side
+    if (need_beat || (!forward_busy && model_in.size() > 0)) begin
+      beat = model_in.pop_front();
+      if (!need_beat && beat.sof) begin
+        model_frames.push_back('{record: beat.record, start_tick: model_tick});
+        owner    = beat.record;
+        position = 0;
+      end
+      if (owner != null && beat.record != owner) fail("beat taken outside its frame by the advance model");
+      if (owner != null && position % PAIR_BEATS == 0) begin
+        owner.row_pair_pop[position / PAIR_BEATS]        = core_cycle;
+        owner.row_pair_pop_stalls[position / PAIR_BEATS] = model_stalls;
+      end
+    end
+
+    if (output_due) model_out.push_back('{record: null, sof: 0, cycle: core_cycle, stalls: model_stalls, left: 0});
+    model_tick++;
+    while (model_frames.size() > 0 &&
+           model_tick - model_frames[0].start_tick >= PUSH_OFFSET + ROW_BEATS * model_frames[0].record.height) begin
+      void'(model_frames.pop_front());
+    end
+  endfunction
+
   function automatic void accept_input_beat();
     bit         sof = s_pix_sof;
     bit         eol = s_pix_eol;
@@ -299,6 +395,7 @@ module dmdn_tb;
       if (!sof) begin
         dropped_beats++;
         drop_cycles.push_back(core_cycle);
+        model_in.push_back('{record: null, sof: 0, cycle: 0, stalls: 0, left: 0});
         return;
       end
       if (frames_started > 0 && core_cycle - last_frame_end < ROW_BEATS * BLANK_ROWS + 1) begin
@@ -313,6 +410,7 @@ module dmdn_tb;
     end else if (sof) begin
       early_sof_cycles.push_back(core_cycle);
     end
+    model_in.push_back('{record: input_frame, sof: sof, cycle: 0, stalls: 0, left: 0});
     begin
       int row  = input_frame.beats_in / ROW_BEATS;
       int beat = input_frame.beats_in % ROW_BEATS;
@@ -357,14 +455,24 @@ module dmdn_tb;
       fail($sformatf("row pair %0d of frame %0d left before its input rows", row_pair, record.number));
     end
     begin
-      longint delay = core_cycle - record.row_pair_start[row_pair] - column;
+      longint    delay = core_cycle - record.row_pair_start[row_pair] - column;
+      longint    held;
+      buffered_t beat;
       if (column == 0) begin
         if (latency_max == 0 || delay > latency_max) latency_max = int'(delay);
         if (latency_min == 0 || delay < latency_min) latency_min = int'(delay);
       end
-      if (delay < LATENCY) begin
-        fail($sformatf("frame %0d row pair %0d column %0d left %0d cycles after its row start",
-                       record.number, row_pair, column, delay));
+
+      // Stalls while the beat was inside and its waits in both port buffers
+      if (model_left.size() == 0) fail("output beat that the advance model does not expect");
+      beat = model_left.pop_front();
+      held = (beat.stalls - record.row_pair_pop_stalls[row_pair])
+             + (record.row_pair_pop[row_pair] - record.row_pair_start[row_pair] - 1)
+             + (beat.left - beat.cycle - 1);
+      if (held > held_max) held_max = held;
+      if (delay != LATENCY + held) begin
+        fail($sformatf("frame %0d row pair %0d column %0d left %0d cycles after its row start, not %0d + %0d held",
+                       record.number, row_pair, column, delay, LATENCY, held));
       end
       if (record.exact_latency && delay != LATENCY) begin
         fail($sformatf("latency of frame %0d row pair %0d column %0d is %0d, not %0d",
@@ -437,12 +545,14 @@ module dmdn_tb;
       // Last cycle before the synchronized reset: nothing may fall early
       if (core_up && !core_sync[0] && no_stall_mode) begin
         if (m_valid_before && m_ready_before && frame_queue.size() > 0 &&
-            frame_queue[0].beats_out % PAIR_BEATS != 0 && m_pix_valid !== 1'b1) begin
-          fail("m_pix_valid fell before the synchronized core reset");
+            frame_queue[0].beats_out % PAIR_BEATS != 0) begin
+          fall_checks++;
+          if (m_pix_valid !== 1'b1) fail("m_pix_valid fell before the synchronized core reset");
         end
         if (s_ready_before && s_valid_before && input_frame != null &&
-            input_frame.beats_in % ROW_BEATS != 0 && s_pix_ready !== 1'b1) begin
-          fail("s_pix_ready fell before the synchronized core reset");
+            input_frame.beats_in % ROW_BEATS != 0) begin
+          fall_checks++;
+          if (s_pix_ready !== 1'b1) fail("s_pix_ready fell before the synchronized core reset");
         end
       end
 
@@ -456,12 +566,24 @@ module dmdn_tb;
       end
     end
 
+    // Advance model, on the state at the start of the cycle
+    if (checking && core_up) begin
+      if (m_pix_valid !== (model_out.size() != 0)) begin
+        fail($sformatf("m_pix_valid %0b with %0d beats in the modelled output buffer", m_pix_valid, model_out.size()));
+      end
+      if (both_up && input_frame != null && s_pix_ready !== (model_in.size() != 2)) begin
+        fail($sformatf("s_pix_ready %0b with %0d beats in the modelled input buffer", s_pix_ready, model_in.size()));
+      end
+      model_cycle();
+    end
+
     input_taken = checking && s_pix_valid && s_pix_ready;
     if (input_taken) accept_input_beat();
     if (checking && m_pix_valid && m_pix_ready) accept_output_beat();
 
     // A core reset loses every frame in flight
     if (!core_up) begin
+      model_reset();
       frame_queue.delete();
       input_frame    = null;
       last_frame_end = -100000;
@@ -716,8 +838,9 @@ module dmdn_tb;
   task automatic finish_pass();
     wait_cycles(300);
     if (frame_queue.size() != 0 || input_frame != null) fail("frames left in flight");
-    $display("frames checked %0d, input beats %0d, output beats %0d, latency %0d to %0d",
-             frames_checked, input_beats, output_beats, latency_min, latency_max);
+    $display("frames checked %0d, input beats %0d, output beats %0d, latency %0d to %0d, reset edges checked %0d",
+             frames_checked, input_beats, output_beats, latency_min, latency_max, fall_checks);
+    $display("stall cycles %0d, at most %0d held cycles on one beat", model_stalls, held_max);
     $display("BENCH PASS");
     $finish;
   endtask

@@ -1,0 +1,54 @@
+# Hayward-DMDN
+
+Hayward-DMDN is the wavelet-domain joint demosaic and denoise block of the camera ISP, one
+instance in each of the three pixel pipes. Bayer samples arrive in stripes of 1,024 columns,
+two 12-bit samples a cycle, and leave as two 36-bit RGB pixels a cycle. A quad transform, two
+levels of LeGall 5/3 lifting, four soft-threshold shrink lanes driven by a shot and read
+noise model, and the inverse transforms run on thirteen single-port SRAM macros. The block is
+one flat level, `dmdn`, in ASAP7 at 1.06 GHz.
+
+![placed layout](runs/layout.png)
+
+**Status: not signed off.** See the table and `signoff/pending`.
+
+| target | required | measured | run, commit |
+|---|---|---|---|
+| core_clk | 1.06 GHz (943.4 ps) | pending | |
+| pixel rate | at least 1.57 Gpixel/s | 2.12 Gpixel/s (2 pixels a cycle) | bench `workload` |
+| pixels per lane pair | at least 0.99 | 1.0 (4 lanes) | bench `workload` |
+| worst pixel latency | at most 12,544 cycles | 11,072 cycles | bench `workload` |
+| macros | 14 at most | 13 | synthesis |
+| utilization | 53% at the start | pending | |
+| insertion delay at SS | at most 350 ps | pending | |
+| SLVT share | at most 25% | pending | |
+| static IR drop | at most 2% per rail | pending | |
+
+## Documents
+
+- `doc/spec.rst`: the specification, with arithmetic, memories, schedule, frames, clocks,
+  resets and floorplan.
+- `doc/interface.rst`: ports, registers and the outcome of requests that can meet.
+- `doc/design_review.rst`: the review findings and the tests that cover them.
+- `doc/memory_map.rst`: the withdrawn 2048x39 instances and their replacement banks.
+- `runs/`: the run table and a record of each run that decided something.
+
+## Tools
+
+The project needs Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout,
+the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the machine's `signoff`
+command, which is the project's sign-off. Only SIGNOFF PASS is signed off.
+
+## Use
+
+Test command (CI runs exactly this):
+
+    make ci
+
+It runs `signoff` on the lock, design, bench, coverage and mutants, takes the flow through
+global placement, runs `signoff --early` on the placed database and holds the placed design
+to the floorplan and scan rules.
+
+Other targets: `make synth`, `make place`, `make cts`, `make route`, `make finish` (GDS),
+`make views` (LEF, Liberty per corner, netlist, SPEF, SDC) and `make signoff` (everything from
+a clean checkout, then the sign-off command and the project's own checks). `NUM_THREADS`
+(default 8) pins the thread count, so runs repeat exactly.
