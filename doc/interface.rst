@@ -175,8 +175,8 @@ table reads 0 and ignores writes. Every response is OKAY.
    * - 0x00
      - ID
      - RO
-     - 31:0 block identifier
-     - 0x444D0100
+     - 31:8 block identifier, 7:0 number of shrink lanes
+     - 0x444D0104 (four lanes), 0x444D0103 (three)
    * - 0x04
      - CTRL
      - RW

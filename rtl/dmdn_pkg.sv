@@ -50,6 +50,6 @@ package dmdn_pkg;
   localparam logic [7:0] REG_STATUS    = 8'h28;
   localparam logic [7:0] REG_ERROR     = 8'h2C;
 
-  localparam logic [31:0] ID_VALUE     = 32'h444D_0100;
+  localparam logic [31:0] ID_VALUE     = {24'h444D01, 8'(SHRINK_LANES)};
 
 endpackage

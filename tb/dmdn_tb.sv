@@ -78,7 +78,7 @@ module dmdn_tb;
   localparam logic [7:0] REG_GAIN_L2_Y  = 8'h1C;
   localparam logic [7:0] REG_STATUS     = 8'h28;
   localparam logic [7:0] REG_ERROR      = 8'h2C;
-  localparam logic [31:0] ID_VALUE      = 32'h444D_0100;
+  localparam logic [23:0] ID_BLOCK      = 24'h444D01;
 
   localparam logic [31:0] ROW_LENGTH  = 32'h1;
   localparam logic [31:0] SOF_EARLY   = 32'h2;
@@ -164,6 +164,7 @@ module dmdn_tb;
 
   // BENCH STATE
   string        test_name      = "workload";
+  logic [31:0]  ID_VALUE       = {ID_BLOCK, 8'd0};  // lane count taken from ID after reset
   int unsigned  seed           = 1;
   real          period_ns      = 0.9434;
   longint       watchdog_limit = 400000;
@@ -873,7 +874,7 @@ module dmdn_tb;
 
     pixels_per_cycle = real'(32 * COLUMNS) / real'(last_beat_cycles[0] - sof_cycles[0] + 1);
     $display("FIGURE pixels_per_cycle %0.3f", pixels_per_cycle);
-    $display("FIGURE shrink_lanes 4");
+    $display("FIGURE shrink_lanes %0d", ID_VALUE[7:0]);
     $display("FIGURE latency_cycles %0d", latency_max + ROW_BEATS);
     if (latency_min != LATENCY || latency_max != LATENCY) fail("latency not constant");
   endtask
@@ -1384,6 +1385,16 @@ module dmdn_tb;
     end
   endtask
 
+  // IDENTIFIER
+  task automatic read_identifier();
+    logic [31:0] identifier;
+    axi_read(REG_ID, identifier);
+    if (identifier[31:8] !== ID_BLOCK) fail($sformatf("ID %08h", identifier));
+    if (identifier[7:0] != 8'd3 && identifier[7:0] != 8'd4) fail($sformatf("ID gives %0d shrink lanes", identifier[7:0]));
+    ID_VALUE = identifier;
+    register_mirror[0] = identifier;
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1405,6 +1416,9 @@ module dmdn_tb;
     core_rst_n = 1'b1;
     cfg_rst_n  = 1'b1;
     wait_cycles(6);
+
+    // ID carries the shrink lane count in its low byte
+    read_identifier();
 
     case (test_name)
       "workload":   run_workload();
