@@ -455,7 +455,7 @@ pipeline in the RTL and are listed in the table below.
    * - forward level 1
      - odd input row (Haar row burst)
      - position n, even tick of its two-tick slot
-     - position n, odd tick, three ticks after its read
+     - position n, odd tick, five ticks after its read
    * -
      - virtual Haar row R
      - position n, one per two ticks
@@ -463,7 +463,7 @@ pipeline in the RTL and are listed in the table below.
    * - forward level 2
      - burst of an emitting Haar row
      - column a, even tick of its two-tick slot
-     - column a, odd tick, three ticks after its read
+     - column a, odd tick, five ticks after its read
    * - delay-line bank being written
      - burst of Haar row 2j+2
      -

@@ -49,14 +49,15 @@ module dmdn_fwd_l1
   logic [COL_W-1:0] low_coef;
   logic [COL_W-1:0] high_coef;
 
-  logic [3:0]    valid_pipe;
-  logic [7:0]    pos_pipe  [4];
-  kind_t [3:0]   kind_pipe;
+  logic [4:0]    valid_pipe;
+  logic [7:0]    pos_pipe  [5];
+  kind_t [4:0]   kind_pipe;
 
   logic          rd_en;
   logic [7:0]    rd_addr;
   logic          wr_en;
   logic [7:0]    wr_addr;
+  logic          wr_first;
   logic [63:0]   wr_data;
   logic [63:0]   rd_data;
 
@@ -72,6 +73,10 @@ module dmdn_fwd_l1
   logic          rd_en_1;
   logic          rd_en_2;
   logic          rd_en_3;
+  logic          rd_en_4;
+  logic          rd_en_5;
+  logic [7:0]    rd_addr_5;
+  logic [7:0]    rd_addr_4;
   logic [7:0]    rd_addr_3;
   logic [7:0]    rd_addr_2;
   logic [7:0]    rd_addr_1;
@@ -118,19 +123,19 @@ module dmdn_fwd_l1
   );
 
   // POSITION PIPELINE
-  // Stage 0 is the tick of the read, stage 3 the tick of the write-back.
+  // Stage 0 is the tick of the read. The write-back falls five ticks after it.
   always_ff @(posedge engine_clk) begin
     if (rst) begin
       valid_pipe <= '0;
     end else begin
-      valid_pipe <= {valid_pipe[2:0], step_valid};
+      valid_pipe <= {valid_pipe[3:0], step_valid};
     end
   end
 
   always_ff @(posedge engine_clk) begin
     pos_pipe[0]  <= step_index;
     kind_pipe[0] <= step_kind;
-    for (int stage = 1; stage < 4; stage++) begin
+    for (int stage = 1; stage < 5; stage++) begin
       pos_pipe[stage]  <= pos_pipe[stage-1];
       kind_pipe[stage] <= kind_pipe[stage-1];
     end
@@ -143,14 +148,15 @@ module dmdn_fwd_l1
       wr_en <= 1'b0;
     end else begin
       rd_en <= step_valid && (step_kind.odd || step_kind.even || step_kind.last || step_kind.drain);
-      wr_en <= valid_pipe[2] && (kind_pipe[2].first || kind_pipe[2].odd || kind_pipe[2].even
-                                 || kind_pipe[2].last);
+      wr_en <= valid_pipe[4] && (kind_pipe[4].first || kind_pipe[4].odd || kind_pipe[4].even
+                                 || kind_pipe[4].last);
     end
   end
 
   always_ff @(posedge engine_clk) begin
-    rd_addr <= step_index;
-    wr_addr <= pos_pipe[2];
+    rd_addr  <= step_index;
+    wr_addr  <= pos_pipe[4];
+    wr_first <= kind_pipe[4].first;
   end
 
   assign wr_data = {high_wr_f1, high_wr_f0, low_wr_f1, low_wr_f0};
@@ -182,6 +188,7 @@ module dmdn_fwd_l1
     .pair_zero   (kind_pipe[1].emit_row == 10'd0),
     .rd_f0       (rd_data[15:0]),
     .rd_f1       (rd_data[31:16]),
+    .wr_capture  (valid_pipe[3]),
     .wr_f0       (low_wr_f0),
     .wr_f1       (low_wr_f1),
     .out_s       (low_s),
@@ -204,6 +211,7 @@ module dmdn_fwd_l1
     .pair_zero   (kind_pipe[1].emit_row == 10'd0),
     .rd_f0       (rd_data[47:32]),
     .rd_f1       (rd_data[63:48]),
+    .wr_capture  (valid_pipe[3]),
     .wr_f0       (high_wr_f0),
     .wr_f1       (high_wr_f1),
     .out_s       (high_s),
@@ -233,17 +241,21 @@ module dmdn_fwd_l1
     rd_en_1   <= rd_en;
     rd_en_2   <= rd_en_1;
     rd_en_3   <= rd_en_2;
+    rd_en_4   <= rd_en_3;
+    rd_en_5   <= rd_en_4;
     rd_addr_1 <= rd_addr;
     rd_addr_2 <= rd_addr_1;
     rd_addr_3 <= rd_addr_2;
+    rd_addr_4 <= rd_addr_3;
+    rd_addr_5 <= rd_addr_4;
   end
 
   always_ff @(posedge engine_clk) begin
     if (!rst) begin
       assert (!(rd_en && rd_en_1)) else $error("dmdn_fwd_l1: reads in adjacent ticks");
       assert (!(wr_en && rd_en_2)) else $error("dmdn_fwd_l1: write on the read parity");
-      assert (!wr_en || kind_pipe[3].first || (rd_en_3 && rd_addr_3 == wr_addr))
-        else $error("dmdn_fwd_l1: write-back not three ticks after its read");
+      assert (!wr_en || wr_first || (rd_en_5 && rd_addr_5 == wr_addr))
+        else $error("dmdn_fwd_l1: write-back not five ticks after its read");
     end
   end
 

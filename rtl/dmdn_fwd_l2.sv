@@ -59,15 +59,20 @@ module dmdn_fwd_l2
   logic [7:0]        rd_addr;
   logic              wr_en;
   logic [7:0]        wr_addr;
+  logic              wr_first;
   logic [127:0]      wr_data;
   logic [127:0]      rd_data;
 
   logic              rd_en_1;
   logic              rd_en_2;
   logic              rd_en_3;
+  logic              rd_en_4;
+  logic              rd_en_5;
   logic [7:0]        rd_addr_1;
   logic [7:0]        rd_addr_2;
   logic [7:0]        rd_addr_3;
+  logic [7:0]        rd_addr_4;
+  logic [7:0]        rd_addr_5;
 
   dmdn_clock_gate u_gate (
     .clk         (clk),
@@ -153,13 +158,14 @@ module dmdn_fwd_l2
       wr_en <= 1'b0;
     end else begin
       rd_en <= (step_valid && !step_kind.first) || (held_valid[1] && !held_kind[1].first);
-      wr_en <= valid_pipe[2] && !kind_pipe[2].drain;
+      wr_en <= valid_pipe[4] && !kind_pipe[4].drain;
     end
   end
 
   always_ff @(posedge engine_clk) begin
-    rd_addr <= step_valid ? {step_index, 1'b0} : {held_index[1], 1'b1};
-    wr_addr <= {pos_pipe[2], high_pipe[2]};
+    rd_addr  <= step_valid ? {step_index, 1'b0} : {held_index[1], 1'b1};
+    wr_addr  <= {pos_pipe[4], high_pipe[4]};
+    wr_first <= kind_pipe[4].first;
   end
 
   dmdn_sram_256x128 u_ram (
@@ -199,6 +205,7 @@ module dmdn_fwd_l2
       .pair_zero   (kind_pipe[1].emit_row == 10'd0),
       .rd_f0       (rd_data[42*channel +: L2ST_W]),
       .rd_f1       (rd_data[42*channel + L2ST_W +: L2ST_W]),
+      .wr_capture  (valid_pipe[3]),
       .wr_f0       (wr_data[42*channel +: L2ST_W]),
       .wr_f1       (wr_data[42*channel + L2ST_W +: L2ST_W]),
       .out_s       (smooth),
@@ -245,17 +252,21 @@ module dmdn_fwd_l2
     rd_en_1   <= rd_en;
     rd_en_2   <= rd_en_1;
     rd_en_3   <= rd_en_2;
+    rd_en_4   <= rd_en_3;
+    rd_en_5   <= rd_en_4;
     rd_addr_1 <= rd_addr;
     rd_addr_2 <= rd_addr_1;
     rd_addr_3 <= rd_addr_2;
+    rd_addr_4 <= rd_addr_3;
+    rd_addr_5 <= rd_addr_4;
   end
 
   always_ff @(posedge engine_clk) begin
     if (!rst) begin
       assert (!(rd_en && rd_en_1)) else $error("dmdn_fwd_l2: reads in adjacent ticks");
       assert (!(wr_en && rd_en_2)) else $error("dmdn_fwd_l2: write on the read parity");
-      assert (!wr_en || kind_pipe[3].first || (rd_en_3 && rd_addr_3 == wr_addr))
-        else $error("dmdn_fwd_l2: write-back not three ticks after its read");
+      assert (!wr_en || wr_first || (rd_en_5 && rd_addr_5 == wr_addr))
+        else $error("dmdn_fwd_l2: write-back not five ticks after its read");
     end
   end
 

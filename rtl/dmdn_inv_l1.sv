@@ -132,6 +132,8 @@ module dmdn_inv_l1
   logic                group_take;
   logic signed [VW-1:0] group_s [2];
   logic signed [VW-1:0] group_d [2];
+  logic signed [VW-1:0] group_d_bias [2];   // D1 + 2
+  logic signed [VW-1:0] group_v_prime [2];  // D1 + D1 + 2, the V of the priming pass
 
   assign group_take = pipe_valid[1] && pipe_update[1];
 
@@ -141,10 +143,17 @@ module dmdn_inv_l1
       group_d[0] <= VW'($signed(sh_coef[COEF_W*(3*CHANNEL+1) +: COEF_W]));
       group_s[1] <= VW'($signed(sh_coef[COEF_W*(3*CHANNEL) +: COEF_W]));
       group_d[1] <= VW'($signed(sh_coef[COEF_W*(3*CHANNEL+2) +: COEF_W]));
+      for (int col = 0; col < 2; col++) begin
+        logic signed [VW-1:0] d1;
+        d1 = VW'($signed(sh_coef[COEF_W*(3*CHANNEL+1+col) +: COEF_W]));
+        group_d_bias[col]  <= d1 + VW'(2);
+        group_v_prime[col] <= (d1 <<< 1) + VW'(2);
+      end
     end
   end
 
   // VERTICAL STAGE A
+  // The priming pass reads nothing and takes D1 for D.
   logic signed [VW-1:0] step_a_v [2];
   logic signed [VW-1:0] step_a_u [2];
   logic signed [VW-1:0] step_a_keep [2];   // E of an even row, D + E of the last row
@@ -158,11 +167,11 @@ module dmdn_inv_l1
         logic signed [VW-1:0] e;
         logic signed [VW-1:0] d;
         e = VW'($signed(ram_data[32*col +: L1ST_W]));
-        d = pipe_prime[2] ? group_d[col] : VW'($signed(ram_data[32*col+16 +: L1ST_W]));
-        step_a_v[col]    <= d + group_d[col] + VW'(2);
+        d = VW'($signed(ram_data[32*col+16 +: L1ST_W]));
+        step_a_v[col]    <= pipe_prime[2] ? group_v_prime[col] : d + group_d_bias[col];
         step_a_u[col]    <= e + group_s[col];
         step_a_keep[col] <= pipe_last_row[2] ? d + e : e;
-        step_a_d[col]    <= d;
+        step_a_d[col]    <= pipe_prime[2] ? group_d[col] : d;
       end
     end
   end
@@ -202,18 +211,28 @@ module dmdn_inv_l1
                         step_b_d1[0][L1ST_W-1:0], step_b_xn[0][L1ST_W-1:0]};
 
   // COLUMN VALUES
-  // Odd rows give D + ((E + Xn) >>> 1), even rows E and the last row D + E.
+  // Odd rows give D + ((E + Xn) >>> 1), even rows E and the last row D + E. The left
+  // neighbour of the H column is chosen here, so the pair sum in the next tick has no
+  // select in front. Position 0 mirrors its own value.
+  logic signed [W-1:0] column_value [2];
   logic signed [W-1:0] column [2];
+  logic signed [W-1:0] pair_left;
+  logic signed [W-1:0] high_last;
+
+  always_comb begin
+    for (int col = 0; col < 2; col++) begin
+      if (pipe_even[4] || pipe_last_row[4]) begin
+        column_value[col] = W'(step_b_keep[col]);
+      end else begin
+        column_value[col] = W'(step_b_d[col]) + (W'(step_b_w[col]) >>> 1);
+      end
+    end
+  end
 
   always_ff @(posedge engine_clk) begin
     if (pipe_valid[4]) begin
-      for (int col = 0; col < 2; col++) begin
-        if (pipe_even[4] || pipe_last_row[4]) begin
-          column[col] <= W'(step_b_keep[col]);
-        end else begin
-          column[col] <= W'(step_b_d[col]) + (W'(step_b_w[col]) >>> 1);
-        end
-      end
+      column    <= column_value;
+      pair_left <= pipe_first[4] ? column_value[1] : high_last;
     end
   end
 
@@ -241,7 +260,6 @@ module dmdn_inv_l1
   // HORIZONTAL INVERSE
   logic signed [W-1:0] pair_total;
   logic signed [W-1:0] low_hold;
-  logic signed [W-1:0] high_last;
   logic signed [W-1:0] high_left;
   logic signed [W-1:0] even_x;
   logic signed [W-1:0] even_x_prev;
@@ -249,7 +267,7 @@ module dmdn_inv_l1
 
   always_ff @(posedge engine_clk) begin
     if (first_step) begin
-      pair_total <= (pipe_first[5] ? column[1] : high_last) + column[1] + W'(2);
+      pair_total <= pair_left + column[1] + W'(2);
       low_hold   <= column[0];
       high_last  <= column[1];
     end
@@ -263,7 +281,7 @@ module dmdn_inv_l1
       even_x_prev <= even_x;
     end
     if (odd_sum_step) begin
-      odd_total <= even_x_prev + (pipe_last[11] ? even_x_prev : even_x);
+      odd_total <= pipe_last[11] ? even_x_prev <<< 1 : even_x_prev + even_x;
     end
   end
 

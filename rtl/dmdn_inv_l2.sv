@@ -83,10 +83,14 @@ module dmdn_inv_l2
   logic                burst_group;
   logic [6:0]          group_pos;
   logic                group_first;
-  logic signed [W-1:0] low_s [3];
-  logic signed [W-1:0] low_d [3];
   logic signed [W-1:0] high_s [3];
   logic signed [W-1:0] high_d [3];
+  logic signed [W-1:0] high_d_bias [3];    // D1 + 2
+  logic signed [W-1:0] high_v_first [3];   // D1 + D1 + 2
+  logic signed [W-1:0] burst_s [3];        // S of the column next in stage A
+  logic signed [W-1:0] burst_d1 [3];       // D1 of the column next in stage A
+  logic signed [W-1:0] burst_d1_bias [3];
+  logic signed [W-1:0] burst_v_first [3];
   logic [6:0]          hold_pos;
   logic                hold_first;
   logic [3:0]          burst_history;   // group arrival delayed by 1 to 4 ticks
@@ -100,11 +104,34 @@ module dmdn_inv_l2
       hold_pos   <= group_pos;
       hold_first <= group_first;
       for (int c = 0; c < 3; c++) begin
-        low_s[c]  <= W'($signed(sh_tag[17+16*c +: 16]));
-        low_d[c]  <= W'($signed(sh_coef[COEF_W*(3*c+1) +: COEF_W]));
-        high_s[c] <= W'($signed(sh_coef[COEF_W*(3*c) +: COEF_W]));
-        high_d[c] <= W'($signed(sh_coef[COEF_W*(3*c+2) +: COEF_W]));
+        logic signed [W-1:0] d1;
+        d1 = W'($signed(sh_coef[COEF_W*(3*c+2) +: COEF_W]));
+        high_s[c]       <= W'($signed(sh_coef[COEF_W*(3*c) +: COEF_W]));
+        high_d[c]       <= d1;
+        high_d_bias[c]  <= d1 + W'(2);
+        high_v_first[c] <= (d1 <<< 1) + W'(2);
       end
+    end
+  end
+
+  // The operands of stage A are picked a tick ahead of it, the L column as the group
+  // arrives and the H column one tick before its stage A. The first row reads nothing and
+  // takes D1 for D, so its V is complete here.
+  always_ff @(posedge engine_clk) begin
+    if (burst_group) begin
+      for (int c = 0; c < 3; c++) begin
+        logic signed [W-1:0] d1;
+        d1 = W'($signed(sh_coef[COEF_W*(3*c+1) +: COEF_W]));
+        burst_s[c]       <= W'($signed(sh_tag[17+16*c +: 16]));
+        burst_d1[c]      <= d1;
+        burst_d1_bias[c] <= d1 + W'(2);
+        burst_v_first[c] <= (d1 <<< 1) + W'(2);
+      end
+    end else if (burst_history[2]) begin
+      burst_s       <= high_s;
+      burst_d1      <= high_d;
+      burst_d1_bias <= high_d_bias;
+      burst_v_first <= high_v_first;
     end
   end
 
@@ -127,9 +154,8 @@ module dmdn_inv_l2
   logic [7:0]          step_a_addr;
   logic                step_a_first;
   logic signed [W-1:0] step_a_v [3];
-  logic signed [W-1:0] step_a_u [3];
+  logic signed [W-1:0] step_a_odd_base [3];   // 2D + E + S
   logic signed [W-1:0] step_a_s [3];
-  logic signed [W-1:0] step_a_d [3];
   logic signed [W-1:0] step_a_d1 [3];
 
   assign step_a_go   = burst_history[1] || burst_history[3];
@@ -148,19 +174,16 @@ module dmdn_inv_l2
       step_a_addr  <= {hold_pos, step_a_high};
       step_a_first <= hold_first;
       for (int c = 0; c < 3; c++) begin
-        logic signed [W-1:0] s;
-        logic signed [W-1:0] d1;
         logic signed [W-1:0] e;
         logic signed [W-1:0] d;
-        s  = step_a_high ? high_s[c] : low_s[c];
-        d1 = step_a_high ? high_d[c] : low_d[c];
-        e  = W'($signed(ram_data[42*c +: INV2_W]));
-        d  = hold_first ? d1 : W'($signed(ram_data[42*c+14 +: INV2_W]));
-        step_a_v[c]  <= d + d1 + W'(2);
-        step_a_u[c]  <= e + s;
-        step_a_s[c]  <= s;
-        step_a_d[c]  <= d;
-        step_a_d1[c] <= d1;
+        e = W'($signed(ram_data[42*c +: INV2_W]));
+        d = W'($signed(ram_data[42*c+14 +: INV2_W]));
+
+        // The odd row of the first row is zero, so its odd base may use stale read data.
+        step_a_v[c]        <= hold_first ? burst_v_first[c] : d + burst_d1_bias[c];
+        step_a_odd_base[c] <= (d <<< 1) + e + burst_s[c];
+        step_a_s[c]        <= burst_s[c];
+        step_a_d1[c]       <= burst_d1[c];
       end
     end
   end
@@ -170,8 +193,7 @@ module dmdn_inv_l2
   logic [7:0]          step_b_addr;
   logic                step_b_first;
   logic signed [W-1:0] step_b_xn [3];
-  logic signed [W-1:0] step_b_w [3];
-  logic signed [W-1:0] step_b_d [3];
+  logic signed [W-1:0] step_b_odd [3];
   logic signed [W-1:0] step_b_d1 [3];
 
   always_ff @(posedge engine_clk) begin
@@ -186,11 +208,11 @@ module dmdn_inv_l2
     if (step_a_valid) begin
       step_b_addr  <= step_a_addr;
       step_b_first <= step_a_first;
+      // O = D + ((E + Xn) >>> 1) is taken as (2D + E + S - (V >>> 2)) >>> 1.
       for (int c = 0; c < 3; c++) begin
-        step_b_xn[c] <= step_a_s[c] - (step_a_v[c] >>> 2);
-        step_b_w[c]  <= step_a_u[c] - (step_a_v[c] >>> 2);
-        step_b_d[c]  <= step_a_d[c];
-        step_b_d1[c] <= step_a_d1[c];
+        step_b_xn[c]  <= step_a_s[c] - (step_a_v[c] >>> 2);
+        step_b_odd[c] <= (step_a_odd_base[c] - (step_a_v[c] >>> 2)) >>> 1;
+        step_b_d1[c]  <= step_a_d1[c];
       end
     end
   end
@@ -209,14 +231,9 @@ module dmdn_inv_l2
       burst_wr_addr <= step_b_addr;
       burst_wr_data <= '0;
       for (int c = 0; c < 3; c++) begin
-        logic signed [W-1:0] odd_row;
-        odd_row = step_b_d[c] + (step_b_w[c] >>> 1);
-        if (step_b_first) begin
-          odd_row = '0;
-        end
         burst_wr_data[42*c +: 14]    <= sat14(step_b_xn[c]);
         burst_wr_data[42*c+14 +: 14] <= sat14(step_b_d1[c]);
-        burst_wr_data[42*c+28 +: 14] <= sat14(odd_row);
+        burst_wr_data[42*c+28 +: 14] <= step_b_first ? '0 : sat14(step_b_odd[c]);
       end
     end
   end

@@ -105,7 +105,6 @@ module dmdn_lift_forward #(
     logic signed [SAMPLE_W-1:0] sample;
     logic signed [SAMPLE_W-1:0] even_hold;
     logic signed [SAMPLE_W-1:0] odd_hold;
-    logic signed [SAMPLE_W-1:0] next_even;
     logic signed [SAMPLE_W:0]   even_sum;
     logic signed [SAMPLE_W-1:0] odd_1;
     logic signed [SAMPLE_W-1:0] even_1;
@@ -113,11 +112,10 @@ module dmdn_lift_forward #(
     logic signed [SAMPLE_W-1:0] even_3;
     logic signed [COEF_W-1:0]   high_2;
     logic signed [COEF_W-1:0]   high_3;
-    logic signed [COEF_W-1:0]   high_previous;
+    logic signed [COEF_W+1:0]   high_previous_bias;   // previous high coefficient plus 2
     logic signed [COEF_W+1:0]   update_sum;
 
-    assign sample    = in_sample[lane*SAMPLE_W +: SAMPLE_W];
-    assign next_even = flush ? even_hold : sample;
+    assign sample = in_sample[lane*SAMPLE_W +: SAMPLE_W];
 
     // held samples
     always_ff @(posedge clk) begin
@@ -130,8 +128,10 @@ module dmdn_lift_forward #(
     end
 
     // predict
+    // The flush step mirrors the held even sample, so its sum is that sample doubled.
     always_ff @(posedge clk) begin
-      even_sum <= (SAMPLE_W+1)'(even_hold) + (SAMPLE_W+1)'(next_even);
+      even_sum <= flush ? (SAMPLE_W+1)'(even_hold) <<< 1
+                        : (SAMPLE_W+1)'(even_hold) + (SAMPLE_W+1)'(sample);
       odd_1    <= odd_hold;
       even_1   <= even_hold;
     end
@@ -142,12 +142,13 @@ module dmdn_lift_forward #(
     end
 
     // update
+    // The first pair mirrors its own high coefficient.
     always_ff @(posedge clk) begin
       if (valid_2) begin
-        high_previous <= high_2;
+        high_previous_bias <= (COEF_W+2)'(high_2) + (COEF_W+2)'(2);
       end
-      update_sum <= (first_2 ? (COEF_W+2)'(high_2) : (COEF_W+2)'(high_previous))
-                    + (COEF_W+2)'(high_2) + (COEF_W+2)'(2);
+      update_sum <= first_2 ? ((COEF_W+2)'(high_2) <<< 1) + (COEF_W+2)'(2)
+                            : high_previous_bias + (COEF_W+2)'(high_2);
       high_3 <= high_2;
       even_3 <= even_2;
     end

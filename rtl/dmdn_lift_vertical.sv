@@ -20,7 +20,8 @@ module dmdn_lift_vertical #(
   input  logic [FIELD_W-1:0]  rd_f0,
   input  logic [FIELD_W-1:0]  rd_f1,
 
-  // FIELDS TO WRITE BACK, THREE TICKS AFTER THE READ
+  // FIELDS TO WRITE BACK, FIVE TICKS AFTER THE READ
+  input  logic                wr_capture,   // an element in its third tick after the read
   output logic [FIELD_W-1:0]  wr_f0,
   output logic [FIELD_W-1:0]  wr_f1,
 
@@ -49,9 +50,9 @@ module dmdn_lift_vertical #(
   logic signed [SUM_W-1:0]  field0_2;
   logic signed [SUM_W-1:0]  field1_2;
   logic signed [SUM_W-1:0]  accumulate_2;
+  logic signed [SUM_W-1:0]  addend_2;       // F1 as the update adds it
   logic                     last_2;
   logic                     virtual_2;
-  logic                     pair_zero_2;
 
   logic signed [SUM_W-1:0]  update_sum;
   logic signed [SUM_W-1:0]  smooth;
@@ -99,23 +100,44 @@ module dmdn_lift_vertical #(
       field1_2 <= stored_1;
     end
 
+    // Row 2 counts its detail twice, because the detail before row 0 mirrors it. The
+    // doubling is chosen here so that the update sum in the next tick has no select in front.
+    if (first_1) begin
+      addend_2 <= '0;
+    end else if (odd_1) begin
+      addend_2 <= accumulate;
+    end else if (pair_zero_1) begin
+      addend_2 <= detail_even <<< 1;
+    end else if (even_1) begin
+      addend_2 <= detail_even;
+    end else if (last_1) begin
+      addend_2 <= detail_last;
+    end else begin
+      addend_2 <= stored_1;
+    end
+
     accumulate_2 <= even_1 ? stored_1 : accumulate;
     last_2       <= last_1;
     virtual_2    <= virtual_1;
-    pair_zero_2  <= pair_zero_1;
   end
 
   // SMOOTH COEFFICIENT
-  // Row 2 counts its detail twice, because the detail before row 0 mirrors it.
-  assign update_sum = accumulate_2 + (pair_zero_2 ? (field1_2 <<< 1) : field1_2);
+  assign update_sum = accumulate_2 + addend_2;
   assign smooth     = update_sum >>> 2;
-
-  assign wr_f0 = FIELD_W'(last_2 ? smooth : field0_2);
-  assign wr_f1 = FIELD_W'(field1_2);
 
   always_ff @(posedge clk) begin
     out_s <= COEF_W'(virtual_2 ? field0_2 : smooth);
     out_d <= COEF_W'(field1_2);
+  end
+
+  // WRITE-BACK FIELDS
+  // The macro input is driven from flops. Elements come at most one per two ticks, so a
+  // field loaded here is still held in the write tick two ticks later.
+  always_ff @(posedge clk) begin
+    if (wr_capture) begin
+      wr_f0 <= FIELD_W'(last_2 ? smooth : field0_2);
+      wr_f1 <= FIELD_W'(field1_2);
+    end
   end
 
 endmodule

@@ -31,10 +31,10 @@ package dmdn_pkg;
   // INVERSE PATH
   // Ticks from the LL1' column read to the output beat without the shrink, and the lags
   // of the three inverse timelines that follow from it and INV_LEAD.
-  localparam int INV_DEPTH       = 31;
+  localparam int INV_DEPTH       = 32;
   localparam int INV_READOUT_LAG = INV_LEAD - INV_DEPTH - SHRINK_LATENCY;
   localparam int INV_DELAY_LAG   = INV_READOUT_LAG + 14;
-  localparam int INV_L1_LAG      = INV_LEAD - 16;
+  localparam int INV_L1_LAG      = INV_LEAD - 17;
 
   // REGISTER ADDRESSES
   localparam logic [7:0] REG_ID        = 8'h00;

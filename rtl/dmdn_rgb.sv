@@ -23,7 +23,7 @@ module dmdn_rgb
   output logic                  ob_eol
 );
 
-  localparam int W = 22;   // working width
+  localparam int W = 20;   // working width, enough for every sum of 18-bit inputs
 
   function automatic logic [PIX_W-1:0] clamp12(input logic signed [W-1:0] value);
     if (value > W'(4095)) begin
@@ -82,8 +82,11 @@ module dmdn_rgb
   end
 
   // INTERPOLATION
-  logic signed [W-1:0] sum_left [2];
-  logic signed [W-1:0] sum_right [2];
+  // The left pixel's sum goes to sum_now and the right one's waits a tick in sum_next, so
+  // the colour stage always reads sum_now. The last quad of a row mirrors itself, and its
+  // right sum 4C + 2 is C shifted by two with bit 1 set.
+  logic signed [W-1:0] sum_now [2];
+  logic signed [W-1:0] sum_next [2];
   logic signed [W-1:0] pixel_base;
   logic                pixel_sof;
   logic                pixel_last;
@@ -91,12 +94,16 @@ module dmdn_rgb
   always_ff @(posedge engine_clk) begin
     if (quad_history[2]) begin
       for (int ch = 0; ch < 2; ch++) begin
-        sum_left[ch]  <= chroma_triple[ch] + chroma_left[ch];
-        sum_right[ch] <= chroma_triple[ch] + (quad_last ? chroma_now[ch] : chroma_in[ch]);
+        sum_now[ch]  <= chroma_triple[ch] + chroma_left[ch];
+        sum_next[ch] <= quad_last ? {chroma_now[ch][W-3:0], 2'b10} : chroma_triple[ch] + chroma_in[ch];
       end
       pixel_base <= luma_base;
       pixel_sof  <= quad_sof;
       pixel_last <= quad_last;
+    end else if (quad_history[3]) begin
+      for (int ch = 0; ch < 2; ch++) begin
+        sum_now[ch] <= sum_next[ch];
+      end
     end
   end
 
@@ -118,15 +125,37 @@ module dmdn_rgb
 
   always_ff @(posedge engine_clk) begin
     if (quad_history[3] || quad_history[4]) begin
-      logic signed [W-1:0] c1;
-      logic signed [W-1:0] c2;
-      c1 = (quad_history[4] ? sum_right[0] : sum_left[0]) >>> 2;
-      c2 = (quad_history[4] ? sum_right[1] : sum_left[1]) >>> 2;
-      color_red_blue <= pixel_base + c2;
-      color_green    <= pixel_base - c2;
-      color_c1       <= c1;
+      color_red_blue <= pixel_base + (sum_now[1] >>> 2);
+      color_green    <= pixel_base - (sum_now[1] >>> 2);
+      color_c1       <= sum_now[0] >>> 2;
       color_sof      <= quad_history[3] && pixel_sof;
       color_eol      <= quad_history[4] && pixel_last;
+    end
+  end
+
+  // COMPONENTS
+  logic                rgb_valid;
+  logic                rgb_sof;
+  logic                rgb_eol;
+  logic signed [W-1:0] rgb_red;
+  logic signed [W-1:0] rgb_green;
+  logic signed [W-1:0] rgb_blue;
+
+  always_ff @(posedge engine_clk) begin
+    if (rst) begin
+      rgb_valid <= 1'b0;
+    end else begin
+      rgb_valid <= color_valid;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (color_valid) begin
+      rgb_red   <= color_red_blue + color_c1;
+      rgb_green <= color_green;
+      rgb_blue  <= color_red_blue - color_c1;
+      rgb_sof   <= color_sof;
+      rgb_eol   <= color_eol;
     end
   end
 
@@ -135,17 +164,17 @@ module dmdn_rgb
     if (rst) begin
       ob_valid <= 1'b0;
     end else begin
-      ob_valid <= color_valid;
+      ob_valid <= rgb_valid;
     end
   end
 
   always_ff @(posedge engine_clk) begin
-    if (color_valid) begin
+    if (rgb_valid) begin
       logic [35:0] pixel;
-      pixel = {clamp12(color_red_blue + color_c1), clamp12(color_green), clamp12(color_red_blue - color_c1)};
+      pixel = {clamp12(rgb_red), clamp12(rgb_green), clamp12(rgb_blue)};
       ob_data <= {pixel, pixel};
-      ob_sof  <= color_sof;
-      ob_eol  <= color_eol;
+      ob_sof  <= rgb_sof;
+      ob_eol  <= rgb_eol;
     end
   end
 

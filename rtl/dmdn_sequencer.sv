@@ -121,6 +121,8 @@ module dmdn_sequencer
   logic              clear_seen;
   logic              clear_now;
   logic [2:0]        events;
+  logic              prime_seen;       // priming pass started, one cycle late
+  logic              done_seen;        // last output beat taken, one cycle late
 
   dmdn_clock_gate u_gate (
     .clk         (clk),
@@ -146,23 +148,31 @@ module dmdn_sequencer
     if (rst) begin
       ft_active <= 1'b0;
       ft_real   <= 1'b1;
-      ft_row    <= '0;
       ft_slot   <= '0;
     end else if (ft_run) begin
       ft_slot <= ft_slot + 1'b1;
       if (ft_row_end && ft_row == ft_last_row) begin
         ft_active <= 1'b0;
         ft_real   <= 1'b1;
-        ft_row    <= '0;
       end else begin
         ft_active <= 1'b1;
         if (ft_row_end) begin
-          ft_row <= ft_row + 1'b1;
           if (ft_row[12:3] == {1'b0, front_rows_div8 - 9'd1} && ft_row[2:0] == 3'd7) begin
             ft_real <= 1'b0;
           end
         end
       end
+    end
+  end
+
+  // The slot stands at 0 while the timeline is idle, so the end of a row only comes while
+  // it runs and the row count needs no run term. This keeps the input buffer head, which
+  // starts the timeline, out of the row incrementer.
+  always_ff @(posedge timeline_clk) begin
+    if (rst) begin
+      ft_row <= '0;
+    end else if (ft_row_end) begin
+      ft_row <= (ft_row == ft_last_row) ? '0 : ft_row + 1'b1;
     end
   end
 
@@ -333,19 +343,32 @@ module dmdn_sequencer
   end
 
   // STATUS
+  // frame_done comes from m_pix_ready through the output handshake, so it is registered
+  // before the counter. The start of the priming pass takes the same cycle of delay, so
+  // the two events keep their order.
   assign in_frame = ft_active;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prime_seen <= 1'b0;
+      done_seen  <= 1'b0;
+    end else begin
+      prime_seen <= advance && prime_start;
+      done_seen  <= frame_done;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       out_frame   <= 1'b0;
       frames_done <= '0;
     end else begin
-      if (advance && prime_start) begin
+      if (prime_seen) begin
         out_frame <= 1'b1;
-      end else if (frame_done) begin
+      end else if (done_seen) begin
         out_frame <= 1'b0;
       end
-      if (frame_done) begin
+      if (done_seen) begin
         frames_done <= frames_done + 1'b1;
       end
     end
@@ -360,6 +383,7 @@ module dmdn_sequencer
         assert (ob_eol == (ot_slot == 10'd1023)) else $error("dmdn_sequencer: output end of row misplaced");
       end
       assert (!(prime_start && (it_active || ot_active))) else $error("dmdn_sequencer: priming pass meets the previous frame");
+      assert (ft_active || ft_slot == '0) else $error("dmdn_sequencer: forward slot away from 0 while idle");
     end
   end
 

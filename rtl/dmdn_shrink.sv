@@ -40,8 +40,8 @@ module dmdn_shrink
   // GROUP REGISTER
   logic [8:0][COEF_W-1:0]       group_coef;
   logic [8:0][GAIN_W-1:0]       group_gain;
-  logic [PIX_W-1:0]             group_luma;
-  logic [NOISE_W-1:0]           group_shot;
+  logic [LANES-1:0][PIX_W-1:0]  group_luma;    // one copy per lane
+  logic [LANES-1:0][NOISE_W-1:0] group_shot;   // one copy per lane
   logic [NOISE_W-1:0]           group_read;
 
   // LANES
@@ -57,6 +57,8 @@ module dmdn_shrink
   logic [LANES-1:0]             lane_expected;
   logic [SLOT_W-1:0]            write_slot;
   logic [SLOT_W-1:0]            read_slot;
+  logic                         tag_clk;
+  logic                         tag_load;    // the group leaves in the next tick
 
   // CONTROL
   dmdn_clock_gate u_gate (
@@ -76,7 +78,7 @@ module dmdn_shrink
       if (in_valid) begin
         write_slot <= (write_slot == SLOT_W'(TAG_SLOTS - 1)) ? '0 : write_slot + 1'b1;
       end
-      if (out_valid) begin
+      if (tag_load) begin
         read_slot <= (read_slot == SLOT_W'(TAG_SLOTS - 1)) ? '0 : read_slot + 1'b1;
       end
     end
@@ -93,9 +95,23 @@ module dmdn_shrink
   always_ff @(posedge group_clk) begin
     group_coef <= in_coef;
     group_gain <= in_gain;
-    group_luma <= in_luma;
-    group_shot <= in_shot;
     group_read <= in_read;
+  end
+
+  // Each lane multiplies luma by the shot term in its first stage, so both are held once
+  // per lane to keep their fanout low. The keep stops synthesis from merging the copies.
+  for (genvar k = 0; k < LANES; k++) begin : g_group_copy
+    logic [PIX_W-1:0]   luma_q;
+    logic [NOISE_W-1:0] shot_q;
+
+    (* keep *)
+    always_ff @(posedge group_clk) begin
+      luma_q <= in_luma;
+      shot_q <= in_shot;
+    end
+
+    assign group_luma[k] = luma_q;
+    assign group_shot[k] = shot_q;
   end
 
   // LANE FEED
@@ -126,8 +142,8 @@ module dmdn_shrink
       .in_valid  (lane_in_valid[k]),
       .in_coef   (lane_in_coef[k]),
       .in_gain   (lane_in_gain[k]),
-      .in_luma   (group_luma),
-      .in_shot   (group_shot),
+      .in_luma   (group_luma[k]),
+      .in_shot   (group_shot[k]),
       .in_read   (group_read),
       .out_valid (lane_out_valid[k]),
       .out_coef  (lane_out_coef[k])
@@ -170,7 +186,8 @@ module dmdn_shrink
 
   // TAGS
   // At most one group every four ticks, so TAG_SLOTS entries cover every
-  // group in flight.
+  // group in flight, and a slot is still unchanged in the tick before its
+  // group leaves.
   for (genvar e = 0; e < TAG_SLOTS; e++) begin : g_tag
     logic slot_clk;
 
@@ -190,7 +207,20 @@ module dmdn_shrink
     assign tag_slot[e] = entry_q;
   end
 
-  assign {out_source, out_tag} = tag_slot[read_slot];
+  // The tag leaves from a register, because the inverse level-2 read request
+  // is decoded from it in the same tick.
+  assign tag_load = pending[SHRINK_LATENCY-1];
+
+  dmdn_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      ((advance & tag_load) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    {out_source, out_tag} <= tag_slot[read_slot];
+  end
 
   // GROUP RULES
   always_comb begin

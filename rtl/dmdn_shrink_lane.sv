@@ -18,7 +18,7 @@ module dmdn_shrink_lane
   output logic [COEF_W-1:0]  out_coef
 );
 
-  localparam int DIGIT_W   = 4;                    // luma bits per partial product
+  localparam int DIGIT_W   = 3;                    // luma bits per partial product
   localparam int DIGITS    = PIX_W / DIGIT_W;
   localparam int PART_W    = NOISE_W + DIGIT_W;
   localparam int SUM_W     = NOISE_W + PIX_W + 1;  // shot x luma + (read << 8)
@@ -56,10 +56,12 @@ module dmdn_shrink_lane
   logic                    threshold_valid;
   logic [COEF_W-1:0]       threshold_coef;
   logic [THR_W-1:0]        threshold;
+  logic                    threshold_above;   // coefficient above the threshold
+  logic                    threshold_below;   // coefficient below minus the threshold
   logic signed [DIFF_W-1:0] coef_wide;
   logic signed [DIFF_W-1:0] threshold_wide;
-  logic signed [DIFF_W-1:0] above;
-  logic signed [DIFF_W-1:0] below;
+  logic [COEF_W-1:0]       above;
+  logic [COEF_W-1:0]       below;
 
   logic                    sigma_valid;
   logic [COEF_W-1:0]       sigma_coef;
@@ -225,16 +227,25 @@ module dmdn_shrink_lane
     end
   end
 
+  // Both comparisons are made here against the two parts of the threshold, so the soft
+  // threshold in the next tick selects on flops. The sum fits THR_W bits, so they agree
+  // with the signs of the differences formed there.
   always_ff @(posedge lane_clk) begin
-    threshold_coef <= gain_coef;
-    threshold      <= THR_W'(gain_high) + THR_W'(gain_low >> 4);
+    logic signed [DIFF_W:0] coef_sum;
+    logic signed [DIFF_W:0] limit_sum;
+    coef_sum  = (DIFF_W+1)'($signed(gain_coef));
+    limit_sum = (DIFF_W+1)'(gain_high) + (DIFF_W+1)'(gain_low >> 4);
+    threshold_coef  <= gain_coef;
+    threshold       <= THR_W'(gain_high) + THR_W'(gain_low >> 4);
+    threshold_above <= coef_sum > limit_sum;
+    threshold_below <= coef_sum + limit_sum < 0;
   end
 
   // SOFT THRESHOLD
   assign coef_wide      = DIFF_W'($signed(threshold_coef));
   assign threshold_wide = DIFF_W'(threshold);
-  assign above          = coef_wide - threshold_wide;
-  assign below          = coef_wide + threshold_wide;
+  assign above          = COEF_W'(coef_wide - threshold_wide);
+  assign below          = COEF_W'(coef_wide + threshold_wide);
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
@@ -245,10 +256,10 @@ module dmdn_shrink_lane
   end
 
   always_ff @(posedge lane_clk) begin
-    if (above > 0) begin
-      out_coef <= above[COEF_W-1:0];
-    end else if (below < 0) begin
-      out_coef <= below[COEF_W-1:0];
+    if (threshold_above) begin
+      out_coef <= above;
+    end else if (threshold_below) begin
+      out_coef <= below;
     end else begin
       out_coef <= '0;
     end

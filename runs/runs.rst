@@ -1,0 +1,31 @@
+Runs
+====
+
+One line per run of the flow that decided something. Slack figures are at SS with 5% OCV
+and 28 ps setup uncertainty, hold at FF, from the functional SDC with ``scan_en`` and
+``test_mode`` held at 0. Macro timing rests on typical-only SRAM views derated by 10%, so
+every slack is an estimate. Records of each run are in the files named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - p1, four lanes
+     - 8a61a08
+     - global and detailed placement, no timing repair
+     - -140
+     - -15.2
+     - -13 (estimate, free test inputs)
+     - not routed
+     - not routed
+     - 8,911
+     - :doc:`p1_first_placement`
