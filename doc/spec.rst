@@ -5,7 +5,7 @@ Hayward-DMDN is the wavelet-domain joint demosaic and denoise block of the camer
 One instance sits in each of the three pixel pipes. It takes Bayer samples in stripes of
 1,024 columns, two 12-bit samples a cycle, and returns RGB pixels of 36 bits, two a cycle.
 Inside, a quad transform turns each 2x2 Bayer quad into luma and two chroma channels, two
-levels of LeGall 5/3 lifting split them into subbands, four shrink lanes soft-threshold the
+levels of LeGall 5/3 lifting split them into subbands, three shrink lanes soft-threshold the
 details against a noise model, and inverse lifting rebuilds the image.
 
 The block is one flat level, ``dmdn``, closed in ASAP7 at 1.06 GHz. Its ports and registers
@@ -523,6 +523,11 @@ peaks at 2.25, since the two kinds of pass never overlap.
      - 3 of 4 ticks
      - 3
      - 2
+
+``SHRINK_LANES`` in ``dmdn_pkg`` sets the lane count. Both counts were synthesized with the
+rest of the RTL unchanged (run p2 in ``runs/``): 60,781 cells with four lanes and 57,785 with
+three. Three lanes come nearer the planned 50,000 placed cells and still carry two pixels a
+cycle, so the block is built with three. ID[7:0] reads the count.
 
 Frames
 ------

@@ -2,7 +2,7 @@
 package dmdn_pkg;
 
   // SIZING
-  parameter int SHRINK_LANES = 4;
+  parameter int SHRINK_LANES = 3;
 
   // STRIPE GEOMETRY
   localparam int ROW_SAMPLES   = 1024;

@@ -3,7 +3,7 @@
 Hayward-DMDN is the wavelet-domain joint demosaic and denoise block of the camera ISP, one
 instance in each of the three pixel pipes. Bayer samples arrive in stripes of 1,024 columns,
 two 12-bit samples a cycle, and leave as two 36-bit RGB pixels a cycle. A quad transform, two
-levels of LeGall 5/3 lifting, four soft-threshold shrink lanes driven by a shot and read
+levels of LeGall 5/3 lifting, three soft-threshold shrink lanes driven by a shot and read
 noise model, and the inverse transforms run on thirteen single-port SRAM macros. The block is
 one flat level, `dmdn`, in ASAP7 at 1.06 GHz.
 
@@ -15,7 +15,7 @@ one flat level, `dmdn`, in ASAP7 at 1.06 GHz.
 |---|---|---|---|
 | core_clk | 1.06 GHz (943.4 ps) | pending | |
 | pixel rate | at least 1.57 Gpixel/s | 2.12 Gpixel/s (2 pixels a cycle) | bench `workload` |
-| pixels per lane pair | at least 0.99 | 1.0 (4 lanes) | bench `workload` |
+| pixels per lane pair | at least 0.99 | 1.33 (3 lanes) | bench `workload` |
 | worst pixel latency | at most 12,544 cycles | 11,072 cycles | bench `workload` |
 | macros | 14 at most | 13 | synthesis |
 | utilization | 53% at the start | pending | |
