@@ -640,9 +640,13 @@ module dmdn
               && l1_virtual[2] == l1_virtual[0] && l1_row[1] == l1_row[0] && l1_row[2] == l1_row[0]
               && l1_pos[1] == l1_pos[0] && l1_pos[2] == l1_pos[0])
         else $error("dmdn: forward level-1 engines out of step");
-      assert (iq_valid[1] == iq_valid[0] && iq_valid[2] == iq_valid[0] && iq_sof[1] == iq_sof[0] && iq_sof[2] == iq_sof[0]
+      assert (iq_valid[1] == iq_valid[0] && iq_valid[2] == iq_valid[0])
+        else $error("dmdn: inverse level-1 engines out of step");
+      // The flags carry no reset and are unknown until the first quad, so they
+      // are compared only with a valid quad.
+      assert (!iq_valid[0] || (iq_sof[1] == iq_sof[0] && iq_sof[2] == iq_sof[0]
               && iq_first[1] == iq_first[0] && iq_first[2] == iq_first[0] && iq_last[1] == iq_last[0]
-              && iq_last[2] == iq_last[0])
+              && iq_last[2] == iq_last[0]))
         else $error("dmdn: inverse level-1 engines out of step");
     end
   end

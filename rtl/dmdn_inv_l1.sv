@@ -231,7 +231,8 @@ module dmdn_inv_l1
 
   always_ff @(posedge engine_clk) begin
     if (pipe_valid[4]) begin
-      column    <= column_value;
+      column[0] <= column_value[0];
+      column[1] <= column_value[1];
       pair_left <= pipe_first[4] ? column_value[1] : high_last;
     end
   end

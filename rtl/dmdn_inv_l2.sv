@@ -128,10 +128,12 @@ module dmdn_inv_l2
         burst_v_first[c] <= (d1 <<< 1) + W'(2);
       end
     end else if (burst_history[2]) begin
-      burst_s       <= high_s;
-      burst_d1      <= high_d;
-      burst_d1_bias <= high_d_bias;
-      burst_v_first <= high_v_first;
+      for (int c = 0; c < 3; c++) begin
+        burst_s[c]       <= high_s[c];
+        burst_d1[c]      <= high_d[c];
+        burst_d1_bias[c] <= high_d_bias[c];
+        burst_v_first[c] <= high_v_first[c];
+      end
     end
   end
 
