@@ -1,0 +1,169 @@
+DESIGN      := dmdn
+BUILD       ?= build/$(DESIGN)
+KIT         := build/kit
+NUM_THREADS ?= 8
+RTL_FILES   ?= rtl/dmdn_pkg.sv $(filter-out rtl/dmdn_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Yosys's ABC hangs with TERM unset or a long TMPDIR.
+export TERM ?= dumb
+export TMPDIR := /tmp
+export FLOW_KIT := $(abspath $(KIT))
+export BUILD NUM_THREADS RTL_FILES
+
+OPENROAD := openroad -no_init -exit
+STAMP    := scripts/flow_stamp.sh
+LOGS     := $(BUILD)/logs
+YOSYS_VERSION    := $(shell yosys -V 2>/dev/null)
+OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
+
+COMMON := flow/settings.tcl flow/checks.tcl flow/report.tcl
+
+.DELETE_ON_ERROR:
+.PHONY: all kit synth floorplan pdn scan place cts route finish gds views \
+        lef liberty netlist spef sdc ci-place early clean FORCE ci signoff picture \
+        check-floorplan check-clock sim-four-state sim-scan-shift check-selftest
+
+all: finish
+
+# STAGE INPUTS
+# A stamp holds the hash of a stage's own inputs and changes only with their
+# content, so a fresh checkout over an old build reruns nothing.
+$(KIT).sha: FORCE
+	@$(STAMP) $@ flow/kit.sh -- $(FLOW_HOME)
+$(BUILD)/stamps/synth.sha: FORCE
+	@$(STAMP) $@ flow/synth.tcl $(COMMON) $(RTL_FILES) -- "$(YOSYS_VERSION)"
+$(BUILD)/stamps/floorplan.sha: FORCE
+	@$(STAMP) $@ flow/floorplan.tcl flow/pins.tcl $(COMMON) -- "$(OPENROAD_VERSION)"
+$(BUILD)/stamps/pdn.sha: FORCE
+	@$(STAMP) $@ flow/pdn.tcl $(COMMON) -- "$(OPENROAD_VERSION)"
+$(BUILD)/stamps/scan.sha: FORCE
+	@$(STAMP) $@ flow/scan.tcl flow/pins.tcl $(COMMON) -- "$(OPENROAD_VERSION)"
+$(BUILD)/stamps/place.sha: FORCE
+	@$(STAMP) $@ flow/place.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)"
+$(BUILD)/stamps/cts.sha: FORCE
+	@$(STAMP) $@ flow/cts.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)"
+$(BUILD)/stamps/route.sha: FORCE
+	@$(STAMP) $@ flow/route.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)"
+$(BUILD)/stamps/finish.sha: FORCE
+	@$(STAMP) $@ flow/finish.tcl flow/gds.py $(COMMON) -- "$(OPENROAD_VERSION)"
+$(BUILD)/stamps/views.sha: FORCE
+	@$(STAMP) $@ flow/views.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)"
+
+# KIT
+kit: $(KIT)/.complete
+$(KIT)/.complete: $(KIT).sha
+	flow/kit.sh $(KIT)
+	touch $@
+
+# STAGES
+define run_openroad
+	@mkdir -p $(LOGS)
+	@echo "$(1): $(LOGS)/$(1).log"
+	@start=$$(date +%s); \
+	$(OPENROAD) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; exit 1; }; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/runtimes.txt
+endef
+
+synth: $(BUILD)/synth.v
+$(BUILD)/synth.v: $(BUILD)/stamps/synth.sha $(KIT)/.complete
+	@mkdir -p $(LOGS)
+	@echo "synth: $(LOGS)/synth.log"
+	@start=$$(date +%s); \
+	yosys -q -l $(LOGS)/synth.log -c flow/synth.tcl > /dev/null 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }; \
+	echo "synth: $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/runtimes.txt
+
+floorplan: $(BUILD)/floorplan.odb
+$(BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan.sha $(BUILD)/synth.v
+	$(call run_openroad,floorplan)
+
+pdn: $(BUILD)/pdn.odb
+$(BUILD)/pdn.odb: $(BUILD)/stamps/pdn.sha $(BUILD)/floorplan.odb
+	$(call run_openroad,pdn)
+
+scan: $(BUILD)/scan.odb
+$(BUILD)/scan.odb: $(BUILD)/stamps/scan.sha $(BUILD)/pdn.odb
+	$(call run_openroad,scan)
+
+place: $(BUILD)/place.odb
+$(BUILD)/place.odb: $(BUILD)/stamps/place.sha $(BUILD)/scan.odb
+	$(call run_openroad,place)
+
+cts: $(BUILD)/cts.odb
+$(BUILD)/cts.odb: $(BUILD)/stamps/cts.sha $(BUILD)/place.odb
+	$(call run_openroad,cts)
+
+route: $(BUILD)/route.odb
+$(BUILD)/route.odb: $(BUILD)/stamps/route.sha $(BUILD)/cts.odb
+	$(call run_openroad,route)
+
+finish gds: $(BUILD)/final.gds
+$(BUILD)/final.odb: $(BUILD)/stamps/finish.sha $(BUILD)/route.odb
+	$(call run_openroad,finish)
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	klayout -zz -rd design=$(DESIGN) -rd def=$(BUILD)/final.def -rd kit=$(FLOW_KIT) \
+	  -rd out=$@ -r flow/gds.py > $(LOGS)/gds.log 2>&1 || { tail -40 $(LOGS)/gds.log; exit 1; }
+
+# HAND-OFF VIEWS
+# Each Liberty corner is written in a session of its own, since a session
+# with several corners gives the fast view the slow clock-to-output.
+VIEWS := $(BUILD)/views
+lef: $(VIEWS)/$(DESIGN).lef
+netlist: $(VIEWS)/$(DESIGN).v
+spef: $(VIEWS)/$(DESIGN).spef
+sdc: $(VIEWS)/$(DESIGN).sdc
+liberty: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_tt.lib $(VIEWS)/$(DESIGN)_ff.lib
+views: lef netlist spef sdc liberty $(BUILD)/final.gds
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).sdc &: \
+    $(BUILD)/stamps/views.sha $(BUILD)/final.odb
+	@mkdir -p $(VIEWS) $(LOGS)
+	VIEW=physical $(OPENROAD) flow/views.tcl > $(LOGS)/views_physical.log 2>&1 \
+	  || { tail -40 $(LOGS)/views_physical.log; exit 1; }
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/stamps/views.sha $(BUILD)/final.odb $(VIEWS)/$(DESIGN).spef
+	VIEW=liberty VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 \
+	  || { tail -40 $(LOGS)/views_$*.log; exit 1; }
+
+# CI
+# Through placement on the full design. Every stage stops on its own checks:
+# an SDC object that matches nothing, an unconstrained endpoint, an illegal
+# macro or an unconnected supply.
+ci-place: place
+	@cat $(BUILD)/reports/place_summary.txt
+
+early: place
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.odb --out build/signoff/$(DESIGN).early
+
+# OWN CHECKS
+# What signoff does not measure: floorplan and scan rules, insertion delay and
+# SLVT share, the scan shift and the four-state run.
+check-floorplan: place
+	CHECK_DB=$(BUILD)/place.odb $(OPENROAD) -threads 4 scripts/check_floorplan.tcl
+check-clock: cts
+	CHECK_DB=$(BUILD)/cts.odb $(OPENROAD) -threads 4 scripts/check_clock.tcl
+sim-four-state:
+	scripts/sim_four_state.sh
+sim-scan-shift: scan
+	python3 scripts/sim_scan_shift.py --netlist $(BUILD)/scan.v
+check-selftest: place
+	CHECK_DB=$(BUILD)/place.odb scripts/check_selftest.sh floorplan
+	scripts/check_selftest.sh four_state
+
+# LAYOUT PICTURE
+# runs/layout.png is generated by flow/layout_png.py from the latest database.
+picture: $(BUILD)/cts.odb
+	ODB=$< DEF=$(BUILD)/picture.def $(OPENROAD) flow/write_def.tcl > $(LOGS)/picture.log 2>&1
+	DEF=$(BUILD)/picture.def PNG=runs/layout.png klayout -zz -r flow/layout_png.py >> $(LOGS)/picture.log 2>&1
+
+# CI AND SIGN-OFF
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) sim-four-state
+	@echo "4 passed, 0 failed"
+
+signoff: views check-clock sim-four-state check-floorplan
+	signoff run signoff/$(DESIGN).toml
+
+clean:
+	rm -rf $(BUILD)

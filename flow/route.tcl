@@ -1,0 +1,49 @@
+source flow/settings.tcl
+source flow/checks.tcl
+source flow/report.tcl
+set_thread_count $threads
+
+read_db $build/cts.odb
+read_missing_lefs $place_vts
+read_corners $place_vts
+set_parasitics_model
+set ::clock_tree_built 1
+read_sdc_checked $func_sdc
+keep_out_cells $repair_dont_use
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+
+# GLOBAL ROUTE
+# Signals on M2 to M7 and clocks on M5 to M7. Global routing stops with an
+# error if overflow is left, so a congested floorplan never reaches the
+# detailed router.
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt
+
+# REPAIR ON ROUTED PARASITICS
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin_ps
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+global_connect
+write_path_reports groute
+write_summary $reports/groute_summary.txt
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/route_drc.rpt \
+  -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+
+set violations 0
+if {[file exists $reports/route_drc.rpt]} {
+  set violations [regexp -all {violation type} [exec cat $reports/route_drc.rpt]]
+}
+if {$violations} {
+  stop_flow "$violations detailed routing violations, see $reports/route_drc.rpt"
+}
+
+write_db $build/route.odb.tmp
+file rename -force $build/route.odb.tmp $build/route.odb
