@@ -29,3 +29,23 @@ every slack is an estimate. Records of each run are in the files named in the la
      - not routed
      - 8,911
      - :doc:`p1_first_placement`
+   * - p2, three lanes
+     - e603239
+     - placement, no timing repair
+     - +13.6
+     - 0.0
+     - -13.6
+     - not routed
+     - not routed
+     - 9,445
+     - :doc:`p2_three_lanes`
+   * - c1, three lanes
+     - e603239
+     - clock tree, repair after the tree
+     - +5.1
+     - 0.0
+     - +10.0
+     - not routed
+     - not routed
+     - 10,166
+     - :doc:`p2_three_lanes`

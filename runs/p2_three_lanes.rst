@@ -1,0 +1,59 @@
+p2 and c1: three lanes, pipelined paths, clock tree
+===================================================
+
+The RTL after the fixes of p1 was synthesized with both lane counts, and the block is now
+built with three lanes. Placement and the clock tree ran on commit e603239 with 8 threads.
+
+Lane count
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - synthesized cells
+     - cell and macro area (um2)
+   * - 4
+     - 60,781
+     - 21,839
+   * - 3
+     - 57,785
+     - 21,374
+
+Three lanes come nearer the planned 50,000 placed cells and carry two pixels a cycle as four
+do, so ``SHRINK_LANES`` is 3. The three-lane design placed with 59,737 cells (taps and fill
+excluded), so it stays above the plan. The four-lane build was not placed after the fixes.
+
+Placement (p2)
+--------------
+
+From the flow's summary::
+
+    cells, taps and fill excluded       59737
+    utilization                          54.0 %
+    corner      setup WNS    setup TNS     hold WNS     hold TNS
+    ss            13.6 ps       0.0 ps      -1.9 ps     -25.6 ps
+    ff           209.3 ps       0.0 ps     -13.6 ps   -4844.7 ps
+
+Against p1 the worst setup path went from -140 ps to +13.6 ps with no timing repair, which
+meets the bar of -47 ps. ``signoff --early`` on this database passed lock, placement (taps),
+sdc, constrained and exceptions, and the project's floorplan check passed all 21 items
+(chains of 1,646 and 1,647 flops, one lockup latch).
+
+Clock tree (c1)
+---------------
+
+The tree was built from the north-centre root with clock wires on M5 and above and the SRAM
+clock pins on the register tree, then the SDC was read again and setup and hold repaired::
+
+    cells, taps and fill excluded       65345
+    utilization                          58.1 %
+    SLVT share of cells                   1.1 %
+    ss             5.1 ps       0.0 ps      16.2 ps       0.0 ps
+    ff           182.3 ps       0.0 ps      10.0 ps       0.0 ps
+
+The worst setup path runs from ``s_pix_valid`` (380 ps outside) into the input buffer's row
+counter. Insertion delay of core_clk at SS, from placement parasitics, is 241 to 352 ps, with
+110 ps of skew. It is 1.5 ps over the 350 ps cap, an estimate before routing.
+
+Not run yet: global and detailed routing, extraction, sign-off timing, power and drop.

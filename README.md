@@ -9,19 +9,24 @@ one flat level, `dmdn`, in ASAP7 at 1.06 GHz.
 
 ![placed layout](runs/layout.png)
 
-**Status: not signed off.** See the table and `signoff/pending`.
+**Status: not signed off.** The design is placed and has a clock tree. It is not routed,
+so no sign-off timing, power, drop, DRC or LVS exists yet. `signoff/pending` lists each open
+item. Figures that rest on the typical-only SRAM views are estimates.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core_clk | 1.06 GHz (943.4 ps) | pending | |
-| pixel rate | at least 1.57 Gpixel/s | 2.12 Gpixel/s (2 pixels a cycle) | bench `workload` |
-| pixels per lane pair | at least 0.99 | 1.33 (3 lanes) | bench `workload` |
-| worst pixel latency | at most 12,544 cycles | 11,072 cycles | bench `workload` |
-| macros | 14 at most | 13 | synthesis |
-| utilization | 53% at the start | pending | |
-| insertion delay at SS | at most 350 ps | pending | |
-| SLVT share | at most 25% | pending | |
-| static IR drop | at most 2% per rail | pending | |
+| core_clk setup at SS | 1.06 GHz (943.4 ps) | +5.1 ps after the clock tree, not routed (estimate) | c1, e603239 |
+| hold at FF | no negative slack | +10.0 ps after the clock tree (estimate) | c1, e603239 |
+| pixel rate | at least 1.57 Gpixel/s | 2.12 Gpixel/s (2 pixels a cycle) | bench `workload`, 47bfd0a |
+| pixels per lane pair | at least 0.99 | 1.33 (3 lanes) | bench `workload`, 47bfd0a |
+| worst pixel latency | at most 12,544 cycles | 11,072 cycles | bench `workload`, 47bfd0a |
+| macros | 14 at most | 13 | synthesis, e603239 |
+| placed cells | about 50,000 | 59,737 | p2, e603239 |
+| utilization | 53% at the start | 52.6% at floorplan, 54.0% placed | p2, e603239 |
+| insertion delay at SS | at most 350 ps | 352 ps, before routing (estimate) | c1, e603239 |
+| SLVT share | at most 25% | 1.1% | c1, e603239 |
+| static IR drop | at most 2% per rail | not measured | |
+| routing, DRC, LVS | clean | not routed | |
 
 ## Documents
 
@@ -52,3 +57,15 @@ Other targets: `make synth`, `make place`, `make cts`, `make route`, `make finis
 `make views` (LEF, Liberty per corner, netlist, SPEF, SDC) and `make signoff` (everything from
 a clean checkout, then the sign-off command and the project's own checks). `NUM_THREADS`
 (default 8) pins the thread count, so runs repeat exactly.
+
+## Known weaknesses
+
+- Six mutants survive the bench. Each was applied by hand and changes nothing at the ports
+  (extra idle reads or write-backs of words that are rewritten before use, a valid flag that
+  feeds only a clock-gate enable and an assertion, registers loaded in a tick in which their
+  input is unchanged).
+- The inverse level-2 saturation of the E and O fields is not reached by any test pattern;
+  only the D field saturates in the `extreme` run.
+- In the four-state run, RTL assertions print messages in the cycles before the first reset,
+  when their operands are still unknown.
+- The scan shift simulation has run on the scan-inserted netlist, not on a routed one.
