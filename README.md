@@ -23,7 +23,7 @@ item. Figures that rest on the typical-only SRAM views are estimates.
 | macros | 14 at most | 13 | synthesis, e603239 |
 | placed cells | about 50,000 | 59,737 | p2, e603239 |
 | utilization | 53% at the start | 52.6% at floorplan, 54.0% placed | p2, e603239 |
-| insertion delay at SS | at most 350 ps | 352 ps, before routing (estimate) | c1, e603239 |
+| insertion delay at SS | at most 350 ps | 346.0 ps core_clk, 191.7 ps cfg_clk, before routing (estimate) | c1, e603239, `make check-clock` |
 | SLVT share | at most 25% | 1.1% | c1, e603239 |
 | static IR drop | at most 2% per rail | not measured | |
 | routing, DRC, LVS | clean | not routed | |
