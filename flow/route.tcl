@@ -19,7 +19,7 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3
 # detailed router.
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt
+global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose
 
 # REPAIR ON ROUTED PARASITICS
 estimate_parasitics -global_routing
@@ -34,8 +34,7 @@ write_path_reports groute
 write_summary $reports/groute_summary.txt
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/route_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 set violations 0
 if {[file exists $reports/route_drc.rpt]} {

@@ -110,15 +110,15 @@ foreach flop $flops {
 # CHAIN ORDER
 # A serpentine over the first placement, one domain after the other, so a
 # chain changes clock tree at most once.
-set band_height 5.0
+set stripe_height 5.0
 proc serpentine {flops} {
   set dbu [$::block getDbUnitsPerMicron]
   set keyed {}
   foreach flop $flops {
     lassign [$flop getLocation] x y
-    set band [expr {int($y / ($::band_height * $dbu))}]
-    set along [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list $band $along $flop]
+    set stripe [expr {int($y / ($::stripe_height * $dbu))}]
+    set along [expr {$stripe % 2 ? -$x : $x}]
+    lappend keyed [list $stripe $along $flop]
   }
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
@@ -304,5 +304,6 @@ foreach flop $flops {
   }
 }
 
+write_verilog $build/scan.v
 write_db $build/scan.odb.tmp
 file rename -force $build/scan.odb.tmp $build/scan.odb
