@@ -62,4 +62,20 @@ M5) measured the insertion delay at SS to every register and macro clock pin::
 The flow's own latency report, which counts the clock-gate pins too, reads 352 ps. Both are
 estimates before routing, with 4 ps of margin on the cap.
 
-Not run yet: global and detailed routing, extraction, sign-off timing, power and drop.
+Global route (g1)
+-----------------
+
+Global routing with M2 to M7 adjusted by 0.25, then repair on its parasitics::
+
+    cells, taps and fill excluded       65751
+    utilization                          58.3 %
+    ss             1.0 ps       0.0 ps      12.1 ps       0.0 ps
+    ff           232.4 ps       0.0 ps      10.0 ps       0.0 ps
+
+The routing script then stopped before detailed routing::
+
+    [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+
+The layers are now given only through ``set_routing_layers`` (commit c4139c6). The overflow
+of this global route was not written to the log, so it is not recorded here. Not run yet:
+detailed routing, extraction, sign-off timing, power and drop.

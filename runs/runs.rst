@@ -49,3 +49,13 @@ every slack is an estimate. Records of each run are in the files named in the la
      - not routed
      - 10,166
      - :doc:`p2_three_lanes`
+   * - g1, three lanes
+     - e603239
+     - global route and repair on its parasitics; detailed route stopped on a deprecated option
+     - +1.0
+     - 0.0
+     - +10.0
+     - not recorded
+     - not routed
+     - 10,207
+     - :doc:`p2_three_lanes`

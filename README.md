@@ -9,13 +9,14 @@ one flat level, `dmdn`, in ASAP7 at 1.06 GHz.
 
 ![placed layout](runs/layout.png)
 
-**Status: not signed off.** The design is placed and has a clock tree. It is not routed,
+**Status: not signed off.** The design is placed, has a clock tree and is globally routed.
+It is not detail-routed,
 so no sign-off timing, power, drop, DRC or LVS exists yet. `signoff/pending` lists each open
 item. Figures that rest on the typical-only SRAM views are estimates.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core_clk setup at SS | 1.06 GHz (943.4 ps) | +5.1 ps after the clock tree, not routed (estimate) | c1, e603239 |
+| core_clk setup at SS | 1.06 GHz (943.4 ps) | +1.0 ps at global route, not detail-routed (estimate) | g1, e603239 |
 | hold at FF | no negative slack | +10.0 ps after the clock tree (estimate) | c1, e603239 |
 | pixel rate | at least 1.57 Gpixel/s | 2.12 Gpixel/s (2 pixels a cycle) | bench `workload`, 47bfd0a |
 | pixels per lane pair | at least 0.99 | 1.33 (3 lanes) | bench `workload`, 47bfd0a |
