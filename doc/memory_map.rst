@@ -53,9 +53,10 @@ Read path
 
 Each bank's ``rd_out`` drives the 4:1 bank select without a register. The select is driven
 by the bank index registered with the read, and feeds the 126-bit capture register, which is
-loaded in the cycle after the read. The slack of that path for each bank is taken from the
-sign-off timing at SS, with the macros' typical-only view derated by 10%, so the figures are
-estimates.
+loaded in the cycle after the read. The slack of that path for each bank is taken at SS with
+propagated clocks after the clock tree (run c1 in ``runs/``), with placement parasitics and
+the macros' typical-only view derated by 10%, so the figures are estimates until the routed
+sign-off timing replaces them.
 
 .. list-table::
    :header-rows: 1
@@ -64,14 +65,14 @@ estimates.
      - worst read-path slack at SS (ps)
      - run
    * - ``u_delay.u_bank0``
-     - not yet measured
-     -
+     - +416 (estimate)
+     - c1, after the clock tree
    * - ``u_delay.u_bank1``
-     - not yet measured
-     -
+     - +409 (estimate)
+     - c1, after the clock tree
    * - ``u_delay.u_bank2``
-     - not yet measured
-     -
+     - +384 (estimate)
+     - c1, after the clock tree
    * - ``u_delay.u_bank3``
-     - not yet measured
-     -
+     - +368 (estimate)
+     - c1, after the clock tree
