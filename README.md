@@ -56,8 +56,10 @@ to the floorplan and scan rules.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make finish` (GDS),
 `make views` (LEF, Liberty per corner, netlist, SPEF, SDC) and `make signoff` (everything from
-a clean checkout, then the sign-off command and the project's own checks). `NUM_THREADS`
-(default 8) pins the thread count, so runs repeat exactly.
+a clean checkout, then the sign-off command and the project's own checks). The stages up to
+the clock tree have run on the current commit. Global routing has run, and detailed routing,
+finish, views and `make signoff` have not yet run to the end. `NUM_THREADS` (default 8) pins
+the thread count, and a placement at 6 threads gave the same figures as at 8.
 
 ## Known weaknesses
 
