@@ -2,13 +2,14 @@ DESIGN      := dmdn
 BUILD       ?= build/$(DESIGN)
 KIT         := build/kit
 NUM_THREADS ?= 8
+ROUTE_THREADS ?= 12
 RTL_FILES   ?= rtl/dmdn_pkg.sv $(filter-out rtl/dmdn_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # Yosys's ABC hangs with TERM unset or a long TMPDIR.
 export TERM ?= dumb
 export TMPDIR := /tmp
 export FLOW_KIT := $(abspath $(KIT))
-export BUILD NUM_THREADS RTL_FILES
+export BUILD NUM_THREADS ROUTE_THREADS RTL_FILES
 
 OPENROAD := openroad -no_init -exit
 STAMP    := scripts/flow_stamp.sh
@@ -43,7 +44,7 @@ $(BUILD)/stamps/place.sha: FORCE
 $(BUILD)/stamps/cts.sha: FORCE
 	@$(STAMP) $@ flow/cts.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)"
 $(BUILD)/stamps/route.sha: FORCE
-	@$(STAMP) $@ flow/route.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)"
+	@$(STAMP) $@ flow/route.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)" "route threads $(ROUTE_THREADS)"
 $(BUILD)/stamps/finish.sha: FORCE
 	@$(STAMP) $@ flow/finish.tcl flow/gds.py $(COMMON) -- "$(OPENROAD_VERSION)"
 $(BUILD)/stamps/views.sha: FORCE

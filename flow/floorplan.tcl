@@ -120,9 +120,13 @@ if {$named != $found} {
 # columns abut. Channels share the free width equally, on the site grid.
 set site 0.054
 set channel [expr {floor(($core_x1 - $core_x0 - $macro_width) / $channels / $site) * $site}]
+# Stacked macros stand ten M4 pitches apart. Abutted, the upper macro's
+# lowest pin (rd_out[0], 48 nm above its edge) broke M4 spacing to the
+# obstruction of the macro below in detailed routing.
+set stack_gap 0.48
 set column_height 0.0
 foreach {insts edge} $column_insts {
-  set height 0.0
+  set height [expr {$stack_gap * ([llength $insts] - 1)}]
   foreach inst $insts {
     set height [expr {$height + double([[$inst getMaster] getHeight]) / $dbu}]
   }
@@ -150,7 +154,7 @@ foreach {insts edge} $column_insts {
     $inst setOrient [expr {$edge eq "east" ? "MY" : "R0"}]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
-    set y [expr {$y + double([[$inst getMaster] getHeight]) / $dbu}]
+    set y [expr {$y + double([[$inst getMaster] getHeight]) / $dbu + $stack_gap}]
   }
   set x [expr {$x + double([[[lindex $insts 0] getMaster] getWidth]) / $dbu}]
   set previous_edge $edge
