@@ -60,6 +60,11 @@ set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
 if {$scan_enable_free} {
   set_input_delay {*}$core_edge -max $scan_budget [get_ports scan_en]
   set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+  # Flow only. Scan enable switches only in shift mode, whose 10 ns period
+  # sign-off times, and func mode holds it at 0. The flow keeps it free for
+  # hold repair on the shift paths, so its setup at the core period is not a
+  # real check and would send repair after the 13,000-pin enable tree.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # RESETS

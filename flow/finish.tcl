@@ -3,7 +3,7 @@ source flow/checks.tcl
 source flow/report.tcl
 set_thread_count $threads
 
-read_db $build/route.odb
+read_db $build/eco.odb
 read_missing_lefs $place_vts
 read_corners $place_vts
 
@@ -22,4 +22,14 @@ check_macros
 write_db $build/final.odb.tmp
 file rename -force $build/final.odb.tmp $build/final.odb
 write_def $build/final.def
-write_verilog $build/final.v
+
+# Taps, decaps and fill carry no logic, so the netlist leaves them out.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP} || [regexp {^(DECAP|FILLER|TAPCELL)} [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $build/final.v

@@ -2,6 +2,8 @@ source flow/settings.tcl
 source flow/checks.tcl
 set_thread_count $threads
 set views $build/views
+# The hand-off views are those of func mode, with scan enable held at 0.
+set flow_test_inputs_free 0
 file mkdir $views
 
 read_db $build/final.odb
@@ -14,8 +16,8 @@ if {$::env(VIEW) eq "physical"} {
   read_sdc_checked $func_sdc
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   write_verilog $views/$design.v
-  define_process_corner -ext_model_index 0 $kit/rcx_patterns.rules
-  extract_parasitics
+  define_process_corner -ext_model_index 0 rcx
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
   write_spef $views/$design.spef
   write_sdc $views/$design.sdc
 } else {
