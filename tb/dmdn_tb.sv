@@ -195,6 +195,8 @@ module dmdn_tb;
   int           frame_saturations [$];
   int           frame_peak_l1 [$];
   int           frame_peak_l2 [$];
+  int           frame_even_peak [$][2];   // largest and smallest unsaturated E of inverse level 2
+  int           frame_odd_peak [$][2];    // the same for O
   int           dropped_beats  = 0;
   longint       drop_cycles [$];
   longint       early_sof_cycles [$];
@@ -387,6 +389,41 @@ module dmdn_tb;
     end
   endfunction
 
+  // INVERSE LEVEL-2 FIELD PEAKS
+  // The model counts every saturation together, so E and O are rebuilt here from its shrunk
+  // level-2 planes, before sat14, to show which field a pattern drives past 14 bits.
+  function automatic void record_field_peaks(dmdn_frame_model model);
+    int even_peak [2] = '{0, 0};
+    int odd_peak [2]  = '{0, 0};
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int column = 0; column < L1_POSITIONS; column++) begin
+        int even_field   = 0;
+        int detail_field = 0;
+        for (int k = 0; k < model.l2_rows; k++) begin
+          int index  = (channel * model.l2_rows + k) * L2_POSITIONS + column / 2;
+          int smooth = (column % 2 == 0) ? model.ll2[index] : model.hl2[index];
+          int detail = (column % 2 == 0) ? model.lh2[index] : model.hh2[index];
+          int even_value;
+          if (k == 0) begin
+            even_value = smooth - ((detail + detail + 2) >>> 2);
+          end else begin
+            int odd_value;
+            even_value = smooth - ((detail_field + detail + 2) >>> 2);
+            odd_value  = detail_field + ((even_field + even_value) >>> 1);
+            if (odd_value > odd_peak[0]) odd_peak[0] = odd_value;
+            if (odd_value < odd_peak[1]) odd_peak[1] = odd_value;
+          end
+          if (even_value > even_peak[0]) even_peak[0] = even_value;
+          if (even_value < even_peak[1]) even_peak[1] = even_value;
+          even_field   = sat14(even_value);
+          detail_field = sat14(detail);
+        end
+      end
+    end
+    frame_even_peak.push_back(even_peak);
+    frame_odd_peak.push_back(odd_peak);
+  endfunction
+
   function automatic void accept_input_beat();
     bit         sof = s_pix_sof;
     bit         eol = s_pix_eol;
@@ -428,6 +465,7 @@ module dmdn_tb;
         frame_saturations.push_back(input_frame.model.saturations);
         frame_peak_l1.push_back(input_frame.model.peak_l1_detail);
         frame_peak_l2.push_back(input_frame.model.peak_l2_detail);
+        record_field_peaks(input_frame.model);
         input_frame.complete = 1;
         compare_pending(input_frame);
         input_frame = null;
@@ -784,6 +822,55 @@ module dmdn_tb;
     foreach (image[index]) image[index] = random_range(0, 4095);
   endfunction
 
+  // Samples of an RGGB quad with the given C1 and luma, greens split evenly.
+  function automatic void chroma_quad(input int chroma, input int luma, output int quad [4]);
+    int total    = 4 * (luma + 2048);
+    int swing    = 2 * (chroma < 0 ? -chroma : chroma);
+    int red_blue = total - 8190 > swing ? total - 8190 : swing;
+    int green;
+    if (red_blue > 8190 - swing) red_blue = 8190 - swing;
+    if (red_blue > total) red_blue = total;
+    quad[0] = (red_blue + 2 * chroma) / 2;
+    quad[3] = red_blue - quad[0];
+    green   = total - red_blue;
+    quad[1] = green / 2 > 4095 ? 4095 : green / 2;
+    quad[2] = green - quad[1] > 4095 ? 4095 : green - quad[1];
+  endfunction
+
+  // Blocks of 64 quads that take the inverse level-2 E field (luma blocks) and O field (C1
+  // blocks) past 14 bits at level-2 position 8, up and then down. Quads 30 to 38 carry the signs
+  // of the level-2 horizontal detail filter. The O blocks are dark around level-2 row 1, so that
+  // its threshold is zero and keeps a large HH2, while level-2 rows 0 and 2 are bright and lose
+  // theirs. The frame needs 32 rows, CFA phase 0, NOISE.SHOT 65535, NOISE.READ 0 and level-2 HH
+  // gains of 255.
+  function automatic void saturation_image(ref int image [], input int height);
+    int detail_sign [9]  = '{1, -1, -1, 1, 1, 1, -1, -1, 1};
+    int smooth_sign [16] = '{0, 0, 1, -1, -1, 1, 1, 1, 1, 1, 1, 1, -1, -1, 1, 0};
+    int row_chroma [16]  = '{-2047, 0, 2047, 2047, 0, 2047, 2047, 2047,
+                             -2047, 2047, 2047, 2047, -2047, -2047, 2047, 0};
+    int row_luma [16]    = '{1024, 1024, -1024, -1024, -2048, -1024, -1024, -1024,
+                             1024, 1024, 1024, 1024, -1024, -1024, 1024, 1024};
+    image = new[height * COLUMNS];
+    for (int row = 0; row < height; row++) begin
+      for (int column = 0; column < COLUMNS; column++) begin
+        int h        = row / 2 % 16;
+        int offset   = column / 2 % 64 - 30;
+        int block    = column / 128 % 4;
+        int polarity = (block % 2 == 0) ? 1 : -1;
+        int tap      = (offset >= 0 && offset < 9) ? polarity * detail_sign[offset] : 0;
+        int quad [4];
+        if (block < 2) begin
+          int weight = tap * smooth_sign[h];
+          int level  = weight > 0 ? 4095 : (weight < 0 ? 0 : 2048);
+          quad = '{level, level, level, level};
+        end else begin
+          chroma_quad(tap * row_chroma[h], row_luma[h], quad);
+        end
+        image[row * COLUMNS + column] = quad[(row % 2) * 2 + column % 2];
+      end
+    end
+  endfunction
+
   function automatic void build_items(ref source_item_t items [$], const ref int image [],
                                       input int height, input longint not_before);
     items.delete();
@@ -810,6 +897,7 @@ module dmdn_tb;
     case (kind)
       0: natural_image(image, height, 40);
       1: extreme_image(image, height);
+      3: saturation_image(image, height);
       default: random_image(image, height);
     endcase
     build_items(items, image, height, not_before);
@@ -1377,11 +1465,23 @@ module dmdn_tb;
     wait_until(sof_cycles[0] + 4000);
     write_random_parameters(4);
     send_image(2, 32);
+
+    // Inverse level-2 E and O past 14 bits, both signs
+    wait_frame_started(1);
+    wait_until(sof_cycles[1] + 4000);
+    write_parameters(0, 4, 65535, 0, '{24'h0, 24'h0, 24'h0, 24'hFF0000, 24'hFF0000, 24'h0});
+    send_image(3, 32);
     wait_drain();
     $display("extreme frame: %0d saturations, level-1 detail peak %0d, level-2 detail peak %0d",
              frame_saturations[0], frame_peak_l1[0], frame_peak_l2[0]);
     if (frame_saturations[0] == 0 || frame_peak_l1[0] < 8000 || frame_peak_l2[0] < 8192) begin
       fail("extreme pattern did not reach the saturation");
+    end
+    $display("saturation frame: %0d saturations, E %0d to %0d, O %0d to %0d", frame_saturations[2],
+             frame_even_peak[2][1], frame_even_peak[2][0], frame_odd_peak[2][1], frame_odd_peak[2][0]);
+    if (frame_even_peak[2][0] <= 8191 || frame_even_peak[2][1] >= -8192 ||
+        frame_odd_peak[2][0] <= 8191 || frame_odd_peak[2][1] >= -8192) begin
+      fail("saturation pattern did not take E and O past 14 bits both ways");
     end
   endtask
 
