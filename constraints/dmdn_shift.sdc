@@ -42,6 +42,12 @@ set_input_delay {*}$core_edge -min 0 $core_inputs
 set_output_delay {*}$core_edge -max $port_budget $core_outputs
 set_output_delay {*}$core_edge -min 0 $core_outputs
 
+# RESETS
+# The tester holds both resets static while it shifts, and test_mode takes
+# them past the synchronizers straight to the flops' reset logic. A change
+# of reset is never captured in this mode, so it has no hold relation.
+set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -631,7 +631,9 @@ by the floorplan script from the synthesized area, so the figure below is the cu
 All thirteen macros stand in one row flush with the south core edge, in data-flow order from
 west to east: row buffer over forward level 1 Y, forward level 1 C1 over C2, forward level 2,
 delay-line banks 0 to 3, inverse level 2, inverse level 1 Y over C1, inverse level 1 C2.
-Each 256x64 pair makes a column 84 um tall, as tall as a 256x128. Every macro is mirrored so
+Each 256x64 pair makes a column 84.5 um tall, about as tall as a 256x128. The two macros of a
+pair stand 0.48 um apart, since the upper macro's lowest pin (``rd_out[0]``, 48 nm above its
+edge) broke M4 spacing to the lower macro's obstruction when they abutted. Every macro is mirrored so
 that its pin edge faces its own engine, and columns that face each other share a channel of at
 least 10 um.
 

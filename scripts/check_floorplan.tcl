@@ -347,6 +347,9 @@ proc body {} {
     error "the database has no rows"
   }
   set snap [um [[[lindex $rows 0] getSite] getHeight]]
+  # Stacked macros may stand up to ten M4 pitches apart, which keeps the upper
+  # macro's lowest pin clear of the lower macro's obstruction.
+  set stack_gap_max 0.48
 
   # MACRO INSTANCES
   set macro_by_role {}
@@ -460,7 +463,7 @@ proc body {} {
       lassign $boxes upper lower
       set gap [um [expr {[lindex $upper 1] - [lindex $lower 3]}]]
       set shift [um [expr {[lindex $upper 0] - [lindex $lower 0]}]]
-      if {$gap < -1e-6 || $gap > $snap || abs($shift) > $snap} {
+      if {$gap < -1e-6 || $gap > $stack_gap_max + 1e-6 || abs($shift) > $snap} {
         set stack_ok 0
         lappend flush_text [format "%s not stacked over %s (gap %.3f, shift %.3f um)" {*}$column $gap $shift]
       }
