@@ -3,13 +3,14 @@ BUILD       ?= build/$(DESIGN)
 KIT         := build/kit
 NUM_THREADS ?= 8
 ROUTE_THREADS ?= 12
+ECO_REPAIR ?= 0
 RTL_FILES   ?= rtl/dmdn_pkg.sv $(filter-out rtl/dmdn_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # Yosys's ABC hangs with TERM unset or a long TMPDIR.
 export TERM ?= dumb
 export TMPDIR := /tmp
 export FLOW_KIT := $(abspath $(KIT))
-export BUILD NUM_THREADS ROUTE_THREADS RTL_FILES
+export BUILD NUM_THREADS ROUTE_THREADS ECO_REPAIR RTL_FILES
 
 OPENROAD := openroad -no_init -exit
 STAMP    := scripts/flow_stamp.sh
@@ -49,7 +50,7 @@ $(BUILD)/stamps/route.sha: FORCE
 $(BUILD)/stamps/extract.sha: FORCE
 	@$(STAMP) $@ flow/extract.tcl $(COMMON) -- "$(OPENROAD_VERSION)"
 $(BUILD)/stamps/eco.sha: FORCE
-	@$(STAMP) $@ flow/eco.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)" "route threads $(ROUTE_THREADS)"
+	@$(STAMP) $@ flow/eco.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)" "route threads $(ROUTE_THREADS)" "repair $(ECO_REPAIR)"
 $(BUILD)/stamps/finish.sha: FORCE
 	@$(STAMP) $@ flow/finish.tcl flow/gds.py $(COMMON) -- "$(OPENROAD_VERSION)"
 $(BUILD)/stamps/views.sha: FORCE
@@ -181,8 +182,16 @@ ci:
 	$(MAKE) sim-four-state
 	@echo "4 passed, 0 failed"
 
-signoff: views check-clock sim-scan-shift sim-four-state check-floorplan
-	signoff run signoff/$(DESIGN).toml
+# Every check runs even when an earlier one fails, and the target fails if
+# any did.
+signoff: views
+	@status=0; \
+	$(MAKE) check-clock || status=1; \
+	$(MAKE) sim-scan-shift || status=1; \
+	$(MAKE) sim-four-state || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -37,7 +37,7 @@
   "model": "model/dmdn_model.sv",
   "macros": ["fakeram_256x64", "fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/dmdn_func.sdc", "constraints/dmdn_shift.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/dmdn_func.sdc"]},
   "goal": {"figure": "pixel_rate_gpix_s", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

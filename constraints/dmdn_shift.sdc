@@ -45,7 +45,9 @@ set_output_delay {*}$core_edge -min 0 $core_outputs
 # RESETS
 # The tester holds both resets static while it shifts, and test_mode takes
 # them past the synchronizers straight to the flops' reset logic. A change
-# of reset is never captured in this mode, so it has no hold relation.
+# of reset is never captured in this mode, so it has no hold relation, and
+# the wire from the pin is bounded to one shift period.
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 
 # ON-CHIP VARIATION

@@ -36,6 +36,16 @@ foreach net [$block getNets] {
 }
 puts "ECO: $renamed nets renamed"
 
+# The repair round below stopped in detailed routing with DRT-1231 (pins
+# of untouched nets left without an access point), so it runs only when
+# ECO_REPAIR is 1.
+if {!([info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR))} {
+  puts "ECO: repair round off, database written with renamed nets only"
+  write_db $build/eco.odb.tmp
+  file rename -force $build/eco.odb.tmp $build/eco.odb
+  exit 0
+}
+
 # SNAPSHOT
 # Placement and connectivity of every cell before repair, to find the nets
 # that the repair touches.

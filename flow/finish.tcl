@@ -9,8 +9,15 @@ read_corners $place_vts
 
 # FILL
 # Every row is filled, decaps first, so the deck sees no gap and the taps stay.
-set tag [dict get $vt_suffix [lindex $synth_vts 0]]
-filler_placement [lmap cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {format %s_ASAP7_75t_%s $cell $tag}]
+# Each flavour has its own implant, so the fill of every flavour is offered.
+set fill_cells {}
+foreach vt $place_vts {
+  set tag [dict get $vt_suffix $vt]
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$tag
+  }
+}
+filler_placement $fill_cells
 global_connect
 check_placement
 

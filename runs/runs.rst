@@ -6,6 +6,9 @@ and 28 ps setup uncertainty, hold at FF, from the functional SDC with ``scan_en`
 ``test_mode`` held at 0. Macro timing rests on typical-only SRAM views derated by 10%, so
 every slack is an estimate. Records of each run are in the files named in the last column.
 
+RTL freeze: commit 47bfd0a, the last RTL change. Runs p3 to r1 use this RTL, and an RTL change
+after it names the report, review or failing test that calls for it.
+
 .. list-table::
    :header-rows: 1
 
@@ -59,3 +62,44 @@ every slack is an estimate. Records of each run are in the files named in the la
      - not routed
      - 10,207
      - :doc:`p2_three_lanes`
+   * - p3, three lanes
+     - 5569d37
+     - placement, no timing repair
+     - +22.4
+     - 0.0
+     - -13.6
+     - not routed
+     - not routed
+     - 9,439
+     - :doc:`r1_first_routed`
+   * - c2, three lanes
+     - 5569d37
+     - clock tree, repair after the tree
+     - +0.1
+     - 0.0
+     - +10.0
+     - not routed
+     - not routed
+     - 10,150
+     - :doc:`r1_first_routed`
+   * - g2, three lanes
+     - 5569d37
+     - global route and repair on its parasitics
+     - +11.8
+     - 0.0
+     - +10.0
+     - 0
+     - not routed
+     - 10,208
+     - :doc:`r1_first_routed`
+   * - r1, three lanes
+     - 5569d37
+     - detailed route, extracted (flow's own OpenRCX)
+     - +15.8
+     - 0.0
+     - -31.1
+     - 0
+     - 0 router markers
+     - 10,208
+     - :doc:`r1_first_routed`
+
