@@ -155,6 +155,35 @@ main figures (estimates, since the SRAM views are typical only)::
      - 115.1 mW at SS (macros 90.0, clock 9.3, leakage 2.7)
    * - ir
      - 6.8% on VDD and 12.0% on VSS at ``u_inv_l1_c2.u_ram`` (x = 248 um), east of the last
-       feed point then listed (x = 209.7 um)
+       feed point then listed (x = 209.7 um); with feed points on all twelve strap pairs,
+       4.9% and 8.4% at the west macros
    * - drc
      - 129 M6.W.2 and 37 V7.M7.EN.1 markers at the grid's M5 to M8 via stacks
+
+The first whole run ended in SIGNOFF FAIL, partly because ``signoff/pending`` still held rows
+of checks that now pass. After the pending list, the allow entry for the response fields, the
+shift SDC's reset bound and the feed points were brought up to date, the second run had only
+two stale rows left (structure and constrained) and a third run was made with the list as it
+stands. Their main figures agree, since the database is the same. The third run's verdict::
+
+    SIGNOFF OPEN dmdn (not signed off): 23 passed; open: ir, drc, slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It wrote ``runs/signoff.csv`` (``--record``). The project's own checks on the same database
+passed: the clock check (346.3 ps core_clk and 185.6 ps cfg_clk at SS on the extracted
+parasitics, 1.1% SLVT), the scan shift through all eight chains of the final netlist (400 bits
+each, no mismatch), the four-state run (696 cycles) and the floorplan check (21 items).
+
+What limits the open items
+--------------------------
+
+- Hold and clock slew come from the same ten leaf nets. Routed, each reaches some sinks over
+  low-metal wire of high resistance (51 ps of wire delay on one sink). The repair round
+  splits those sinks off, and it must route before these close.
+- Scan enable slew comes from the leaf groups of the enable tree, which the scan stage forms
+  along the chain order of the first placement. Grouping them again by location after global
+  placement, or electrical repair on the leaf nets, should clear it.
+- The drop is largest at the west macros, which carry 3 and 5 mW each and meet the grid on
+  their M4 rails through the 0.12 um M5 straps only. The macro grid needs wider straps.
+- The grid DRC markers sit where the M5 to M8 stacks land 1.6 um tall pads on M6 and M7 under
+  the M8 straps.

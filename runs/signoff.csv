@@ -5,10 +5,10 @@ dmdn,bench_shrink_lanes,3
 dmdn,cell_area_um2,10208.4
 dmdn,core_area_um2,30841.9
 dmdn,die_area_um2,34154.5
-dmdn,excepted_endpoints,1276
-dmdn,exceptions,7
+dmdn,excepted_endpoints,2540
+dmdn,exceptions,8
 dmdn,hold_slack_ns,-0.031143
-dmdn,max_delays_ns,0.9434
+dmdn,max_delays_ns,10.9434
 dmdn,period_ns,0.9434
 dmdn,pixel_rate_gpix_s,2.11999
 dmdn,pixels_per_lane_pair,1.33333

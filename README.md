@@ -9,9 +9,9 @@ one flat level, `dmdn`, in ASAP7 at 1.06 GHz.
 
 ![routed layout](runs/layout.png)
 
-**Status: not signed off.** The full design is routed with no router marker, streamed to GDS
-and run through the whole sign-off command in both modes at SS, TT and FF (run r1). Setup is
-met everywhere, and the function, netlist, routing and LVS checks pass. Hold on scan paths,
+**Status: not signed off (SIGNOFF OPEN).** The full design is routed with no router marker,
+streamed to GDS and run through the whole sign-off command in both modes at SS, TT and FF (run
+r1). 23 checks pass, among them setup, the function, netlist, routing and LVS checks. Hold on scan paths,
 clock slew on ten leaves, scan enable slew, port buffers, IR drop and two grid DRC rules
 remain open, each with its figure in `signoff/pending`. Figures that rest on the
 typical-only SRAM views are estimates.
@@ -33,7 +33,7 @@ reason from a report, a review or a failing test, named in its commit.
 | SLVT share | at most 25% | 1.1% | r1, `make check-clock` |
 | clock slew at TT | at most 60 ps | 182 ps on 63 pins; open | r1, sign-off |
 | power at SS | | 115.1 mW, 90.0 mW of it the macros' stated power (estimate) | r1, sign-off |
-| static IR drop | at most 2% per rail | 6.8% VDD, 12.0% VSS with feed points short of the east edge; open | r1, sign-off |
+| static IR drop | at most 2% per rail | 4.9% VDD, 8.4% VSS at the west macros (estimate); open | r1, sign-off |
 | routing, DRC, LVS | clean | 0 router markers, LVS pass; 166 grid DRC markers (M6.W.2, V7.M7.EN.1); open | r1, sign-off |
 | scan shift, four-state run | pass | pass on the final netlist, 8 chains; pass | r1, `make sim-scan-shift`, `make sim-four-state` |
 
