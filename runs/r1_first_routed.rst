@@ -115,7 +115,8 @@ hold miss. Detailed routing then stopped in its third pass, 45 minutes in::
 
 Both pins belong to nets that the ECO did not touch, next to cells that it placed. The repair
 round is kept in ``flow/eco.tcl`` behind ``ECO_REPAIR=1`` and is off by default, so the
-database below comes from the ECO stage with renamed nets only.
+database below comes from the ECO stage with renamed nets only. The ECO, finish and view
+stages ran on commit 599a59d, whose scripts up to routing equal those of 5569d37.
 
 Sign-off of the routed database
 -------------------------------
