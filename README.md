@@ -32,7 +32,7 @@ reason from a report, a review or a failing test, named in its commit.
 | insertion delay at SS | at most 350 ps | 346.3 ps core_clk, 185.6 ps cfg_clk, extracted (estimate) | r1, `make check-clock` |
 | SLVT share | at most 25% | 1.1% | r1, `make check-clock` |
 | clock slew at TT | at most 60 ps | 182 ps on 63 pins; open | r1, sign-off |
-| power at SS | | 115.1 mW, 90.0 mW of it the macros' stated power (estimate) | r1, sign-off |
+| power at SS | | 115.1 mW, 90.0 mW of it in the macros (estimate) | r1, sign-off |
 | static IR drop | at most 2% per rail | 4.9% VDD, 8.4% VSS at the west macros (estimate); open | r1, sign-off |
 | routing, DRC, LVS | clean | 0 router markers, LVS pass; 166 grid DRC markers (M6.W.2, V7.M7.EN.1); open | r1, sign-off |
 | scan shift, four-state run | pass | pass on the final netlist, 8 chains; pass | r1, `make sim-scan-shift`, `make sim-four-state` |
