@@ -12,7 +12,7 @@ read_sdc_checked $func_sdc
 
 # EXTRACTED TIMING
 # The routed database's own extraction, read for each corner.
-foreach corner {ss ff} {
+foreach corner {ss tt ff} {
   read_spef -corner $corner $build/route.spef
 }
 write_path_reports route

@@ -37,16 +37,14 @@ foreach inst [$block getInsts] {
 set scan_area [expr {$cell_area + $scan_flops * $scan_flop_growth}]
 
 # OUTLINE
-# Die 2:1, core the die less a uniform margin. With h the core height and m
-# the margin, the core is (2h + 2m) by h, so the utilization target gives
-# 2h^2 + 2mh - (macros + cells / utilization) = 0.
-set row_height 0.27
-set needed [expr {$macro_area + $scan_area / $target_utilization}]
+# The die is fixed at the 261.36 x 130.68 um that 53% utilization gave at
+# RTL freeze, and the utilization is now measured on it.
+set die_width  261.36
+set die_height 130.68
 set m $die_margin
-set core_height [expr {(-2.0 * $m + sqrt(4.0 * $m * $m + 8.0 * $needed)) / 4.0}]
-set core_height [expr {ceil($core_height / $row_height - 1e-9) * $row_height}]
-set die_height [expr {$core_height + 2.0 * $m}]
-set die_width [expr {2.0 * $die_height}]
+set core_free [expr {($die_width - 2.0 * $m) * ($die_height - 2.0 * $m) - $macro_area}]
+puts [format "floorplan: %.1f um2 of cells with scan on %.1f um2 of free core, %.1f%% utilization" \
+  $scan_area $core_free [expr {100.0 * $scan_area / $core_free}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

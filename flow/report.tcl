@@ -29,7 +29,7 @@ proc write_summary {path} {
   puts $file [format "%-30s %10.1f %%" "utilization" [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
   puts $file [format "%-30s %10.1f %%" "SLVT share of cells" [expr {100.0 * $slvt / $cells}]]
   puts $file [format "\n%-8s %12s %12s %12s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
-  foreach corner {ss ff} {
+  foreach corner {ss tt ff} {
     set scene [sta::find_scene $corner]
     puts $file [format "%-8s %9.1f ps %9.1f ps %9.1f ps %9.1f ps" $corner \
       [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
@@ -42,7 +42,7 @@ proc write_summary {path} {
 }
 
 proc write_path_reports {stage} {
-  foreach corner {ss ff} {
+  foreach corner {ss tt ff} {
     report_checks -path_delay max -scenes $corner -group_path_count 5 -fields {slew capacitance fanout} \
       > $::reports/${stage}_setup_$corner.rpt
     report_checks -path_delay min -scenes $corner -group_path_count 5 -fields {slew capacitance fanout} \

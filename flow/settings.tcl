@@ -60,7 +60,6 @@ set flow_test_inputs_free 1
 set synth_period_ps 943
 
 # FLOORPLAN
-set target_utilization 0.53
 set die_margin         4.32        ;# two multiples of the 2.16 um row and M4 grid
 set channel_min        10.0
 set band_min           30.0
@@ -110,11 +109,13 @@ proc read_missing_lefs {vts} {
   }
 }
 
+# Every corner that sign-off judges: setup at SS, clock slew and hold at TT,
+# hold at FF.
 proc read_corners {vts} {
   # The kit's own suppression: output-port timing groups in the SIMPLE views.
   suppress_message STA 1212
-  define_corners ss ff
-  foreach corner {ss ff} kit_corner {SS FF} {
+  define_corners ss tt ff
+  foreach corner {ss tt ff} kit_corner {SS TT FF} {
     foreach lib [corner_libs $kit_corner $vts] {
       read_liberty -corner $corner $lib
     }

@@ -82,3 +82,10 @@ min = 0.99
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12544
+
+# OUTLINE
+# Fixed at RTL freeze: the 2:1 die that a starting utilization of 53% gives,
+# 261.36 x 130.68 um.
+[[goal]]
+figure = "die_area_um2"
+max = 34155
