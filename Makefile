@@ -164,8 +164,7 @@ sim-scan-shift-scan: scan
 	python3 scripts/sim_scan_shift.py --netlist $(BUILD)/scan.v --out build/checks/scan_shift_scan
 sim-scan-shift: $(BUILD)/final.odb
 	python3 scripts/sim_scan_shift.py --netlist $(BUILD)/final.v --out build/checks/scan_shift_final
-check-selftest: place
-	CHECK_DB=$(BUILD)/place.odb scripts/check_selftest.sh floorplan
+check-selftest:
 	scripts/check_selftest.sh four_state
 
 # LAYOUT PICTURE
@@ -195,3 +194,41 @@ signoff: views
 
 clean:
 	rm -rf $(BUILD)
+
+# SHIFT MODE CONSTRAINTS
+# The hand-off views carry the SDC of each mode.
+sdc views: $(VIEWS)/$(DESIGN)_shift.sdc
+$(VIEWS)/$(DESIGN)_shift.sdc: $(BUILD)/stamps/views.sha $(BUILD)/final.odb constraints/dmdn_shift.sdc
+	@mkdir -p $(VIEWS) $(LOGS)
+	VIEW=shift $(OPENROAD) flow/views.tcl > $(LOGS)/views_shift.log 2>&1 \
+	  || { tail -40 $(LOGS)/views_shift.log; exit 1; }
+
+# HAND-OFF REPORTS
+# Read-path slack of the delay-line banks, the Liberty abstract against the
+# block's own timing, and the insertion delay per clock and corner, each
+# corner in a session of its own.
+# The abstract must agree with the block within 5 ps on every port arc.
+ABSTRACT_TOLERANCE ?= 5
+HANDOFF := CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(VIEWS)/$(DESIGN).spef
+.PHONY: memory-map abstract-compare insertion-delay
+
+memory-map: $(VIEWS)/$(DESIGN).spef
+	$(HANDOFF) CHECK_REPORT=$(BUILD)/reports/memory_map.txt \
+	  $(OPENROAD) -threads 4 scripts/memory_map.tcl
+
+abstract-compare: liberty
+	@status=0; \
+	for corner in ss ff; do \
+	  $(HANDOFF) CHECK_LIB=$(VIEWS)/$(DESIGN)_$$corner.lib CHECK_CORNER=$$corner \
+	    CHECK_TOLERANCE=$(ABSTRACT_TOLERANCE) CHECK_REPORT=$(BUILD)/reports/abstract_compare_$$corner.txt \
+	    $(OPENROAD) -threads 4 scripts/abstract_compare.tcl || status=1; \
+	done; \
+	exit $$status
+
+insertion-delay: $(VIEWS)/$(DESIGN).spef
+	for corner in ss tt ff; do \
+	  $(HANDOFF) CHECK_CORNER=$$corner CHECK_REPORT=$(BUILD)/reports/insertion_delay_$$corner.txt \
+	    $(OPENROAD) -threads 4 scripts/insertion_delay.tcl || exit 1; \
+	done
+	cat $(BUILD)/reports/insertion_delay_ss.txt $(BUILD)/reports/insertion_delay_tt.txt \
+	  $(BUILD)/reports/insertion_delay_ff.txt > $(BUILD)/reports/insertion_delay.txt

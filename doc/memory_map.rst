@@ -52,27 +52,50 @@ Read path
 ---------
 
 Each bank's ``rd_out`` drives the 4:1 bank select without a register. The select is driven
-by the bank index registered with the read, and feeds the 126-bit capture register, which is
-loaded in the cycle after the read. The slack of that path for each bank is taken at SS with
-propagated clocks after the clock tree (run c1 in ``runs/``), with placement parasitics and
-the macros' typical-only view derated by 10%, so the figures are estimates until the routed
-sign-off timing replaces them.
+by the bank index registered with the read, and feeds the 126-bit capture register
+(``ig_coef``), which is loaded in the cycle after the read. The path starts at the macro's
+clock pin, so it holds the macro's clock-to-output delay, the select and the wire from the
+bank to the capture register.
+
+The slacks below come from ``make memory-map`` on the routed database of run r1 (commit
+599a59d) with its extracted parasitics, in func mode with propagated clocks. For each bank
+the worst setup path at SS is taken, and then the hold slack of that same path at FF. The
+last column is the bank's worst hold at FF over all its read paths. The SRAM views are
+typical only and carry a 10% derate each way, so every figure is an estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - bank
-     - worst read-path slack at SS (ps)
-     - run
+     - replaces
+     - worst setup path at SS
+     - setup slack at SS (ps)
+     - hold slack at FF, same path (ps)
+     - worst hold slack at FF (ps)
    * - ``u_delay.u_bank0``
-     - +416 (estimate)
-     - c1, after the clock tree
+     - ``u_delay.u_dly0``
+     - ``rd_out[89]`` to ``ig_coef[89]_reg/D``
+     - +394.6 (estimate)
+     - +283.6 (estimate)
+     - +217.9 (estimate)
    * - ``u_delay.u_bank1``
-     - +409 (estimate)
-     - c1, after the clock tree
+     - ``u_delay.u_dly0``
+     - ``rd_out[91]`` to ``ig_coef[91]_reg/D``
+     - +389.1 (estimate)
+     - +270.8 (estimate)
+     - +218.6 (estimate)
    * - ``u_delay.u_bank2``
-     - +384 (estimate)
-     - c1, after the clock tree
+     - ``u_delay.u_dly1``
+     - ``rd_out[97]`` to ``ig_coef[97]_reg/D``
+     - +393.8 (estimate)
+     - +295.6 (estimate)
+     - +212.5 (estimate)
    * - ``u_delay.u_bank3``
-     - +368 (estimate)
-     - c1, after the clock tree
+     - ``u_delay.u_dly1``
+     - ``rd_out[97]`` to ``ig_coef[97]_reg/D``
+     - +378.8 (estimate)
+     - +297.6 (estimate)
+     - +213.0 (estimate)
+
+The script also checks that each bank reaches exactly the 126 capture bits and nothing else,
+and it fails on a negative slack.

@@ -1,17 +1,61 @@
-# Renders the placed or routed block to a small PNG for runs/ (klayout -zz -r).
 import glob
 import os
 import klayout.db as db
 import klayout.lay as lay
 
+# LOAD
 kit = os.environ["FLOW_KIT"]
 layout = db.Layout()
 options = db.LoadLayoutOptions()
-options.lefdef_config.lef_files = [os.path.join(kit, "lef", "asap7_tech_1x_201209.lef")] + sorted(
+config = options.lefdef_config
+config.lef_files = [os.path.join(kit, "lef", "asap7_tech_1x_201209.lef")] + sorted(
     path for path in glob.glob(os.path.join(kit, "lef", "*.lef"))
     if "tech" not in path and "2048x39" not in path)
-options.lefdef_config.macro_resolution_mode = 1
+config.macro_resolution_mode = 1
+config.produce_cell_outlines = True
+config.produce_via_geometry = False
+config.produce_labels = False
+config.produce_lef_labels = False
+config.produce_pins = False
+config.produce_lef_pins = False
+config.produce_obstructions = False
+config.produce_blockages = False
+config.routing_datatype = 0
+config.special_routing_datatype = 5
 layout.read(os.environ["DEF"], options)
+top = layout.top_cell()
+
+# PICTURE LAYERS
+# Macros, standard cells and the die share the outline layer, so each gets a
+# layer of its own here.
+die_layer = layout.layer(200, 0, "DIE")
+cell_layer = layout.layer(201, 0, "CELLS")
+macro_layer = layout.layer(202, 0, "MACROS")
+top.shapes(die_layer).insert(top.bbox())
+for instance in top.each_inst():
+    box = instance.bbox()
+    if instance.cell.name.startswith("fakeram"):
+        top.shapes(macro_layer).insert(box)
+    else:
+        top.shapes(cell_layer).insert(box)
+
+# STYLES
+# Later entries are drawn over earlier ones: macro and cell areas, signal
+# wiring on M5 to M7, the grid straps hatched so that the wiring shows through,
+# then the macro and die outlines.
+styles = [
+    ("MACROS", 0, "#dce6f2", "#dce6f2", 1, 0),
+    ("CELLS", 0, "#f0f0f0", "#c4c4c4", 1, 0),
+    ("M5", 0, "#6fa8dc", "#6fa8dc", 1, 0),
+    ("M6", 0, "#6aa84f", "#6aa84f", 1, 0),
+    ("M7", 0, "#e69138", "#e69138", 1, 0),
+    ("M5", 5, "#b4b4b4", "#b4b4b4", 1, 0),
+    ("M6", 5, "#b4b4b4", "#b4b4b4", 1, 0),
+    ("M8", 5, "#c0504d", "#c0504d", 1, 5),
+    ("M9", 5, "#7030a0", "#7030a0", 1, 9),
+    ("MACROS", 0, "#1f3864", "#1f3864", 2, 1),
+    ("DIE", 0, "#000000", "#000000", 1, 1),
+]
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -19,8 +63,23 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 index = view.create_layout(True)
 view.cellview(index).layout().assign(layout)
-view.cellview(index).cell = layout.top_cell()
-view.add_missing_layers()
+view.cellview(index).cell = view.cellview(index).layout().top_cell()
+target = view.cellview(index).layout()
+for name, datatype, fill, frame, width, pattern in styles:
+    found = None
+    for layer_index in target.layer_indexes():
+        info = target.get_info(layer_index)
+        if info.name == name and info.datatype == datatype:
+            found = info
+    if found is None:
+        raise SystemExit(f"layout_png: no layer {name}/{datatype} in {os.environ['DEF']}")
+    props = lay.LayerPropertiesNode()
+    props.source = f"{found.layer}/{found.datatype}@1"
+    props.fill_color = int(fill[1:], 16)
+    props.frame_color = int(frame[1:], 16)
+    props.dither_pattern = pattern
+    props.width = width
+    view.insert_layer(view.end_layers(), props)
 view.max_hier()
 view.zoom_fit()
-view.save_image(os.environ["PNG"], 1040, 540)
+view.save_image(os.environ["PNG"], 1300, 670)

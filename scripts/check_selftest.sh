@@ -1,7 +1,7 @@
 #!/bin/sh
 set -u
 
-check=${1:?which check: floorplan, clock, scan_shift or four_state}
+check=${1:?which check: clock, scan_shift or four_state}
 shift
 out=build/checks/selftest
 mkdir -p "$out"
@@ -31,12 +31,6 @@ expect_failure() {
 }
 
 case $check in
-  floorplan)
-    CHECK_FAULT=macro_order expect_failure floorplan_order "macro_order" \
-      openroad -exit -no_splash -no_init -threads 4 scripts/check_floorplan.tcl
-    CHECK_FAULT="macro_flip pin_side pin_layer chain_break blockage_gone" expect_failure floorplan_mixed \
-      "macro_orient pin_sides pin_layers scan_chains keepouts" \
-      openroad -exit -no_splash -no_init -threads 4 scripts/check_floorplan.tcl ;;
   clock)
     CHECK_FAULT="latency slvt" expect_failure clock "latency_core_clk latency_cfg_clk slvt_share" \
       openroad -exit -no_splash -no_init -threads 4 scripts/check_clock.tcl ;;

@@ -1,0 +1,459 @@
+Hayward-DMDN integration notes
+==============================
+
+The ISP places one instance of ``dmdn`` in each of its three pixel pipes. Each instance is a
+hard block of 261.36 x 130.68 um with its Bayer input on the west edge, its RGB output on the
+east edge and AXI4-Lite, clocks, resets and test pins on the north edge. The integrator gets
+the GDS, the LEF, a Liberty model at SS, TT and FF, the netlist, its SPEF and the functional
+SDC, and times the three instances with the abstract rather than the block.
+
+The figures below name the run that gave them. Those of r1 (commit 5569d37, with the ECO,
+finish and view stages on 599a59d) come from the first routed database and are replaced by
+those of the closing run. Every timing, power and drop figure is an estimate, since the SRAM
+views are typical only (see `Estimates`_).
+
+Outline and pins
+----------------
+
+The LEF macro is of class BLOCK, 261.36 x 130.68 um, with its origin at the lower left
+corner. Signal pins sit on the die edge, on M4 on the west and east edges and on M5 on the
+north edge. No pin is on the south edge. The west and east pins lie in the band above the
+macro row, so the pixel buses cross no macro inside. Positions in r1 (um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - direction
+     - edge
+     - layer
+     - span
+   * - ``s_pix_data[23:0]``, ``s_pix_valid``, ``s_pix_sof``, ``s_pix_eol``
+     - in
+     - west
+     - M4
+     - y 89.95 to 122.33
+   * - ``s_pix_ready``
+     - out
+     - west
+     - M4
+     - y 115.58
+   * - ``m_pix_data[71:0]``, ``m_pix_valid``, ``m_pix_sof``, ``m_pix_eol``
+     - out
+     - east
+     - M4
+     - y 113.28 to 126.36
+   * - ``m_pix_ready``
+     - in
+     - east
+     - M4
+     - y 113.18
+   * - ``core_clk``, ``cfg_clk``
+     - in
+     - north
+     - M5
+     - x 133.63 and 127.68
+   * - ``s_axi_*``
+     - in and out
+     - north
+     - M5
+     - x 6.1 to 101.6 (most within 74.7 to 101.6)
+   * - ``core_rst_n``, ``cfg_rst_n``, ``test_mode``
+     - in
+     - north
+     - M5
+     - x 79.68 to 79.99
+   * - ``scan_en``, ``scan_in[7:0]``
+     - in
+     - north
+     - M5
+     - x 256.32 to 259.32
+   * - ``scan_out[7:0]``
+     - out
+     - north
+     - M5
+     - x 5.28 to 83.83
+   * - ``VDD``, ``VSS``
+     - supply
+     - inside
+     - M9
+     - straps (see `Supply`_)
+
+The pin placer sets the exact positions in each run, so the LEF of the release is the one to
+use for the top-level routing.
+
+Halo and keep-outs
+------------------
+
+The LEF obstructs every layer from M1 to M9 over the whole outline, so nothing at the top may
+be placed or routed over the block. The writer leaves the lowest 0.95 um of the outline out
+of the obstruction, and we treat that strip as blocked too. The block's own rows stop 4.32 um
+inside the die edge on every side (the core margin), so a neighbour's rows may abut the
+outline and the block needs no halo at the top. The west edge abuts the lens-shading stage,
+whose outputs must meet the ``s_pix_*`` pins at their positions on M4. The east edge faces
+colour correction across a routing channel.
+
+Inside the block, rows are cut 1.08 um around each macro and each macro pin channel carries a
+partial placement blockage. These are internal and ask nothing of the integrator.
+
+Supply
+------
+
+VDD and VSS are pins on the block's M9 straps, 1.6 um wide, which run north to south across
+the core (y = 4.31 to 126.37 um). The LEF gives every strap. The grid below them is derived
+in the specification (Power grid). In r1 there were twelve straps of each net, 21.6 um
+apart, with VDD centres at x = 15.32 + 21.6k um and VSS centres at x = 13.32 + 21.6k um
+(k = 0 to 11). The rebuilt grid has more of them.
+
+The static drop figure assumes an ideal source on every M9 strap in two rows, at the point
+nearest y = 30 um and y = 90 um where the strap meets an M8 strap of its net. These points
+stand in the ``[power]`` table of the sign-off configuration (24 for each net in r1). The top
+grid must land on every strap at or near both rows. The drop that the top's own grid adds
+between its pads and those points comes on top of the block's, so the block's limit of 2%
+per rail is its own share of the chip budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - drop at SS (0.63 V)
+     - worst point
+     - limit
+     - run
+   * - VDD
+     - 4.9% (30.9 mV)
+     - ``u_row_pair.u_ram`` (x = 12.7 um)
+     - 2%
+     - r1, estimate
+   * - VSS
+     - 8.4% (52.7 mV)
+     - ``u_fwd_l1_y.u_ram`` (x = 12.7 um)
+     - 2%
+     - r1, estimate
+   * - VDD
+     -
+     -
+     - 2%
+     - closing run
+   * - VSS
+     -
+     -
+     - 2%
+     - closing run
+
+Both rails missed the limit in r1, at the west macros, whose M4 rails the r1 grid reached
+through thin M5 straps only. The drop rests on the workload's power at SS, 115.1 mW in r1
+with 90.0 mW in the macros, of which the stated 3 mW per 256x64 and 5 mW per 256x128 are
+part.
+
+Clocks
+------
+
+``core_clk`` runs at 1.06 GHz (943.4 ps). ``cfg_clk`` runs at 530 MHz and is ``core_clk``
+divided by 2 upstream, with each rising edge of ``cfg_clk`` on a rising edge of ``core_clk``.
+The divider may start on either ``core_clk`` edge. The SDC times every path between the
+domains over one ``core_clk`` period whichever edge ``cfg_clk`` follows, and the core acts
+once on each strobe from a cfg flop, which lasts two core cycles. Both pins sit 6 um apart
+at the centre of the north edge, and each drives its own tree from there.
+
+No synchronizer sits between the two domains. The functional SDC sets no clock group, so
+paths between them are timed inside the block as synchronous, with both clocks starting from
+their pins at the same instant. The phase at the boundary must therefore be zero: the rising
+edges of the two clocks must reach the ``core_clk`` and ``cfg_clk`` pins together, within
+the window below. An offset between the pins adds to one direction of the paths between the
+domains and takes from the other. The Liberty model does not contain those internal paths,
+so top-level timing will not see such an offset, and the divider's output must be balanced
+against ``core_clk`` at the pins by construction. The worst register-to-register paths
+between the domains set the window, measured in r1 with the functional SDC and extracted
+parasitics (OpenSTA on ``final.odb`` and ``dmdn.spef``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - check
+     - slack (ps)
+     - limits ``cfg_clk`` at its pin
+   * - ``u_core_rst_sync.stage2_q_reg`` to ``s_axi_rdata[8]_reg``
+     - setup at SS, core_clk to cfg_clk
+     - +41.8
+     - at most 41.8 ps early
+   * - ``clear_mask[2]_reg`` to ``status_error[2]_reg``
+     - hold at FF, cfg_clk to core_clk
+     - +23.5
+     - at most 23.5 ps early
+   * - ``status_frames_done[1]_reg`` to ``s_axi_rdata[17]_reg``
+     - hold at FF, core_clk to cfg_clk
+     - +115.6
+     - at most 115.6 ps late
+   * - ``u_cfg_rst_sync.stage2_q_reg`` to ``u_pix_in.row[11]_reg``
+     - setup at SS, cfg_clk to core_clk
+     - +275.8
+     - at most 275.8 ps late
+
+So in r1 the rising edge of ``cfg_clk`` may reach its pin from 23.5 ps before to 115.6 ps
+after that of ``core_clk``, beyond the uncertainty already in the SDC. These slacks are
+estimates and are measured again on the closing database.
+
+In scan shift the tester drives both pins at 100 MHz with aligned edges.
+
+Insertion delay
+---------------
+
+The insertion delay runs from the clock pin to every register and macro clock pin, with
+extracted parasitics, and must stay at most 350 ps at SS so that the block balances with its
+pixel neighbours on the same root. ``make insertion-delay`` measures it per clock and corner
+on the final database (``reports/insertion_delay.txt``), and the r1 figures below come from
+``make check-clock``, which measures SS only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - pins
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+     - skew (ps)
+     - run
+   * - ``core_clk``
+     - SS
+     - 12,906
+     - 268.2
+     - 295.1
+     - 346.3
+     - 78.1
+     - r1
+   * - ``core_clk``
+     - TT
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``core_clk``
+     - FF
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``cfg_clk``
+     - SS
+     - 286
+     - 171.9
+     - 181.2
+     - 185.6
+     - 13.7
+     - r1
+   * - ``cfg_clk``
+     - TT
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``cfg_clk``
+     - FF
+     -
+     -
+     -
+     -
+     -
+     -
+
+The port budgets below count from the mean clock arrival at the block's registers, as the
+sign-off command measures it (midway between early and late arrival). In r1 that mean was
+273.2 ps for ``core_clk`` and 167.8 ps for ``cfg_clk`` at SS, 209.8 and 125.6 ps at TT, and
+177.0 and 104.1 ps at FF. The root should therefore reach the neighbours' port registers at
+the same mean arrival. The registers at the ports lie within 42.4 ps of the mean for
+``core_clk`` and 9.2 ps for ``cfg_clk`` at SS (r1).
+
+Port budgets
+------------
+
+The functional SDC (``constraints/dmdn_func.sdc``) gives each port the time outside the
+block, from the mean clock arrival. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and
+every output drives 10 fF. The setup uncertainty is 28 ps and the hold uncertainty 8 ps, with
+5% on-chip variation on cells and wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside the block, max (ps)
+     - min (ps)
+   * - ``s_pix_valid``, ``s_pix_data``, ``s_pix_sof``, ``s_pix_eol`` (in)
+     - core_clk
+     - 380
+     - 0
+   * - ``s_pix_ready`` (out)
+     - core_clk
+     - 380
+     - 0
+   * - ``m_pix_valid``, ``m_pix_data``, ``m_pix_sof``, ``m_pix_eol`` (out)
+     - core_clk
+     - 425
+     - 0
+   * - ``m_pix_ready`` (in)
+     - core_clk
+     - 425
+     - 0
+   * - ``s_axi_*`` (in and out)
+     - cfg_clk
+     - 940
+     - 0
+   * - ``scan_in``, ``scan_out``
+     - core_clk
+     - 283 (30% of the period)
+     - 0
+   * - ``core_rst_n``, ``cfg_rst_n``
+     - own clock
+     - 943.4 from the pin to the first synchronizer stage, no hold check
+     -
+
+``test_mode`` and ``scan_en`` are held at 0 in this mode.
+
+The SDC view (``dmdn.sdc``) is this SDC as OpenSTA writes it for the final database, with
+every port delay referred to a register clock pin at the mean arrival. The Liberty views are
+timing models of the routed block at SS, TT and FF, each written in a session of its own from
+the final database with its extracted parasitics and the functional SDC. They hold, for every
+port, its capacitance, the setup and hold of each input against its clock pin and the
+clock-to-output of each output, with the insertion delay inside them. Each clock pin also
+carries its shortest and longest tree path (min and max clock tree path), and each reset pin
+a setup arc from its one-period bound with no hold arc. Inputs switch ideally while the model
+is written, so the integrator's own driver applies. ``make abstract-compare`` holds the
+abstract's port figures against the block's own timing at SS and FF. The model holds no internal path, so the
+paths between ``core_clk`` and ``cfg_clk`` are not in it.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each passes a two-stage
+synchronizer in its own domain, so assertion and release both reach the logic on a clock
+edge, two cycles of that domain's clock after the pin changes. The wire from each pin to its
+first synchronizer stage is bounded to one core period (943.4 ps) in the SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum length
+     - clears
+   * - ``core_rst_n``
+     - core_clk
+     - 4 core_clk cycles (3.77 ns)
+     - pipeline, buffers, sequencer, shadow sets, STATUS and ERROR, and the frame in flight
+   * - ``cfg_rst_n``
+     - cfg_clk
+     - 4 cfg_clk cycles (7.55 ns)
+     - the cfg registers, with AXI ready and valid held low
+
+The two resets need no order. Either may be asserted alone or with the other, and released
+in either order. ``s_pix_ready`` stays low while either domain is in reset and rises only
+when both are out. The behaviour at the ports around a reset, and in its first cycle after
+release, is in the interface notes (:doc:`interface`).
+
+In scan shift, ``test_mode`` takes both resets past their synchronizers to the flops' reset
+logic, and the tester holds them static while it shifts.
+
+Scan
+----
+
+Full scan uses eight chains stitched by location, from ``scan_in[k]`` to ``scan_out[k]``. The
+four synchronizer flops of the two resets are the only flops outside them. A lockup latch
+sits wherever a chain passes from one clock tree to the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+     - SDC
+   * - functional
+     - 0
+     - 0
+     - 1.06 GHz and 530 MHz
+     - ``constraints/dmdn_func.sdc``
+   * - shift
+     - 1
+     - 1
+     - both 100 MHz, edges aligned
+     - ``constraints/dmdn_shift.sdc``
+
+In shift mode every port has 3 ns (30% of the 10 ns period) outside the block each way.
+``scan_en`` also opens every clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - scan flops
+     - lockup latches
+   * - 0
+     - 1,646
+     - 1
+   * - 1, 2, 3, 5, 6, 7
+     - 1,647 each
+     - 0
+   * - 4
+     - 1,646
+     - 0
+
+The lengths are those of r1 (13,174 scan flops). In r1 ``make sim-scan-shift`` shifted 400
+bits through each chain of the final netlist with no mismatch.
+
+Views and make targets
+----------------------
+
+Every view is built from the final database by ``make`` in a checkout of the release, with
+``BUILD`` naming the build folder (``build/dmdn`` by default).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - file under ``$BUILD``
+     - contents
+   * - ``make lef``
+     - ``views/dmdn.lef``
+     - outline, pins and obstructions (abstract)
+   * - ``make liberty``
+     - ``views/dmdn_ss.lib``, ``views/dmdn_tt.lib``, ``views/dmdn_ff.lib``
+     - timing model per corner
+   * - ``make netlist``
+     - ``views/dmdn.v``
+     - gate-level netlist with scan
+   * - ``make spef``
+     - ``views/dmdn.spef``
+     - parasitics extracted from the final layout
+   * - ``make sdc``
+     - ``views/dmdn.sdc``
+     - functional constraints as written for the final database
+   * - ``make gds``
+     - ``final.gds``
+     - layout
+   * - ``make views``
+     - all of the above
+     -
+
+``make lef``, ``make netlist``, ``make spef`` and ``make sdc`` come from one session and are
+built together.
+
+Estimates
+---------
+
+The SRAM views are typical only. The flow and sign-off derate them by 10% each way, and every
+figure that rests on them is an estimate:
+
+- setup and hold slack, port timing and the Liberty models, wherever a path meets a macro
+- insertion delay and skew, since the macro clock pins load the tree
+- power and static drop, since the macros' power is their stated figure and not a model

@@ -1,0 +1,158 @@
+Own checks: floorplan and scan rules on bad inputs
+==================================================
+
+``scripts/check_floorplan.tcl`` holds a placed database and the flow's settings to the
+floorplan and scan rules: utilization on the fixed die, keep-outs, pin sides, macro
+orientation, scan chains and routing layers. It used to carry its own fault planter
+(``CHECK_FAULT``), which ``scripts/check_selftest.sh floorplan`` drove. The planter is gone,
+and this record keeps the evidence instead: each item failed once on a bad input, and the
+check passed on the good one.
+
+The check ran from the working tree on commit 62b4885, against the r1 databases in
+``build/dmdn`` (read only), with::
+
+    CHECK_DB=<database> openroad -no_init -exit -threads 3 scripts/check_floorplan.tcl
+
+``CHECK_FLOW`` points the settings part at another copy of ``flow/``. The bad databases were
+written by a short OpenROAD session that read ``place.odb`` (``final.odb`` for the routed
+wire), made the one change listed and wrote a copy under ``build/h_docs/bad``.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - before
+     - after
+   * - lines
+     - 976
+     - 467
+   * - items
+     - 21 on a placed database, 22 routed
+     - 6
+   * - fault planter
+     - six faults built in
+     - none, this record
+   * - run time on r1 ``place.odb``
+     - 8 s
+     - 8 s
+
+The six items keep every rule that CI must hold. The old items fold in as follows:
+
+- utilization: the old ``die_aspect``, ``core_margin`` and ``utilization``. The die must
+  be the fixed 261.36 x 130.68 um with a 4.32 um margin on every side. Utilization must lie
+  within 53% +/- 3 points on an unrouted database, and a routed one reports its figure.
+- macro_orient: the old ``macro_count``, ``pin_channels`` and ``macro_orient``. Thirteen
+  macros in R0 or MY, each with its pin edge facing a channel of at least 10 um, and facing
+  either a macro across a shared channel or the cells on its own nets.
+- keepouts: a placement blockage over every pin channel, and no cell within the flow's macro
+  halo (1.08 um) of a macro, which the old check did not look at.
+- pin_sides: the old ``pin_sides`` and ``pin_band``.
+- routing_layers: the old ``pin_layers``, ``supply_pins``, ``layer_settings`` and
+  ``signal_wires``.
+- scan_chains: the old ``scan_chains``, ``chain_lengths``, ``full_scan``, ``chain_sync`` and
+  ``lockup_latches``.
+
+``macro_masters``, ``macro_order``, ``macro_south`` and ``band_clear`` were dropped. They are
+not among the floorplan and scan rules that CI holds, and the floorplan script places each
+macro by name. Two macros swapped out of data-flow order still fail ``macro_orient``, since
+each pin edge then meets the back of a neighbour (below). A macro moved north in its column
+is no longer caught.
+
+Good inputs
+-----------
+
+On r1 ``place.odb``::
+
+    PASS  utilization    53.9% (59682 cells, 9438.9 um2 over 17499.4 um2 of core less macros), die 261.36 x 130.68 um, margins 4.32/4.32/4.32/4.32 um; 53.0 +/- 3.0% before the tree
+    PASS  macro_orient   13 macros in R0 or MY, each facing its own cells or a facing macro across a channel of at least 10.0 um
+    PASS  keepouts       13 macro pin edges face a channel under a blockage, no cell within 1.08 um of a macro
+    PASS  pin_sides      224 signal pins, s_pix_* west and m_pix_* east above the macro row at 88.8 um, others north
+    PASS  routing_layers 8 flow settings, signal pins on M7 or below, supply pins on M9
+    PASS  scan_chains    8 chains of 1646 to 1647 flops, 1 clock changes behind lockup latches, only the reset synchronizers unscanned
+    check_floorplan: PASS (6 items)
+
+On r1 ``final.odb`` (routed, 33 s), utilization is reported rather than held::
+
+    PASS  utilization    58.3% (65752 cells, 10208.4 um2 over 17499.4 um2 of core less macros), die 261.36 x 130.68 um, margins 4.32/4.32/4.32/4.32 um; routed, so the figure is reported only
+    PASS  routing_layers 8 flow settings, signal pins and 67027 routed nets on M7 or below, supply pins on M9
+    check_floorplan: PASS (6 items)
+
+Bad inputs
+----------
+
+Every run below exited with status 1. Lines are cut after the first names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - bad input
+     - FAIL line
+   * - utilization
+     - every ``SDFHx1_ASAP7_75t_L`` (13,059) swapped for ``SDFHx4_ASAP7_75t_L``
+     - ``FAIL  utilization    60.5% (59682 cells, 10581.3 um2 over 17499.4 um2 of core less
+       macros) ...; 53.0 +/- 3.0% before the tree``
+   * - utilization
+     - die widened by 2.16 um on the east
+     - ``FAIL  utilization    53.9% ... die 263.52 x 130.68 um, margins 4.32/4.32/6.48/4.32 um``
+   * - keepouts
+     - every placement blockage removed
+     - ``FAIL  keepouts       channels without a blockage: {u_fwd_l1_y.u_ram.u_ram E}
+       {u_row_pair.u_ram.u_ram E} ...``
+   * - keepouts
+     - ``scan_out_buffer_0`` moved 0.27 um east of ``u_fwd_l2.u_ram.u_ram``
+     - ``FAIL  keepouts       channels without a blockage: ; cells in a halo:
+       {scan_out_buffer_0 at u_fwd_l2.u_ram.u_ram} ...``
+   * - pin_sides
+     - ``s_pix_valid`` moved to the centre of the north edge
+     - ``FAIL  pin_sides      expected s_pix_* west and m_pix_* east above the macros, others
+       north: {s_pix_valid N at y 130.656}``
+   * - macro_orient
+     - ``u_fwd_l2.u_ram.u_ram`` mirrored in place (R0 to MY)
+     - ``FAIL  macro_orient   u_fwd_l2.u_ram.u_ram pins E into 0.00 um``
+   * - macro_orient
+     - delay-line banks 1 and 2 swapped in place
+     - ``FAIL  macro_orient   u_delay.u_bank2.u_ram pins E into 0.00 um; u_delay.u_bank1.u_ram
+       pins W into 0.00 um``
+   * - scan_chains
+     - SI of the 100th scan flop disconnected
+     - ``FAIL  scan_chains    chain 5 stops after 839 flops at 0 sinks; 808 scan flops outside
+       the chains ...``
+   * - scan_chains
+     - lockup latch ``scan_lockup_0_0`` taken out of chain 0, its sink moved to its input net
+     - ``FAIL  scan_chains    chain 0 passes from cfg_clk to core_clk without a lockup latch at
+       u_inv_l2.pair_total\[0\]\[20\]_reg``
+   * - routing_layers
+     - ``m_pix_valid`` pin moved from M4 to M8
+     - ``FAIL  routing_layers above M7 or unread (8 settings): {pin m_pix_valid on M8}``
+   * - routing_layers
+     - ``final.odb`` with the wire of ``m_pix_valid`` replaced by one M8 segment
+     - ``FAIL  routing_layers above M7 or unread (8 settings): {net m_pix_valid on M8}``
+   * - routing_layers
+     - ``CHECK_FLOW`` on a copy of ``flow/`` with ``signal_layers M2-M8``
+     - ``FAIL  routing_layers above M7 or unread (8 settings): {'-signal $signal_layers' =
+       M2-M8 in route.tcl} {'-signal $::signal_layers' = M2-M8 in settings.tcl}``
+   * - routing_layers
+     - ``CHECK_FLOW`` on a copy with ``-signal $route_layers``, a variable that settings do
+       not set
+     - ``FAIL  routing_layers above M7 or unread (8 settings): {unread '-signal $route_layers'
+       in route.tcl}``
+   * - crash
+     - ``CHECK_DB`` naming a missing file
+     - ``FAIL  crash          no database at build/h_docs/bad/none.odb``
+
+Some inputs also tripped a second item, as they should: the larger flops reach into macro
+halos (keepouts), the wider die leaves the east pins off the die edge (pin_sides), and the
+mirrored or swapped macros leave their new pin edges without a blockage (keepouts).
+
+Not checked here: a reset synchronizer stage turned into a scan flop. The scan_chains item
+tests for it by name, but no bad input was made for it.
+
+Self-test script
+----------------
+
+``scripts/check_selftest.sh`` no longer has a ``floorplan`` case, since the planter it drove
+is gone. Its clock, scan shift and four-state cases are unchanged.
