@@ -24,7 +24,7 @@ COMMON := flow/settings.tcl flow/checks.tcl flow/report.tcl
 .PHONY: all kit synth floorplan pdn scan place cts route eco finish gds views \
         lef liberty netlist spef sdc ci-place early clean FORCE ci signoff picture \
         check-floorplan check-clock check-clock-cts sim-four-state sim-scan-shift \
-        sim-scan-shift-scan check-selftest
+        sim-scan-shift-scan check-selftest check-grid-drc
 
 all: finish
 
@@ -154,6 +154,19 @@ early: place
 # SLVT share, the scan shift and the four-state run.
 check-floorplan: place
 	CHECK_DB=$(BUILD)/place.odb $(OPENROAD) -threads 4 scripts/check_floorplan.tcl
+# The grid's DRC is judged at the grid stage, on the grid, taps and macros
+# alone, before hours of routing.
+GRID_CHECK := $(BUILD)/grid_check
+check-grid-drc: $(BUILD)/pdn.odb
+	@mkdir -p $(GRID_CHECK)
+	GRID_DB=$< OUT=$(GRID_CHECK) $(OPENROAD) scripts/grid_layout.tcl > $(GRID_CHECK)/layout.log 2>&1 \
+	  || { tail -20 $(GRID_CHECK)/layout.log; exit 1; }
+	klayout -zz -rd design=$(DESIGN) -rd def=$(GRID_CHECK)/grid.def -rd kit=$(FLOW_KIT) \
+	  -rd out=$(GRID_CHECK)/grid.gds -r flow/gds.py > $(GRID_CHECK)/gds.log 2>&1 \
+	  || { tail -20 $(GRID_CHECK)/gds.log; exit 1; }
+	sed -e 's|^odb = .*|odb = "$(GRID_CHECK)/grid.odb"|' -e 's|^gds = .*|gds = "$(GRID_CHECK)/grid.gds"|' \
+	  signoff/$(DESIGN).toml > $(GRID_CHECK)/grid.toml
+	signoff run $(GRID_CHECK)/grid.toml --only drc --out $(GRID_CHECK)/signoff
 check-clock-cts: cts
 	CHECK_DB=$(BUILD)/cts.odb $(OPENROAD) -threads 4 scripts/check_clock.tcl
 check-clock: $(VIEWS)/$(DESIGN).spef

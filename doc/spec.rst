@@ -524,10 +524,37 @@ peaks at 2.25, since the two kinds of pass never overlap.
      - 3
      - 2
 
-``SHRINK_LANES`` in ``dmdn_pkg`` sets the lane count. Both counts were synthesized with the
-rest of the RTL unchanged (run p2 in ``runs/``): 60,781 cells with four lanes and 57,785 with
-three. Three lanes come nearer the planned 50,000 placed cells and still carry two pixels a
-cycle, so the block is built with three. ID[7:0] reads the count.
+``SHRINK_LANES`` in ``dmdn_pkg`` sets the lane count, and ID[7:0] reads it. Both counts were
+synthesized with the rest of the RTL unchanged (run p2 in ``runs/``): 60,781 cells with four
+lanes and 57,785 with three. Three lanes carry two pixels a cycle as four do and come nearer
+the requirements' estimate, so the block is built with ``SHRINK_LANES`` = 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell count (taps and fill excluded)
+     - cells
+     - source
+   * - requirements' estimate
+     - about 50,000 placed
+     -
+   * - synthesized, three lanes
+     - 57,228
+     - r1, synthesis (RTL at freeze)
+   * - placed, before the clock tree
+     - 59,682
+     - r1, placement summary
+   * - routed
+     - 65,752
+     - r1, sign-off placement check
+
+The block places about 20% more cells than estimated. The first netlist came near the
+estimate (p1: 50,256 cells with three lanes), but it predates both the pipelining of the long
+paths that p1 found and the flow's own synthesis script, which together gave 57,785 cells in
+p2. Of the 13,178 flops, 13,174 are scanned. In r1 the scan stage added 577 cells net (the scan
+enable tree, the scan-out buffers and one lockup latch), and placement with its electrical
+repair added 1,877 more. No logic was added or removed to meet the estimate. The lane count is the
+only size choice, and the figure above is what three lanes need at 1.06 GHz.
 
 Frames
 ------
@@ -616,36 +643,381 @@ each shrink lane, RGB) and one per register bank with a common enable, all from
 belong to the register tree. Insertion delay must stay at most 350 ps at SS to every register
 and macro clock pin, so that the block balances with its neighbours on the same root.
 
+Clock tree
+~~~~~~~~~~
+
+Both clock ports enter at the middle of the north edge (core_clk at x = 133.6 um). Every clock
+gate is placed in the band, within about 70 um of the ports, and each gated branch spreads over
+its engine's region down to the macro row. The farthest clock pins are registers in the south
+corners and the clock pins of the outer macros, about 250 um from the root along the wires.
+
+The tree has three parts:
+
+- The trunk runs from the root buffer (BUFx24 SLVT) at the port to the clock gates and to the
+  few registers on the free clock. The gates are ICGx3 SLVT, which take half the delay of the
+  ICGx1 RVT that synthesis puts in.
+- Each gate drives an H-tree of SLVT buffers at most 100 um apart. The global router keeps
+  every clock net that drives only buffers and gates on M5 to M7, so trunk and branches are
+  estimated with the resistance and capacitance of M5 and M6 (about 16 ohm and 0.17 fF per um).
+- The leaves are BUFx12 SLVT buffers, each driving at most 20 sinks whose box measures at most
+  30 um in width plus height. They are routed on M2 and M3 like any short net.
+
+Leaf size
+^^^^^^^^^
+
+Every register and macro clock pin must see at most 60 ps at TT. At a clock pin the transition
+is about the leaf buffer's own transition plus 2.9 times the Elmore delay of the leaf wire to
+that pin. That fits the worst leaf of r1, whose buffer gave 33 ps, whose wire added 51 ps of
+delay and whose far pin saw 182 ps. A BUFx12 driving 20 fF gives 20 ps at TT, so the leaf
+wire may add at most (60 - 20) / 2.9 = 14 ps, and we size the leaves for 10 ps.
+
+For n sinks of 0.5 fF in a box of width plus height d, the leaf wire is about
+0.375 d sqrt(n) + d / 4 long, and the far pin lies about 0.65 d from the buffer along it. The
+routed M2 and M3 leaves of r1 had 40 ohm and 0.165 fF per um. The Elmore delay to the far pin
+is then about 40 x 0.65 d x C / 2, with C the sinks and the wire together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - d (um)
+     - wire (um)
+     - load (fF)
+     - Elmore (ps)
+     - transition at TT (ps)
+   * - 30
+     - 80
+     - 184
+     - 45
+     - 47
+     - 157
+   * - 30
+     - 40
+     - 92
+     - 30
+     - 16
+     - 66
+   * - 30
+     - 30
+     - 69
+     - 26
+     - 10
+     - 50
+   * - 20
+     - 40
+     - 77
+     - 23
+     - 12
+     - 54
+   * - 20
+     - 30
+     - 58
+     - 20
+     - 8
+     - 42
+
+The first row is r1's cluster limit. We take 20 sinks within 30 um, which leaves room for
+wires that route 30% longer than the estimate. The tree builder clusters only branches of
+about 200 sinks or more, so the bottom nets of smaller branches are split after the build into
+parts that meet the same rule, each part with a copy of its buffer at the same level.
+
+The tree's transition target is the same bar. The SDC sets it on the clock paths at 60 ps at
+TT, and at 85 ps at SS and FF and in the flow, which times every corner at once. The buffer's
+share of a transition grows by 1.41 from TT to SS, so a tree that meets 60 ps at TT meets
+85 ps at SS.
+
+Insertion delay
+^^^^^^^^^^^^^^^
+
+The farthest register lies in a south corner, about 70 um of trunk and 170 um of branch from
+the root. Its budget at SS, with stage delays as the flow estimates them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - stages
+     - delay (ps)
+   * - port and root buffer
+     - input driver, BUFx24
+     - 70
+   * - trunk to the gate, 70 um on M5 and M6
+     - BUFx24, BUFx12
+     - 75
+   * - clock gate
+     - ICGx3 SLVT
+     - 20
+   * - branch, 170 um on M5 and M6
+     - two levels, BUFx24
+     - 85
+   * - leaf
+     - BUFx12 with 20 fF, 8 ps of wire
+     - 40
+   * - total
+     -
+     - 290
+
+The tree builder then delays the shallower branches ahead of their gates to meet the deepest
+one, so the latest pins come later than this path. The macro clock pins hang on a buffer of
+their own beside the nearest leaf, so they see a leaf's delay without its wire. The cap of
+350 ps must hold on the routed wires, and the tree is built for at most 330 ps in the flow's
+estimate.
+
 Floorplan
 ---------
 
-The die is a 2:1 rectangle and the core is the die less a uniform margin. Utilization is
-standard-cell area after scan insertion, taps excluded, over core area less macro area, and
-starts at 53%. The macros take 13,343 um2: seven 256x64 at 16.72 x 42 um and six 256x128 at
-16.72 x 84 um. The core size is computed
-by the floorplan script from the synthesized area, so the figure below is the current one:
+The die is a 2:1 rectangle and the core is the die less a margin m = 4.32 um on every side,
+two steps of the 2.16 um grid that rows and M4 share. Utilization is standard-cell area
+after scan insertion, taps excluded, over core area less macro area, and starts at 53%. The
+macros take 13,342.6 um2: seven 256x64 at 16.72 x 42 um and six 256x128 at 16.72 x 84 um.
 
-- cell area after scan: see the run table in ``runs/``
-- core: width 2h, height h, with h from (cell area / 0.53 + macro area) = 2h^2
+The die was sized once, at RTL freeze, and is fixed from then on. With h the core height the
+core is (2h + 2m) by h, so a start at 53% needs::
+
+    2h^2 + 2mh = macro area + cell area after scan / 0.53
+
+The netlist at freeze has 8,246.2 um2 of cells, and scan swaps its 13,174 flops for scan
+flops 0.0729 um2 larger, which gives 9,206.6 um2. Then h = 121.78 um, rounded up to 452 rows of
+0.27 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - die
+     - 261.36 x 130.68 um (34,154.5 um2)
+   * - core
+     - 252.72 x 122.04 um (30,841.9 um2)
+   * - core less macros
+     - 17,499.4 um2
+   * - cell area after scan
+     - 9,206.6 um2
+   * - utilization at the floorplan
+     - 52.6%
+
+These figures come from the floorplan report of run r1 (commit 5569d37). The floorplan script
+now takes the die as given and reports the utilization measured on it. Repair at placement
+and the clock tree add cells, so the same ratio reads 53.9% after placement and 58.3% routed
+in r1. The project's floorplan check holds a placed database to 53% within 3 points and
+reports the routed figure.
 
 All thirteen macros stand in one row flush with the south core edge, in data-flow order from
 west to east: row buffer over forward level 1 Y, forward level 1 C1 over C2, forward level 2,
 delay-line banks 0 to 3, inverse level 2, inverse level 1 Y over C1, inverse level 1 C2.
-Each 256x64 pair makes a column 84.5 um tall, about as tall as a 256x128. The two macros of a
+Each 256x64 pair makes a column 84.48 um tall, about as tall as a 256x128. The two macros of a
 pair stand 0.48 um apart, since the upper macro's lowest pin (``rd_out[0]``, 48 nm above its
 edge) broke M4 spacing to the lower macro's obstruction when they abutted. Every macro is mirrored so
 that its pin edge faces its own engine, and columns that face each other share a channel of at
 least 10 um.
+
+A channel opens wherever a pin edge faces a gap, and the backs of two columns abut. The ten
+columns give six channels, which share the width that the columns leave, (252.72 - 10 x
+16.72) / 6 = 14.25 um, rounded down to the 0.054 um site grid. Each channel is then
+14.202 um wide, and 0.31 um stays free at the east core edge. Lower macros stand at
+y = 4.32 um and upper ones at 46.80 um, so the row ends at 88.80 um and leaves a band of
+37.56 um (at least 30 um) below the north core edge. Positions in r1, lower left corner of
+each column:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - macros
+     - x (um)
+     - orientation
+     - pins face
+   * - 1
+     - row buffer over forward level 1 Y
+     - 4.320
+     - MY
+     - east, channel shared with 2
+   * - 2
+     - forward level 1 C1 over C2
+     - 35.242
+     - R0
+     - west, channel shared with 1
+   * - 3
+     - forward level 2
+     - 66.164
+     - R0
+     - west, own channel
+   * - 4
+     - delay-line bank 0
+     - 82.884
+     - MY
+     - east, channel shared with 5
+   * - 5
+     - delay-line bank 1
+     - 113.806
+     - R0
+     - west, channel shared with 4
+   * - 6
+     - delay-line bank 2
+     - 130.526
+     - MY
+     - east, channel shared with 7
+   * - 7
+     - delay-line bank 3
+     - 161.448
+     - R0
+     - west, channel shared with 6
+   * - 8
+     - inverse level 2
+     - 178.168
+     - MY
+     - east, own channel
+   * - 9
+     - inverse level 1 Y over C1
+     - 209.090
+     - MY
+     - east, channel shared with 10
+   * - 10
+     - inverse level 1 C2
+     - 240.012
+     - R0
+     - west, channel shared with 9
+
+Rows are cut 1.08 um around every macro (the halo), with taps at the row ends. Each channel
+carries a partial placement blockage over the height of the row, which holds its density to
+70% and keeps it for the macro's own engine, the hold buffers at the macro inputs and the pin
+escapes rather than logic passing by.
 
 The band above the row is free of macros from the west pins to the east pins, so the pixel
 flow and the 72-bit output bus cross no macro. It also holds the AXI logic, the registers and
 the clock root. Bayer pins sit on the west edge and RGB pins on the east edge, both in the
 band. AXI, clocks, resets and test pins are on the north edge.
 
-Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh,
-with the block's supply pins on the M9 straps. The static drop must stay below 2% on each
+Signals use M1 to M7. The grid has M1 and M2 rails and straps on M5 to M9, with the block's
+supply pins on the M9 straps, and a grid of its own over every SRAM (see Power grid). The static drop must stay below 2% on each
 rail at SS with the workload's activity and the macros' stated power (3 mW per 256x64, 5 mW
 per 256x128).
+
+Power grid
+----------
+
+The grid is sized for the sign-off power of r1's workload at SS (0.63 V), so 2% leaves
+12.6 mV for each rail. Sign-off adds the stated SRAM figures to each macro's Liberty power
+(3.0 mW at the workload), which gives the following loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - power (mW)
+     - current per rail (mA)
+   * - one 256x64
+     - 6.0
+     - 9.5
+   * - one 256x128
+     - 8.0
+     - 12.7
+   * - thirteen SRAMs
+     - 90.0
+     - 143
+   * - block
+     - 115.1
+     - 183
+
+Every layer from M5 up carries straps of its own, and each via array joins two straps that
+cross. No via stack skips a layer, because the pad that a skipped layer gets takes the size
+of the strap above it (a 1.6 um pad on M6, where the deck allows 0.64 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - grid
+     - width (um)
+     - pitch per net (um)
+     - joined to
+   * - M1, M2
+     - core
+     - 0.018
+     - row rails
+     - M5 by stacked vias
+   * - M5
+     - core
+     - 0.12
+     - 5.4
+     - M6
+   * - M5
+     - SRAM
+     - 0.408
+     - 2.7
+     - every M4 rail of the SRAM, and M6
+   * - M6
+     - core
+     - 0.288
+     - 5.4
+     - M7 (cut pitch 0.078)
+   * - M7
+     - core
+     - 0.544
+     - 10.8
+     - M8 (cut pitch 0.078)
+   * - M8
+     - core
+     - 1.6
+     - 12.0
+     - M9 (cut pitch 0.114)
+   * - M9
+     - core, supply pins
+     - 1.6
+     - 5.4
+     - feed points
+
+The SRAM straps replace the core M5 straps over each macro and its halo, and stop 0.67 um
+short of its pin edge. Over a 256x64 there are six straps of each net, 1.6 mA each, and they
+meet its 54 rails of each net in 324 arrays of seven V4 cuts (2,268 cuts, against 330 to 440
+in r1). A 256x128 has five or six straps of each net (2.1 to 2.5 mA each) and 545 to 660
+arrays. The M8 pitch of 12 um puts one strap of each net 3 um from each feed row, so both
+rails see feed rows 60 um apart. Signals keep M2 to M7. The M7 straps take 10% of its
+tracks, and the SRAM straps 30% of M5 over the macros.
+
+The feed points are two rows on every M9 strap, at the same net's M8 strap nearest
+y = 30 um and 90 um (``[power]`` in the sign-off configuration), which gives 94 points for
+each net and 1.9 mA each on average.
+
+The expected drop is worked out for the densest column, the west 256x64 pair (19 mA over
+16.72 x 84.5 um, 13.4 uA/um2), with sheet resistance per square from the kit's figures
+(M4 0.487, M5 0.463, M6 0.380, M7 to M9 0.401) and per cut (V4 and V5 11.8, V6 and V7 8.2,
+V8 6.3 ohm). Each strap is loaded evenly along its length and fed at the straps that it
+crosses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - span (um)
+     - drop (mV)
+   * - M9 and M7 in parallel (1.16 ohm/sq), between the feed rows
+     - 60
+     - 7.0
+   * - M4 rail between SRAM straps
+     - 2.7
+     - 0.05
+   * - SRAM M5 strap between M6 straps
+     - 5.4
+     - 0.15
+   * - M6 strap between M7 straps
+     - 10.8
+     - 1.4
+   * - M7 strap between M8 straps
+     - 12.0
+     - 1.9
+   * - V4 to V8 arrays
+     -
+     - 0.7
+   * - total
+     -
+     - 11.2 (1.8%)
+
+The figure is an upper bound, since M8 also spreads the column's current into the lighter
+channels on either side. Below the lower feed row (23 to 29 um to the core edge) the M9
+term is 6.4 mV in place of 7.0. The grid, built on r1's routed cells and analysed with r1's
+sign-off power and these feed points, drops 1.40% on VDD and 1.56% on VSS (an estimate, since
+the SRAM views are typical only).
 
 Internal streams
 ----------------

@@ -24,15 +24,105 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# CLOCK GATES
+# The RTL's ICGx1 RVT took 44 ps at SS into the first buffer of its branch,
+# and every gated sink pays it. A stronger SLVT twin is swapped in before the
+# tree is built, so the tree balances with it.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+
 # TREE
-# Clock wires are estimated as M5, where they are routed, instead of the
-# platform's average of all layers. The tree builder finds no layout for the
-# dummy loads it picks from the second corner (CTS-0118), so it balances
-# without them.
+# The global router keeps every clock net that drives only buffers and gates
+# on the clock layers, so the trunk is built and timed with the RC of M5 and
+# M6. The leaves route on M2 and M3 and are sized for that in settings. The
+# tree builder finds no layout for the dummy loads it picks from the second
+# corner (CTS-0118), so it balances without them.
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layers $clock_trunk_layers
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  {*}$clock_clusters -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_buffer $clock_leaf_buffer {*}$clock_clusters -repair_clock_nets -dont_use_dummy_load
+
+# LEAF SPLIT
+# Gated branches of fewer than about 200 sinks get an H-tree without sink
+# clusters, whose bottom nets can span 100 um. Each leaf wider than the leaf
+# diameter is split by halves across its longer side, and every part but the
+# first gets a copy of the leaf buffer, fed from the same net, so that the
+# sinks keep their level.
+proc sink_groups {sinks} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {($width + $height <= $::clock_leaf_diameter && [llength $sinks] <= $::clock_leaf_sinks) || [llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]]] [sink_groups [lrange $sorted $half end]]]
+}
+
+proc centre {group} {
+  set x 0
+  set y 0
+  foreach sink $group {
+    set x [expr {$x + [lindex $sink 1]}]
+    set y [expr {$y + [lindex $sink 2]}]
+  }
+  return [list [expr {round($x / [llength $group])}] [expr {round($y / [llength $group])}]]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set ::clock_leaf_diameter [expr {$clock_leaf_diameter_um * $dbu}]
+set ::clock_leaf_sinks $clock_leaf_sinks
+set split_count 0
+set split_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set sinks {}
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+    if {![string match clkbuf* [[$iterm getInst] getName]]} {
+      set leaf 1
+    }
+  }
+  if {!$leaf} continue
+  set groups [sink_groups $sinks]
+  if {[llength $groups] < 2} continue
+  incr split_leaves
+  set feed [[$inst findITerm A] getNet]
+  $inst setLocation {*}[centre [lindex $groups 0]]
+  foreach group [lrange $groups 1 end] {
+    set buffer [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$split_count]
+    set part [odb::dbNet_create $block clknet_split_$split_count]
+    $part setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $part
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $part
+    }
+    $buffer setLocation {*}[centre $group]
+    $buffer setPlacementStatus PLACED
+    incr split_count
+  }
+}
+puts "cts: $split_leaves leaves wider than $clock_leaf_diameter_um um or over $clock_leaf_sinks sinks split with $split_count more buffers"
 
 proc leaf_nets {net} {
   set leaves {}
@@ -111,6 +201,10 @@ detailed_placement
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps
+
+# Hold buffers go on nets they may be too weak to drive, so electrical repair
+# follows them.
+repair_design
 detailed_placement
 optimize_mirroring
 check_placement
@@ -122,6 +216,8 @@ check_macros
 
 # REPORTS
 report_clock_latency -scenes ss > $reports/cts_latency_ss.rpt
+report_cts -out_file $reports/cts_tree.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
 report_clock_skew -setup -scenes ss > $reports/cts_skew_ss.rpt
 report_clock_skew -hold -scenes ff > $reports/cts_skew_ff.rpt
 write_path_reports cts

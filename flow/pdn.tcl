@@ -22,27 +22,34 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # STANDARD CELL GRID
-# Rails on M1 and M2, straps on M5 and M6, and an M8/M9 mesh whose M9 straps
-# are the block's supply pins. M7 holds only the vias of the stacks. The M8
-# straps sit between the M6 pairs, so the M5 to M8 stacks clear M6.
+# Every layer from M5 up has straps of its own, so each via array joins two
+# crossing straps and no via pad is drawn wider than its layer allows. The M9
+# straps are the block's supply pins, dense enough to carry the macro row's
+# current from two feed rows 60 um apart. The 12 um M8 pitch puts a strap of
+# each net 3 um from each row.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 9.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 4.68
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Stock via arrays break the deck's V6 and V8 spacing above M6.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Stock via arrays break the deck's V6 to V8 spacing.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM GRID
-# The M5 straps of the core grid cross every SRAM and land on its M4 rails.
+# Wide M5 straps over each SRAM land on every one of its M4 rails and replace
+# the core straps there. They stop short of the pin edge.
 define_pdn_grid -name sram -macro -cells $macro_masters -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid sram -layer M5 -width 0.408 -spacing 0.942 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 

@@ -27,6 +27,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps
+
+# Hold buffers went in on nets they may be too small to drive, so the
+# electrical repair runs again after them.
+repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 global_connect

@@ -242,54 +242,11 @@ close $report
 puts [exec cat $reports/scan_chains.txt]
 global_connect
 
-# SCAN ENABLE TREE
-# Repair left to itself strung 70 buffers in series on the 12,900 scan enable
-# pins, 2 ns from the port. The tree is built here instead, along the chain
-# order so each group is local, and kept out of later repair.
-proc buffer_level {loads master size prefix} {
-  set block [ord::get_db_block]
-  set inputs {}
-  set count 0
-  for {set first 0} {$first < [llength $loads]} {incr first $size} {
-    set group [lrange $loads $first [expr {$first + $size - 1}]]
-    set buffer [odb::dbInst_create $block $master ${prefix}_$count]
-    set net [odb::dbNet_create $block ${prefix}_$count]
-    [$buffer findITerm Y] connect $net
-    set x 0
-    set y 0
-    foreach load $group {
-      $load disconnect
-      $load connect $net
-      lassign [[$load getInst] getLocation] load_x load_y
-      incr x $load_x
-      incr y $load_y
-    }
-    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    lappend inputs [$buffer findITerm A]
-    incr count
-  }
-  return $inputs
-}
-
-set enable_pins [lmap flop $order {$flop findITerm SE}]
-set leaf_inputs [buffer_level $enable_pins [$db findMaster BUFx4_ASAP7_75t_$tag] 24 scan_enable_leaf]
-set trunk_inputs [buffer_level $leaf_inputs [$db findMaster BUFx12_ASAP7_75t_$tag] 16 scan_enable_trunk]
-foreach input $trunk_inputs {
-  $input connect $scan_enable
-}
-global_connect
-
-# The trunk buffers stay free, since repair buffers the port net ahead of
-# them and cannot do so before a load it may not touch. Supplies are joined
-# first because global_connect passes over dont_touch cells.
-foreach input $leaf_inputs {
-  [$input getInst] setDoNotTouch 1
-}
-foreach input [concat $leaf_inputs $trunk_inputs] {
-  [[[$input getInst] findITerm Y] getNet] setDoNotTouch 1
-}
-puts "scan: scan enable tree of [llength $trunk_inputs] trunk and [llength $leaf_inputs] leaf buffers"
+# SCAN ENABLE
+# Every SE pin stays on the scan_en port net. Its buffer tree is built at
+# placement, grouped by location on the final global placement, because the
+# chain order of this first placement makes groups that spread once the
+# cells move.
 
 # CHECKS
 check_supplies 0

@@ -73,6 +73,13 @@ set unscanned_flops {*stage1_q_reg *stage2_q_reg}
 set scan_chains     8
 set lockup_latch    DLLx1_ASAP7_75t_L
 
+# Scan enable tree, built at placement: master and loads per buffer, leaves
+# first, the last entry repeated until the root at the pin drives at most
+# its size. A leaf of 32 SE pins (1.05 fF each) and its wire is about 45 fF,
+# which a BUFx4 drives with 140 ps of slew at SS against the 320 ps limit.
+set scan_enable_levels {{BUFx4_ASAP7_75t_L 32} {BUFx12_ASAP7_75t_L 12}}
+set scan_enable_root   BUFx12_ASAP7_75t_L
+
 # ROUTING LAYERS
 set signal_layers M2-M7
 set clock_layers  M5-M7
@@ -82,14 +89,29 @@ set pin_layer_vertical   M5
 # PLACEMENT
 set place_density 0.72
 set tap_distance  25
+set port_buffer   BUFx4_ASAP7_75t_L
 
 # CLOCK TREE
-# In LVT the deepest core_clk sinks sat 390 ps from the pin at SS, and 322 ps
-# with SLVT buffers and clusters of 30 sinks within 80 um.
-set clock_buffers    {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
-set clock_root_buffer BUFx24_ASAP7_75t_SL
-set clock_clusters   {-sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 80 -distance_between_buffers 100}
-set hold_margin_ps    10
+# Leaves of at most 20 sinks within 30 um keep the Elmore delay of their M2
+# and M3 wire near 9 ps, so that a BUFx12 holds every clock pin under 60 ps
+# at TT. Trunk segments of 100 um are close to the fastest spacing of SLVT
+# buffers on M5.
+set clock_buffers      {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set clock_root_buffer  BUFx24_ASAP7_75t_SL
+set clock_leaf_buffer  BUFx12_ASAP7_75t_SL
+set clock_gate_cell    ICGx3_ASAP7_75t_SL
+set clock_leaf_sinks   20
+set clock_leaf_diameter_um 30
+set clock_clusters     [list -sink_clustering_enable -sink_clustering_size $clock_leaf_sinks \
+                          -sink_clustering_max_diameter $clock_leaf_diameter_um -distance_between_buffers 100]
+set clock_trunk_layers {M5 M6}
+
+# Hold repair at the tree and at global route keeps this margin. In r1 hold
+# fell by 41 ps from global route to extraction, where the capture pins sat
+# behind a leaf whose wire delay rose to 51 ps once routed. Leaves now keep
+# their wire delay under 10 ps, so 15 ps covers what is left of that and the
+# data wires.
+set hold_margin_ps     15
 
 # SESSION SETUP
 proc read_kit {vts} {

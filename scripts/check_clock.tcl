@@ -11,8 +11,11 @@ set sdc_file [option CHECK_SDC constraints/dmdn_func.sdc]
 set spef_file [option CHECK_SPEF ""]
 set kit [option CHECK_KIT build/kit]
 set rc_file [option CHECK_RC_TCL $kit/setRC.tcl]
-set clock_wire_layer [option CHECK_CLOCK_LAYER M5]
+set clock_wire_layers [option CHECK_CLOCK_LAYERS "M5 M6"]
+set leaf_wire_layers [option CHECK_LEAF_LAYERS "M2 M3"]
 set corner [option CHECK_CORNER SS]
+set slew_corner [option CHECK_SLEW_CORNER TT]
+set slew_max_ps [option CHECK_SLEW_MAX 60.0]
 set latency_max_ps [option CHECK_LATENCY_MAX 350.0]
 set slvt_max_pct [option CHECK_SLVT_MAX 25.0]
 set clock_names [option CHECK_CLOCKS "core_clk cfg_clk"]
@@ -45,19 +48,50 @@ proc physical_only {master} {
                 || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}]
 }
 
-# Late arrival of the rising clock edge at a pin, in picoseconds.
+# Late arrival of the rising clock edge at a pin at the check corner, in
+# picoseconds. The second word of a path's tag names its corner.
 proc arrival_ps {pin} {
   set best ""
   foreach vertex [$pin vertices] {
-    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
-    if {$path ne "NULL" && $path ne ""} {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [$path tag] 1] ne $::corner} {
+        continue
+      }
       set value [expr {[$path arrival] * 1e12}]
       if {$best eq "" || $value > $best} {
         set best $value
       }
     }
+    $paths finish
   }
   return $best
+}
+
+# Worst transition at a pin at the slew corner, rise or fall, in picoseconds.
+proc slew_ps {pin} {
+  set scene [list [sta::find_scene $::slew_corner]]
+  set worst ""
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set value [$vertex slew_scenes_string $edge $scene max 0 4]
+      if {![string is double -strict $value]} {
+        error "no $::slew_corner slew at [get_full_name $pin]"
+      }
+      if {$worst eq "" || $value > $worst} {
+        set worst $value
+      }
+    }
+  }
+  return $worst
+}
+
+proc clock_driver {pin} {
+  foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    return [get_full_name $other]
+  }
+  return "none"
 }
 
 # FAULTS
@@ -72,7 +106,7 @@ proc plant {fault} {
       set count 0
       foreach inst [$block getInsts] {
         set name [[$inst getMaster] getName]
-        if {[flavour $name] ne "SL" && ![physical_only [$inst getMaster]] && [incr count] % 3 == 0} {
+        if {[flavour $name] ne "SL" && ![physical_only [$inst getMaster]] && ![$inst isDoNotTouch] && [incr count] % 3 == 0} {
           set twin [$db findMaster [regsub {_ASAP7_75t_(R|L)$} $name _ASAP7_75t_SL]]
           if {$twin ne "NULL"} {
             $inst swapMaster $twin
@@ -83,6 +117,18 @@ proc plant {fault} {
     latency {
       # Planted once the constraints are read
     }
+    slew {
+      # Every leaf buffer of the tree becomes a BUFx2, as an undersized leaf would be.
+      set weak [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+      if {$weak eq "NULL"} {
+        error "no BUFx2_ASAP7_75t_SL master in the database"
+      }
+      foreach inst [$block getInsts] {
+        if {[string match clkbuf_leaf_* [$inst getName]]} {
+          $inst swapMaster $weak
+        }
+      }
+    }
     default {
       error "unknown fault $fault"
     }
@@ -91,14 +137,14 @@ proc plant {fault} {
 }
 
 proc body {} {
-  global db_file sdc_file spef_file kit rc_file clock_wire_layer corner latency_max_ps slvt_max_pct clock_names faults
+  global db_file sdc_file spef_file kit rc_file clock_wire_layers leaf_wire_layers corner slew_corner slew_max_ps latency_max_ps slvt_max_pct clock_names faults
 
   if {![file exists $db_file]} {
     error "no database at $db_file"
   }
   read_db $db_file
   set block [ord::get_db_block]
-  puts "check_clock: $db_file"
+  puts "check_clock: $db_file (latency at $corner, clock slew at $slew_corner)"
   foreach fault $faults {
     plant $fault
   }
@@ -146,21 +192,25 @@ proc body {} {
       }
     }
   }
-  foreach tag [dict keys $tags] {
-    set libs [glob -nocomplain $kit/lib/NLDM/asap7sc7p5t_*_${tag}_${corner}_nldm_2*.lib*]
-    if {[llength $libs] == 0} {
-      error "no $tag Liberty at corner $corner under $kit/lib/NLDM"
+  set corners [lsort -unique [list $corner $slew_corner]]
+  define_corners {*}$corners
+  foreach lib_corner $corners {
+    foreach tag [dict keys $tags] {
+      set libs [glob -nocomplain $kit/lib/NLDM/asap7sc7p5t_*_${tag}_${lib_corner}_nldm_2*.lib*]
+      if {[llength $libs] == 0} {
+        error "no $tag Liberty at corner $lib_corner under $kit/lib/NLDM"
+      }
+      foreach lib $libs {
+        read_liberty -corner $lib_corner $lib
+      }
     }
-    foreach lib $libs {
-      read_liberty $lib
+    foreach macro [dict keys $macros] {
+      set lib $kit/lib/NLDM/$macro.lib
+      if {![file exists $lib]} {
+        error "no Liberty for macro $macro"
+      }
+      read_liberty -corner $lib_corner $lib
     }
-  }
-  foreach macro [dict keys $macros] {
-    set lib $kit/lib/NLDM/$macro.lib
-    if {![file exists $lib]} {
-      error "no Liberty for macro $macro"
-    }
-    read_liberty $lib
   }
 
   # CONSTRAINTS AND PARASITICS
@@ -183,9 +233,9 @@ proc body {} {
     set parasitics "extracted ($spef_file)"
   } else {
     source $rc_file
-    set_wire_rc -clock -layer $clock_wire_layer
+    set_wire_rc -clock -layers $clock_wire_layers
     estimate_parasitics -placement
-    set parasitics "estimated from placement ([file tail $rc_file], clock wires on $clock_wire_layer)"
+    set parasitics "estimated from placement ([file tail $rc_file], clock wires on $clock_wire_layers)"
   }
   puts "  note  parasitics       $parasitics"
 
@@ -205,10 +255,13 @@ proc body {} {
   # CLOCK PINS
   set sinks {}
   set macro_pins 0
+  set gate_pins {}
   foreach pin [all_registers -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {![regexp {^ICG} [get_property $cell ref_name]]} {
       dict set sinks [get_full_name $pin] $pin
+    } else {
+      lappend gate_pins $pin
     }
   }
   foreach inst [$block getInsts] {
@@ -275,6 +328,35 @@ proc body {} {
         [llength $values] [lindex $worst 0] [lindex $worst 1] [lindex $best 0] [lindex $best 1] $mean \
         [expr {[lindex $worst 0] - [lindex $best 0]}] $latency_max_ps]
   }
+
+  # CLOCK PIN SLEW
+  # Leaves are routed on low metal, so before routing the slew is judged with
+  # every clock wire on the leaf layers. Clock gates count here, since their
+  # clock pins hang on the tree too.
+  if {$spef_file eq ""} {
+    set_wire_rc -clock -layers $leaf_wire_layers
+    estimate_parasitics -placement
+    puts "  note  clock slew       clock wires on $leaf_wire_layers"
+  }
+  set slew_pins [concat $sinks $gate_pins]
+  set over 0
+  set worst_slew ""
+  foreach pin $slew_pins {
+    set slew [slew_ps $pin]
+    if {$slew > $slew_max_ps} {
+      incr over
+    }
+    if {$worst_slew eq "" || $slew > [lindex $worst_slew 0]} {
+      set worst_slew [list $slew $pin]
+    }
+  }
+  if {$worst_slew eq ""} {
+    error "no clock pin to judge for slew"
+  }
+  lassign $worst_slew slew pin
+  item clock_slew [expr {$over == 0}] \
+    [format "%d clock pins at %s: worst %.1f ps at %s from %s, %d over %.0f ps" \
+      [llength $slew_pins] $slew_corner $slew [get_full_name $pin] [clock_driver $pin] $over $slew_max_ps]
 }
 
 # RUN
