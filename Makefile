@@ -3,7 +3,7 @@ BUILD       ?= build/$(DESIGN)
 KIT         := build/kit
 NUM_THREADS ?= 8
 ROUTE_THREADS ?= 12
-ECO_REPAIR ?= 0
+ECO_REPAIR ?= 1
 RTL_FILES   ?= rtl/dmdn_pkg.sv $(filter-out rtl/dmdn_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # Yosys's ABC hangs with TERM unset or a long TMPDIR.

@@ -36,10 +36,9 @@ foreach net [$block getNets] {
 }
 puts "ECO: $renamed nets renamed"
 
-# The repair round below stopped in detailed routing with DRT-1231 (pins
-# of untouched nets left without an access point), so it runs only when
-# ECO_REPAIR is 1.
-if {!([info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR))} {
+# The repair round runs unless ECO_REPAIR is 0, which writes the database
+# with renamed nets only.
+if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
   puts "ECO: repair round off, database written with renamed nets only"
   write_db $build/eco.odb.tmp
   file rename -force $build/eco.odb.tmp $build/eco.odb
@@ -47,13 +46,17 @@ if {!([info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR))} {
 }
 
 # SNAPSHOT
-# Placement and connectivity of every cell before repair, to find the nets
-# that the repair touches.
+# Master, location and orientation of every cell, and the pins of every net,
+# before repair, to find the cells and nets that the repair touches.
+proc inst_signature {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [inst_signature $inst]"
   }
   return [lsort $pins]
 }
@@ -66,12 +69,15 @@ foreach net [$block getNets] {
 }
 set before_insts [dict create]
 foreach inst [$block getInsts] {
-  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before_insts [$inst getName] [inst_signature $inst]
 }
+set protected {}
 
 # PORT BUFFERS
-# Every port that switches meets a buffer first. The clocks already meet the
-# root buffers, and test_mode and scan_en are held in every mode.
+# Placement buffers the ports, so this finds nothing on a current database.
+# A port that switches and still meets logic directly gets a buffer at its
+# pin. The clocks meet the root buffers, and test_mode and scan_en are held
+# in every mode.
 set port_buffer [lindex [get_lib_cells */BUFx4_ASAP7_75t_R] 0]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -90,20 +96,31 @@ foreach bterm [$block getBTerms] {
     -buffer_name port_buffer_$port_count -net_name port_buffer_net_$port_count \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
   set_dont_touch $buffer
+  lappend protected $buffer
   incr port_count
 }
-puts "ECO: $port_count port buffers"
+puts "ECO: $port_count ports without a buffer of their own, buffered"
 
 # CLOCK LEAVES
-# A leaf net that reaches some of its sinks over long low-metal wire gives
-# them a slow edge (up to 182 ps at TT where 60 ps is the limit). Those sinks
-# get a buffer of their own, placed at their centre and fed from the leaf.
-# The mean of the SS and FF slews stands for TT, which the flow does not load.
-set clock_slew_max_ps 50.0
+# The tree stage sizes the leaves for the 60 ps limit at TT, so this finds
+# nothing on a current database. Sinks that a leaf still reaches over long
+# low-metal wire get a buffer of their own at their centre, fed from the
+# leaf.
+set clock_slew_max_ps 60.0
+proc tt_slew_ps {pin} {
+  set scene [list [sta::find_scene tt]]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scene max 0 4])}]
+    }
+  }
+  return $worst
+}
+
 set slow_sinks [dict create]
 foreach pin [all_registers -clock_pins] {
-  set slew [expr {([get_property $pin slew_max] + [get_property $pin slew_min]) / 2.0}]
-  if {$slew > $clock_slew_max_ps} {
+  if {[tt_slew_ps $pin] > $clock_slew_max_ps} {
     set leaf [get_full_name [get_nets -of_objects $pin]]
     dict lappend slow_sinks $leaf $pin
   }
@@ -124,25 +141,42 @@ dict for {leaf pins} $slow_sinks {
   set buffer [insert_buffer -buffer_cell $clock_buffer -net [get_nets $leaf] -load_pins $pins \
     -buffer_name clock_split_$split_count -net_name clock_split_net_$split_count -location [list $x $y]]
   set_dont_touch $buffer
-  puts "ECO: [llength $pins] sinks of $leaf over $clock_slew_max_ps ps, split at ([format %.1f $x] [format %.1f $y])"
+  lappend protected $buffer
+  puts "ECO: [llength $pins] sinks of $leaf over $clock_slew_max_ps ps at TT, split at ([format %.1f $x] [format %.1f $y])"
   incr split_count
 }
+puts "ECO: $split_count clock leaves split"
 
 # REPAIR
+# Here hold is judged on the routed database's own extraction, which gave
+# sign-off's hold figure exactly in r1, so the margin covers only the wires
+# of new cells. The flow's margin, meant for estimated wires, took 2,010
+# hold buffers on r1's database where this one takes 53.
+# Electrical repair runs again after hold repair, since a hold buffer can
+# be put on a net it is too weak to drive (r1: hold9597 drove 23.9 fF at a
+# 567 ps slew).
+set eco_hold_margin_ps 5
 keep_out_cells $repair_dont_use
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_timing -hold -hold_margin $eco_hold_margin_ps
+repair_design
+
+# global_connect skips dont_touch cells, which would leave the new buffers
+# without supply pins.
+foreach buffer $protected {
+  unset_dont_touch $buffer
+}
 
 # LEGALIZE NEW AND RESIZED CELLS ONLY
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before_insts $name]} continue
-  if {[dict get $before_insts $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {[dict get $before_insts $name] eq [inst_signature $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -151,6 +185,16 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+set moved 0
+foreach inst $locked {
+  if {[dict get $before_insts [$inst getName]] ne [inst_signature $inst]} {
+    incr moved
+  }
+}
+if {$moved} {
+  stop_flow "$moved unchanged cells moved or flipped in legalization"
+}
+puts "ECO: [llength $locked] unchanged cells held in place"
 
 # REROUTE TOUCHED NETS
 set rerouted 0
@@ -165,6 +209,90 @@ foreach net [$block getNets] {
   incr rerouted
 }
 puts "ECO: $rerouted nets to route again"
+
+# WIRES ENDING INSIDE A PIN
+# The routed database keeps each wire split where the router's workers met,
+# on the gcell grid. Where such a split lies on a pin's own shape and the
+# pin's access point lies beyond that grid line, the ECO's router maps the
+# wire's end to the pin but finds no access point inside its worker, and
+# stops with DRT-1231 once it rips that net up near a new cell. Those nets
+# are routed again from their access points, on their old guides.
+proc pin_shapes {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  lassign [$inst getLocation] x y
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set orient [$inst getOrient]
+  set shapes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL"} continue
+      set x1 [$box xMin]
+      set y1 [$box yMin]
+      set x2 [$box xMax]
+      set y2 [$box yMax]
+      switch $orient {
+        MX   { lassign [list $x1 [expr {$height - $y2}] $x2 [expr {$height - $y1}]] x1 y1 x2 y2 }
+        MY   { lassign [list [expr {$width - $x2}] $y1 [expr {$width - $x1}] $y2] x1 y1 x2 y2 }
+        R180 { lassign [list [expr {$width - $x2}] [expr {$height - $y2}] [expr {$width - $x1}] [expr {$height - $y1}]] x1 y1 x2 y2 }
+      }
+      lappend shapes [list [$layer getName] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    }
+  }
+  return $shapes
+}
+
+proc wire_points {wire} {
+  set points {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      lappend points [concat [[$decoder getLayer] getName] [lrange [$decoder getPoint] 0 1]]
+    }
+  }
+  return $points
+}
+
+set grid [$block getGCellGrid]
+set grid_x [dict create]
+foreach x [$grid getGridX] {
+  dict set grid_x $x 1
+}
+set grid_y [dict create]
+foreach y [$grid getGridY] {
+  dict set grid_y $y 1
+}
+set split_nets 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set shapes {}
+  foreach iterm [$net getITerms] {
+    lappend shapes {*}[pin_shapes $iterm]
+  }
+  set inside 0
+  foreach point [wire_points $wire] {
+    lassign $point layer px py
+    if {!([dict exists $grid_x $px] || [dict exists $grid_y $py])} continue
+    foreach shape $shapes {
+      lassign $shape pin_layer x1 y1 x2 y2
+      if {$pin_layer eq $layer && $px >= $x1 && $px <= $x2 && $py >= $y1 && $py <= $y2} {
+        set inside 1
+        break
+      }
+    }
+    if {$inside} break
+  }
+  if {$inside} {
+    odb::dbWire_destroy $wire
+    incr split_nets
+  }
+}
+puts "ECO: $split_nets untouched nets with a wire split on a pin shape, routed again"
+
 global_route -end_incremental
 global_connect
 
@@ -177,6 +305,9 @@ set violations 0
 if {[file exists $reports/eco_drc.rpt]} {
   set violations [regexp -all {violation type} [exec cat $reports/eco_drc.rpt]]
 }
+set f [open $reports/eco_drc_count.txt w]
+puts $f "detailed routing violations after the ECO: $violations"
+close $f
 if {$violations} {
   puts "FLOW WARNING: $violations detailed routing violations after the ECO, see $reports/eco_drc.rpt"
 }

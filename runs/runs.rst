@@ -103,3 +103,33 @@ after it names the report, review or failing test that calls for it.
      - 10,208
      - :doc:`r1_first_routed`
 
+   * - p4, locked outline, new grid
+     - 573ed46
+     - placement with port buffers and the scan enable tree by location, no timing repair
+     - -10.6
+     - 0.0
+     - -13.7 (ideal clocks)
+     - not routed
+     - grid stage: drc pass (``make check-grid-drc``)
+     - 9,447
+     - :doc:`p4_placement`, :doc:`pdn2_grid`
+   * - c3
+     - 573ed46
+     - clock tree with leaves of 20 sinks within 30 um, repair after the tree
+     - -0.0
+     - 0.0
+     - +15.0
+     - not routed
+     - not routed
+     - 10,381
+     - :doc:`c3_clock_tree`
+   * - g3
+     - 573ed46
+     - global route and repair on its parasitics
+     - +3.8
+     - 0.0
+     - +14.5
+     - 0
+     - not routed
+     - 10,420
+     - :doc:`r2_closure`
