@@ -133,3 +133,13 @@ after it names the report, review or failing test that calls for it.
      - not routed
      - 10,420
      - :doc:`r2_closure`
+   * - r2
+     - 573ed46
+     - detailed route, extracted (flow's own OpenRCX); ECO, finish and sign-off not yet run
+     - +22.1
+     - 0.0
+     - -5.3 (TT -2.2)
+     - 0
+     - 0 router markers
+     - 10,420
+     - :doc:`r2_closure`
