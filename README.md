@@ -9,36 +9,34 @@ one flat level, `dmdn`, in ASAP7 at 1.06 GHz.
 
 ![routed layout](runs/layout.png)
 
-**Status: not signed off (SIGNOFF OPEN).** The full design is routed with no router marker,
-streamed to GDS and run through the whole sign-off command in both modes at SS, TT and FF (run
-r1). 23 checks pass, among them setup, the function, netlist, routing and LVS checks. Hold on scan paths,
-clock slew on ten leaves, scan enable slew, port buffers, IR drop and two grid DRC rules
-remain open, each with its figure in `signoff/pending`. Figures that rest on the
-typical-only SRAM views are estimates.
+**Status: not signed off.** Run r2 (commit 573ed46, on the locked 261.36 x 130.68 um
+outline) is routed with no router marker and extracted: setup +22.1 ps at SS, hold -5.3 ps at
+FF and -2.2 ps at TT before the ECO, which repairs the rest on the routed database. The whole
+sign-off run of r2 is the next step; `signoff/pending` still holds the open items of r1 (hold,
+clock slew, electrical, IR, grid DRC), each of which r2 addresses at its cause. Figures that
+rest on the typical-only SRAM views are estimates.
 
 RTL freeze is declared at commit 47bfd0a, the last RTL change. From here an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core_clk setup at SS | 1.06 GHz (943.4 ps) | +15.8 ps, sign-off, extracted (estimate) | r1, 5569d37 |
-| hold at FF | no negative slack | -31.1 ps on scan paths (estimate); open | r1, 5569d37 |
+| core_clk setup at SS | 1.06 GHz (943.4 ps) | +22.1 ps, flow's extraction (estimate) | r2, 573ed46 |
+| hold at TT and FF | no negative slack | -2.2 ps TT, -5.3 ps FF before the ECO (estimate) | r2, 573ed46 |
 | pixel rate | at least 1.57 Gpixel/s | 2.12 Gpixel/s (2 pixels a cycle) | sign-off goals, r1 |
 | pixels per lane pair | at least 0.99 | 1.33 (3 lanes) | sign-off goals, r1 |
-| worst pixel latency | at most 12,544 cycles | 11,072 cycles | bench `workload`, r1 |
-| macros | 14 at most | 13 | synthesis, 5569d37 |
-| placed cells | about 50,000 | 65,752 routed (59,682 placed before the tree) | r1, 5569d37 |
-| utilization | 53% at the start | 52.6% at floorplan, 58.3% routed (cells over the free core) | r1, 5569d37 |
-| insertion delay at SS | at most 350 ps | 346.3 ps core_clk, 185.6 ps cfg_clk, extracted (estimate) | r1, `make check-clock` |
-| SLVT share | at most 25% | 1.1% | r1, `make check-clock` |
-| clock slew at TT | at most 60 ps | 182 ps on 63 pins; open | r1, sign-off |
-| power at SS | | 115.1 mW, 90.0 mW of it in the macros (estimate) | r1, sign-off |
-| static IR drop | at most 2% per rail | 4.9% VDD, 8.4% VSS at the west macros (estimate); open | r1, sign-off |
-| routing, DRC, LVS | clean | 0 router markers, LVS pass; 166 grid DRC markers (M6.W.2, V7.M7.EN.1); open | r1, sign-off |
-| scan shift, four-state run | pass | pass on the final netlist, 8 chains; pass | r1, `make sim-scan-shift`, `make sim-four-state` |
+| worst pixel latency | at most 12,544 cycles | 11,072 cycles | bench `workload`, runs/bench.rst |
+| macros | 14 at most | 13 | synthesis |
+| placed cells | about 50,000 | 59,769 placed, 67,268 after the tree and repair | r2, 573ed46 |
+| die area | at most 34,155 um2 | 34,155 um2 (261.36 x 130.68 um) | floorplan |
+| utilization | 53% at the start | 52.6% at floorplan, 59.5% after routing (cells over the free core) | r2, 573ed46 |
+| insertion delay at SS | at most 350 ps | 322.0 ps core_clk, 164.9 ps cfg_clk at the tree stage (estimate) | r2, `make check-clock-cts` |
+| SLVT share | at most 25% | 1.6% | r2, `make check-clock-cts` |
+| clock slew at TT | at most 60 ps | 36.8 ps worst at the tree stage, 0 pins over | r2, `make check-clock-cts` |
+| static IR drop | at most 2% per rail | 1.40% VDD, 1.56% VSS, own estimate on r1's cells (sign-off not yet run on r2) | runs/pdn2_grid.rst |
+| routing, DRC | clean | 0 router markers; grid-stage DRC pass | r2, `make check-grid-drc` |
 
-The die is 261.36 x 130.68 um and the core 252.72 x 122.04 um. Sign-off counts cells, taps
-and macros together over the core (76.8%).
+The die is 261.36 x 130.68 um and the core 252.72 x 122.04 um.
 
 ## Documents
 
@@ -46,7 +44,12 @@ and macros together over the core (76.8%).
   resets and floorplan.
 - `doc/interface.rst`: ports, registers and the outcome of requests that can meet.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
-- `doc/memory_map.rst`: the withdrawn 2048x39 instances and their replacement banks.
+- `doc/memory_map.rst`: the withdrawn 2048x39 instances, their replacement banks and the
+  read-path slack of each bank.
+- `doc/integration.rst`: what the integrator needs: outline, pins, supplies, clocks, resets,
+  scan, port budgets and views.
+- `runs/bench.rst`: the testbench runs on RTL and netlists; `runs/own_checks.rst`: each own
+  check seen to fail on a bad input.
 - `runs/`: the run table and a record of each run that decided something.
 
 ## Tools
@@ -68,9 +71,10 @@ to the floorplan and scan rules.
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make eco`, `make finish`
 (GDS), `make views` (LEF, Liberty per corner in a session each, netlist, SPEF, SDC) and `make
 signoff` (everything from a clean checkout to GDS, then the project's own checks and the
-sign-off command, each run even if an earlier one fails). Every stage has run to the end on
-commit 5569d37 with the ECO stage's repair round off (`ECO_REPAIR=0`), which is the default
-until it routes clean. `NUM_THREADS` (default 8) pins the thread count of the stages and
+sign-off command, each run even if an earlier one fails). `make check-grid-drc` judges the
+grid's DRC at the grid stage; `make memory-map`, `make insertion-delay` and `make
+abstract-compare` write the hand-off reports. The ECO stage's repair round is on by default
+(`ECO_REPAIR=0` turns it off). `NUM_THREADS` (default 8) pins the thread count of the stages and
 `ROUTE_THREADS` (default 12) that of the detailed router, and a placement at 6 threads gave the
 same figures as at 8.
 
@@ -85,10 +89,10 @@ same figures as at 8.
   assertions fire in the RTL runs.
 - In the four-state run, RTL assertions print messages in the cycles before the first reset,
   when their operands are still unknown.
-- The ECO's repair round, which buffers the ports, splits the slow clock leaves and repairs
-  hold, stopped in detailed routing with DRT-1231 on pins of untouched nets. Until it routes,
-  the open timing and electrical items stay open.
-- The scan enable tree's leaf groups follow the chain order of the first placement, so after
-  the final placement some leaves reach pins far apart (up to 730 ps of slew at SS).
-- The grid's M5 to M8 via stacks break M6.W.2 and V7.M7.EN.1, which only a new run from the
-  grid stage can clear.
+- The Liberty abstract does not agree with the block's own timing: on r1 it differs by up to
+  39.9 ps at SS and 98.3 ps at FF (`make abstract-compare` fails at its 5 ps tolerance).
+  `write_timing_model` leaves out the OCV derates, and its clock-to-output tables at FF hold
+  the late arrival. The integration notes give the margins to add.
+- The floorplan check no longer holds the macros' order within a column or their distance
+  from the south edge; it holds utilization, keep-outs, pin sides, macro orientation, chains
+  and routing layers.
