@@ -52,3 +52,49 @@ Open at the time of writing
 The ECO (``flow/eco.tcl``) had started on the extracted database: 0 ports and 0 clock leaves
 to fix, 7 nets to route again and 88 untouched nets whose wire ends on a pin shape. Finish,
 views and the whole sign-off run of r2 had not yet run, so r2 has no sign-off figures here.
+
+Sign-off of r2
+--------------
+
+Whole ``signoff run signoff/dmdn.toml --record`` on r2's final database and GDS (ECO, finish
+and views on 11b3490's scripts), started with an empty pending list: SIGNOFF FAIL, 27 checks
+pass, one fails (electrical). The ECO changed 7 nets and rerouted 88 nets whose wire ended on
+a pin shape, with 0 router violations, in about 60 min at 12 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r1
+     - r2
+   * - setup WNS at SS (func)
+     - +15.8 ps
+     - +17.6 ps
+   * - hold WNS at FF / TT
+     - -31.1 / -16.0 ps
+     - +9.6 / +16.0 ps
+   * - worst clock slew at TT
+     - 182 ps, 63 pins over
+     - 31.9 ps, 0 over
+   * - clock skew, port skew
+     - 75 ps
+     - 73.4 ps, 37.3 ps
+   * - static IR drop (worst rail)
+     - 8.4%
+     - 1.85% (11.6 mV)
+   * - DRC markers judged
+     - 166
+     - 0
+   * - power at SS
+     - 115.1 mW
+     - 118.2 mW (macros 90.0, clock 12.4, leakage 2.9)
+   * - placed cells
+     - 65,752
+     - 67,272
+   * - electrical
+     - 70 SE pins, 41 ports, hold9597
+     - 2 pins: hold11097/Y and u_shrink.group_gain[48]_reg/SI at 394 ps (limit 320)
+
+Own checks on the same database: ``check_clock`` PASS (core_clk 313.0 ps max insertion at SS,
+skew 79.2 ps, cfg_clk 159.2 ps, SLVT 1.6%), ``check_floorplan`` PASS (6 items, 59.5%
+routed). The scan shift and four-state runs were not repeated on r2 before this record.
