@@ -9,12 +9,11 @@ one flat level, `dmdn`, in ASAP7 at 1.06 GHz.
 
 ![routed layout](runs/layout.png)
 
-**Status: not signed off.** Run r2 (commit 573ed46, on the locked 261.36 x 130.68 um
-outline) is routed with no router marker and extracted: setup +22.1 ps at SS, hold -5.3 ps at
-FF and -2.2 ps at TT before the ECO, which repairs the rest on the routed database. The whole
-sign-off run of r2 is the next step; `signoff/pending` still holds the open items of r1 (hold,
-clock slew, electrical, IR, grid DRC), each of which r2 addresses at its cause. Figures that
-rest on the typical-only SRAM views are estimates.
+**Status: not signed off.** Run r2 (573ed46, ECO and views on 11b3490) went through the whole
+sign-off run: 27 checks pass, among them slack (setup +17.6 ps SS, hold +9.6 ps FF, +16.0 ps
+TT), clocks (31.9 ps worst TT slew), IR (1.85%), DRC (0 markers), LVS and power (118.2 mW,
+estimate). One check fails: electrical, on one ECO hold buffer (hold11097) whose SI net has
+394 ps of slew at SS against 320 ps; it is in `signoff/pending`. See runs/r2_closure.rst.
 
 RTL freeze is declared at commit 47bfd0a, the last RTL change. From here an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
