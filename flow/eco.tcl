@@ -155,6 +155,11 @@ puts "ECO: $split_count clock leaves split"
 # Electrical repair runs again after hold repair, since a hold buffer can
 # be put on a net it is too weak to drive (r1: hold9597 drove 23.9 fF at a
 # 567 ps slew).
+# Nets that repair creates have no extracted parasitics, so they read as pin
+# capacitance only: r2's hold11097 drove an 86 um scan net at 394 ps of slew
+# at SS that the round read as 0.6 fF. The last electrical repair therefore
+# judges every net on placement estimates, which on r2's ECO database flagged
+# exactly that net (398.7 ps estimated against 394 ps extracted) and no other.
 set eco_hold_margin_ps 5
 keep_out_cells $repair_dont_use
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
@@ -163,7 +168,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin_ps
+estimate_parasitics -placement
 repair_design
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # global_connect skips dont_touch cells, which would leave the new buffers
 # without supply pins.
