@@ -154,6 +154,9 @@ early: place
 # SLVT share, the scan shift and the four-state run.
 check-floorplan: place
 	CHECK_DB=$(BUILD)/place.odb $(OPENROAD) -threads 4 scripts/check_floorplan.tcl
+# The same rules on the routed database, where utilization is the routed one.
+check-floorplan-final: $(BUILD)/final.odb
+	CHECK_DB=$(BUILD)/final.odb $(OPENROAD) -threads 4 scripts/check_floorplan.tcl
 # The grid's DRC is judged at the grid stage, on the grid, taps and macros
 # alone, before hours of routing.
 GRID_CHECK := $(BUILD)/grid_check
@@ -195,14 +198,16 @@ ci:
 	@echo "4 passed, 0 failed"
 
 # Every check runs even when an earlier one fails, and the target fails if
-# any did.
+# any did. The sign-off run writes its figures to runs/signoff.csv; a release
+# adds --release, under which nothing may be open.
+SIGNOFF_FLAGS ?= --record
 signoff: views
 	@status=0; \
 	$(MAKE) check-clock || status=1; \
 	$(MAKE) sim-scan-shift || status=1; \
 	$(MAKE) sim-four-state || status=1; \
-	$(MAKE) check-floorplan || status=1; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) check-floorplan-final || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 clean:
@@ -223,7 +228,7 @@ $(VIEWS)/$(DESIGN)_shift.sdc: $(BUILD)/stamps/views.sha $(BUILD)/final.odb const
 # The abstract must agree with the block within 5 ps on every port arc.
 ABSTRACT_TOLERANCE ?= 5
 HANDOFF := CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(VIEWS)/$(DESIGN).spef
-.PHONY: memory-map abstract-compare insertion-delay
+.PHONY: memory-map abstract-compare insertion-delay domain-window handoff check-floorplan-final
 
 memory-map: $(VIEWS)/$(DESIGN).spef
 	$(HANDOFF) CHECK_REPORT=$(BUILD)/reports/memory_map.txt \
@@ -245,3 +250,18 @@ insertion-delay: $(VIEWS)/$(DESIGN).spef
 	done
 	cat $(BUILD)/reports/insertion_delay_ss.txt $(BUILD)/reports/insertion_delay_tt.txt \
 	  $(BUILD)/reports/insertion_delay_ff.txt > $(BUILD)/reports/insertion_delay.txt
+
+# The window for cfg_clk's phase against core_clk at the pins.
+domain-window: $(VIEWS)/$(DESIGN).spef
+	$(HANDOFF) CHECK_REPORT=$(BUILD)/reports/domain_window.txt \
+	  $(OPENROAD) -threads 4 scripts/domain_window.tcl
+
+# Every hand-off report; each runs even when another fails.
+handoff:
+	@status=0; \
+	$(MAKE) memory-map || status=1; \
+	$(MAKE) domain-window || status=1; \
+	$(MAKE) insertion-delay || status=1; \
+	$(MAKE) abstract-compare || status=1; \
+	exit $$status
+

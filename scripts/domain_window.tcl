@@ -1,0 +1,96 @@
+# Hand-off report: the window for the phase of cfg_clk against core_clk at
+# the block's pins. Paths between the domains are timed as synchronous from
+# pins that switch together, so the worst path of each direction and check
+# bounds how early or late cfg_clk may arrive (doc/integration.rst, Clocks).
+source flow/settings.tcl
+source flow/checks.tcl
+
+proc fail {message} {
+  puts "domain_window: FAIL $message"
+  exit 1
+}
+
+foreach name {CHECK_DB CHECK_SPEF CHECK_REPORT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+}
+foreach file [list $::env(CHECK_DB) $::env(CHECK_SPEF) $func_sdc] {
+  if {![file exists $file]} {
+    fail "no file $file"
+  }
+}
+
+read_db $::env(CHECK_DB)
+read_missing_lefs $place_vts
+suppress_message STA 1212
+define_corners ss ff
+foreach corner {ss ff} kit_corner {SS FF} {
+  foreach lib [corner_libs $kit_corner $place_vts] {
+    read_liberty -corner $corner $lib
+  }
+}
+foreach corner {ss ff} {
+  tee -quiet -variable messages [list read_spef -corner $corner $::env(CHECK_SPEF)]
+  if {[regexp {(WARNING|ERROR) (STA|ORD)-[0-9]+} $messages]} {
+    puts $messages
+    fail "messages while reading $::env(CHECK_SPEF)"
+  }
+}
+set ::clock_tree_built 1
+set flow_test_inputs_free 0
+read_sdc_checked $func_sdc
+
+# A setup slack from core_clk to cfg_clk bounds how early cfg_clk may come,
+# a hold slack in the same direction how late; the other direction the reverse.
+set lines [list [format "%-10s %-10s %-6s %-6s %9s  %-s" from to check corner slack path]]
+set limits {}
+foreach {from to} {core_clk cfg_clk cfg_clk core_clk} {
+  foreach check {setup hold} corner {ss ff} {
+    set delay [dict get {setup max hold min} $check]
+    # Register to register only: port paths carry the port budgets instead.
+    set end {}
+    foreach candidate [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
+                         -path_delay $delay -corner $corner -sort_by_slack \
+                         -group_path_count 200 -endpoint_path_count 1] {
+      set start [get_full_name [get_property $candidate startpoint]]
+      set stop [get_full_name [get_property $candidate endpoint]]
+      if {[string match */* $start] && [string match */* $stop]} {
+        set end $candidate
+        break
+      }
+    }
+    if {$end eq {}} {
+      fail "no register to register $check path from $from to $to at $corner"
+    }
+    set slack [get_property $end slack]
+    if {![string is double -strict $slack]} {
+      fail "unread slack $slack from $from to $to"
+    }
+    set early [expr {($from eq "core_clk") == ($check eq "setup")}]
+    lappend limits [list [expr {$early ? "early" : "late"}] $slack]
+    lappend lines [format "%-10s %-10s %-6s %-6s %9.1f  %s -> %s" $from $to $check $corner $slack \
+                     $start $stop]
+  }
+}
+set worst_early {}
+set worst_late {}
+foreach item $limits {
+  lassign $item side slack
+  if {$side eq "early"} {
+    lappend worst_early $slack
+  } else {
+    lappend worst_late $slack
+  }
+}
+set early [tcl::mathfunc::min {*}$worst_early]
+set late [tcl::mathfunc::min {*}$worst_late]
+lappend lines "" [format "cfg_clk may reach its pin from %.1f ps before to %.1f ps after core_clk" $early $late]
+set file [open $::env(CHECK_REPORT) w]
+puts $file [join $lines "\n"]
+close $file
+puts [join $lines "\n"]
+if {$early < 0 || $late < 0} {
+  fail "a path between the domains already misses with aligned pins"
+}
+puts "domain_window: written to $::env(CHECK_REPORT)"
