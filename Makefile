@@ -53,6 +53,8 @@ $(BUILD)/stamps/eco.sha: FORCE
 	@$(STAMP) $@ flow/eco.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)" "route threads $(ROUTE_THREADS)" "repair $(ECO_REPAIR)"
 $(BUILD)/stamps/finish.sha: FORCE
 	@$(STAMP) $@ flow/finish.tcl flow/gds.py $(COMMON) -- "$(OPENROAD_VERSION)"
+$(BUILD)/stamps/shift_view.sha: FORCE
+	@$(STAMP) $@ flow/views.tcl $(COMMON) constraints/dmdn_shift.sdc -- "$(OPENROAD_VERSION)"
 $(BUILD)/stamps/views.sha: FORCE
 	@$(STAMP) $@ flow/views.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)"
 
@@ -198,8 +200,9 @@ ci:
 	@echo "4 passed, 0 failed"
 
 # Every check runs even when an earlier one fails, and the target fails if
-# any did. The sign-off run writes its figures to runs/signoff.csv; a release
-# adds --release, under which nothing may be open.
+# any did. By default the sign-off run writes its figures to runs/signoff.csv.
+# A release run (SIGNOFF_FLAGS=--release) may leave nothing open and compares
+# its figures with that record instead, so it cannot write it.
 SIGNOFF_FLAGS ?= --record
 signoff: views
 	@status=0; \
@@ -216,7 +219,7 @@ clean:
 # SHIFT MODE CONSTRAINTS
 # The hand-off views carry the SDC of each mode.
 sdc views: $(VIEWS)/$(DESIGN)_shift.sdc
-$(VIEWS)/$(DESIGN)_shift.sdc: $(BUILD)/stamps/views.sha $(BUILD)/final.odb constraints/dmdn_shift.sdc
+$(VIEWS)/$(DESIGN)_shift.sdc: $(BUILD)/stamps/shift_view.sha $(BUILD)/final.odb
 	@mkdir -p $(VIEWS) $(LOGS)
 	VIEW=shift $(OPENROAD) flow/views.tcl > $(LOGS)/views_shift.log 2>&1 \
 	  || { tail -40 $(LOGS)/views_shift.log; exit 1; }

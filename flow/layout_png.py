@@ -41,18 +41,16 @@ for instance in top.each_inst():
 
 # STYLES
 # Later entries are drawn over earlier ones: macro and cell areas, signal
-# wiring on M5 to M7, the grid straps hatched so that the wiring shows through,
-# then the macro and die outlines.
+# wiring on M5 to M7, then the macro and die outlines. The grid (straps on
+# M5 to M9 every 5.4 um or less) would cover the whole core, so only its M8
+# straps are drawn, as outlines; runs/ir_map.png shows the grid.
 styles = [
     ("MACROS", 0, "#dce6f2", "#dce6f2", 1, 0),
     ("CELLS", 0, "#f0f0f0", "#c4c4c4", 1, 0),
     ("M5", 0, "#6fa8dc", "#6fa8dc", 1, 0),
     ("M6", 0, "#6aa84f", "#6aa84f", 1, 0),
     ("M7", 0, "#e69138", "#e69138", 1, 0),
-    ("M5", 5, "#b4b4b4", "#b4b4b4", 1, 0),
-    ("M6", 5, "#b4b4b4", "#b4b4b4", 1, 0),
-    ("M8", 5, "#c0504d", "#c0504d", 1, 5),
-    ("M9", 5, "#7030a0", "#7030a0", 1, 9),
+    ("M8", 5, "#c0504d", "#d99694", 1, 1),
     ("MACROS", 0, "#1f3864", "#1f3864", 2, 1),
     ("DIE", 0, "#000000", "#000000", 1, 1),
 ]
