@@ -7,10 +7,11 @@ east edge and AXI4-Lite, clocks, resets and test pins on the north edge. The int
 the GDS, the LEF, a Liberty model at SS, TT and FF, the netlist, its SPEF and the functional
 SDC, and times the three instances with the abstract rather than the block.
 
-The figures below name the run that gave them. Those of r1 (commit 5569d37, with the ECO,
-finish and view stages on 599a59d) come from the first routed database and are replaced by
-those of the closing run. Every timing, power and drop figure is an estimate, since the SRAM
-views are typical only (see `Estimates`_).
+The figures below name the run that gave them. Run r3 is the signed-off database: stages to
+detailed routing on commit 573ed46, the ECO, finish and views on 47fb62f, and the release
+sign-off run recorded in ``runs/r3_release.rst``. Figures of r1 (commit 5569d37, the first
+routed database) stay only where r3 has not replaced them, and say so. Every timing, power
+and drop figure is an estimate, since the SRAM views are typical only (see `Estimates`_).
 
 Outline and pins
 ----------------
@@ -18,7 +19,8 @@ Outline and pins
 The LEF macro is of class BLOCK, 261.36 x 130.68 um, with its origin at the lower left
 corner. Signal pins sit on the die edge, on M4 on the west and east edges and on M5 on the
 north edge. No pin is on the south edge. The west and east pins lie in the band above the
-macro row, so the pixel buses cross no macro inside. Positions in r1 (um):
+macro row, so the pixel buses cross no macro inside. Positions in r3 (um), where the floorplan
+is the same as in r1:
 
 .. list-table::
    :header-rows: 1
@@ -101,13 +103,12 @@ Supply
 
 VDD and VSS are pins on the block's M9 straps, 1.6 um wide, which run north to south across
 the core (y = 4.31 to 126.37 um). The LEF gives every strap. The grid below them is derived
-in the specification (Power grid). In r1 there were twelve straps of each net, 21.6 um
-apart, with VDD centres at x = 15.32 + 21.6k um and VSS centres at x = 13.32 + 21.6k um
-(k = 0 to 11). The rebuilt grid has more of them.
+in the specification (Power grid). In r3 there are 47 straps of each net, 5.4 um apart, with
+VDD centres at x = 8.02 + 5.4k um and VSS centres at x = 5.32 + 5.4k um (k = 0 to 46).
 
-The static drop figure assumes an ideal source on every M9 strap in two rows, at the point
-nearest y = 30 um and y = 90 um where the strap meets an M8 strap of its net. These points
-stand in the ``[power]`` table of the sign-off configuration (24 for each net in r1). The top
+The static drop figure assumes an ideal source on every M9 strap in two rows, where the strap
+crosses an M8 strap of its own net: VDD at y = 27 and 87 um, VSS at y = 33 and 93 um. These
+points stand in the ``[power]`` table of the sign-off configuration, 94 for each net. The top
 grid must land on every strap at or near both rows. The drop that the top's own grid adds
 between its pads and those points comes on top of the block's, so the block's limit of 2%
 per rail is its own share of the chip budget.
@@ -121,30 +122,20 @@ per rail is its own share of the chip budget.
      - limit
      - run
    * - VDD
-     - 4.9% (30.9 mV)
-     - ``u_row_pair.u_ram`` (x = 12.7 um)
+     - 1.85% (11.6 mV)
+     - ``delaybuf_16_core_clk`` (38.9, 89.9 um)
      - 2%
-     - r1, estimate
+     - r3 release sign-off run, estimate
    * - VSS
-     - 8.4% (52.7 mV)
-     - ``u_fwd_l1_y.u_ram`` (x = 12.7 um)
+     - 1.47% (9.3 mV)
+     - ``clkbuf_1_0__f_u_delay.engine_clk`` (111.8, 39.4 um)
      - 2%
-     - r1, estimate
-   * - VDD
-     -
-     -
-     - 2%
-     - closing run
-   * - VSS
-     -
-     -
-     - 2%
-     - closing run
+     - r3 release sign-off run, estimate
 
-Both rails missed the limit in r1, at the west macros, whose M4 rails the r1 grid reached
-through thin M5 straps only. The drop rests on the workload's power at SS, 115.1 mW in r1
-with 90.0 mW in the macros, of which the stated 3 mW per 256x64 and 5 mW per 256x128 are
-part.
+In r1 the drop was 4.9% on VDD and 8.4% on VSS, at the west macros, whose M4 rails that grid
+reached through thin M5 straps only; the specification (Power grid) gives the causes and the
+rebuilt grid. The drop rests on the workload's power at SS, 118.2 mW in r3 with 90.0 mW in
+the macros, of which the stated 3 mW per 256x64 and 5 mW per 256x128 are part.
 
 Clocks
 ------
@@ -164,8 +155,9 @@ the window below. An offset between the pins adds to one direction of the paths 
 domains and takes from the other. The Liberty model does not contain those internal paths,
 so top-level timing will not see such an offset, and the divider's output must be balanced
 against ``core_clk`` at the pins by construction. The worst register-to-register paths
-between the domains set the window, measured in r1 with the functional SDC and extracted
-parasitics (OpenSTA on ``final.odb`` and ``dmdn.spef``):
+between the domains set the window, measured by ``make domain-window``
+(``scripts/domain_window.tcl``) on r3's final database with the functional SDC and the view
+stage's extracted parasitics, setup at SS and hold at FF:
 
 .. list-table::
    :header-rows: 1
@@ -174,26 +166,26 @@ parasitics (OpenSTA on ``final.odb`` and ``dmdn.spef``):
      - check
      - slack (ps)
      - limits ``cfg_clk`` at its pin
+   * - ``clear_mask[0]_reg`` to ``status_error[0]_reg``
+     - hold at FF, cfg_clk to core_clk
+     - +16.4
+     - at most 16.4 ps early
    * - ``u_core_rst_sync.stage2_q_reg`` to ``s_axi_rdata[8]_reg``
      - setup at SS, core_clk to cfg_clk
-     - +41.8
-     - at most 41.8 ps early
-   * - ``clear_mask[2]_reg`` to ``status_error[2]_reg``
-     - hold at FF, cfg_clk to core_clk
-     - +23.5
-     - at most 23.5 ps early
-   * - ``status_frames_done[1]_reg`` to ``s_axi_rdata[17]_reg``
-     - hold at FF, core_clk to cfg_clk
-     - +115.6
-     - at most 115.6 ps late
+     - +167.5
+     - at most 167.5 ps early
    * - ``u_cfg_rst_sync.stage2_q_reg`` to ``u_pix_in.row[11]_reg``
      - setup at SS, cfg_clk to core_clk
-     - +275.8
-     - at most 275.8 ps late
+     - +111.6
+     - at most 111.6 ps late
+   * - ``status_frames_done[1]_reg`` to ``s_axi_rdata[17]_reg``
+     - hold at FF, core_clk to cfg_clk
+     - +124.7
+     - at most 124.7 ps late
 
-So in r1 the rising edge of ``cfg_clk`` may reach its pin from 23.5 ps before to 115.6 ps
-after that of ``core_clk``, beyond the uncertainty already in the SDC. These slacks are
-estimates and are measured again on the closing database.
+So in r3 the rising edge of ``cfg_clk`` may reach its pin from 16.4 ps before to 111.6 ps
+after that of ``core_clk``, beyond the uncertainty already in the SDC (r1: 23.5 ps before to
+115.6 ps after). These slacks are estimates.
 
 In scan shift the tester drives both pins at 100 MHz with aligned edges.
 
@@ -202,9 +194,11 @@ Insertion delay
 
 The insertion delay runs from the clock pin to every register and macro clock pin, with
 extracted parasitics, and must stay at most 350 ps at SS so that the block balances with its
-pixel neighbours on the same root. ``make insertion-delay`` measures it per clock and corner
-on the final database (``reports/insertion_delay.txt``), and the r1 figures below come from
-``make check-clock``, which measures SS only.
+pixel neighbours on the same root. ``make insertion-delay`` (``scripts/insertion_delay.tcl``)
+measures it per clock and corner on the final database, each corner in a session of its own
+and without the SDC's OCV derates, so that the figures are the tree's own delay. The table is
+r3's. Of the 12,906 ``core_clk`` pins, 13 are SRAM clock pins, which arrive from 248.5 to
+297.0 ps at SS (195.4 to 233.5 at TT, 168.1 to 200.6 at FF), inside the registers' spread.
 
 .. list-table::
    :header-rows: 1
@@ -216,62 +210,59 @@ on the final database (``reports/insertion_delay.txt``), and the r1 figures belo
      - mean (ps)
      - max (ps)
      - skew (ps)
-     - run
    * - ``core_clk``
      - SS
      - 12,906
-     - 268.2
-     - 295.1
-     - 346.3
-     - 78.1
-     - r1
+     - 222.6
+     - 260.4
+     - 298.1
+     - 75.4
    * - ``core_clk``
      - TT
-     -
-     -
-     -
-     -
-     -
-     -
+     - 12,906
+     - 171.7
+     - 205.4
+     - 237.7
+     - 66.0
    * - ``core_clk``
      - FF
-     -
-     -
-     -
-     -
-     -
-     -
+     - 12,906
+     - 145.5
+     - 177.5
+     - 207.3
+     - 61.7
    * - ``cfg_clk``
      - SS
      - 286
-     - 171.9
-     - 181.2
-     - 185.6
-     - 13.7
-     - r1
+     - 129.9
+     - 143.2
+     - 151.7
+     - 21.7
    * - ``cfg_clk``
      - TT
-     -
-     -
-     -
-     -
-     -
-     -
+     - 286
+     - 98.6
+     - 109.0
+     - 115.7
+     - 17.1
    * - ``cfg_clk``
      - FF
-     -
-     -
-     -
-     -
-     -
-     -
+     - 286
+     - 82.7
+     - 91.4
+     - 97.3
+     - 14.6
+
+With the late derate of 5% that sign-off applies, ``make check-clock`` reads 313.0 ps for
+``core_clk`` and 159.2 ps for ``cfg_clk`` at SS on the same database (limit 350 ps), with a
+worst clock-pin slew of 31.0 ps at TT (limit 60 ps). The latest pin of ``core_clk`` is
+``u_pix_in.entry[18]_reg/CLK`` in every corner. In r1 the maximum was 346.3 ps with derate.
 
 The port budgets below count from the mean clock arrival at the block's registers, as the
-sign-off command measures it (midway between early and late arrival). In r1 that mean was
-273.2 ps for ``core_clk`` and 167.8 ps for ``cfg_clk`` at SS, 209.8 and 125.6 ps at TT, and
-177.0 and 104.1 ps at FF. The root should therefore reach the neighbours' port registers at
-the same mean arrival. The registers at the ports lie within 42.4 ps of the mean for
-``core_clk`` and 9.2 ps for ``cfg_clk`` at SS (r1).
+sign-off command measures it (midway between early and late arrival, with derates). In the
+r3 release run that mean was 254.0 ps for ``core_clk`` and 139.9 ps for ``cfg_clk`` at SS,
+200.7 and 106.5 ps at TT, and 173.6 and 89.6 ps at FF. The root should therefore reach the
+neighbours' port registers at the same mean arrival.
 
 Port budgets
 ------------
@@ -327,9 +318,73 @@ port, its capacitance, the setup and hold of each input against its clock pin an
 clock-to-output of each output, with the insertion delay inside them. Each clock pin also
 carries its shortest and longest tree path (min and max clock tree path), and each reset pin
 a setup arc from its one-period bound with no hold arc. Inputs switch ideally while the model
-is written, so the integrator's own driver applies. ``make abstract-compare`` holds the
-abstract's port figures against the block's own timing at SS and FF. The model holds no internal path, so the
+is written, so the integrator's own driver applies. The model holds no internal path, so the
 paths between ``core_clk`` and ``cfg_clk`` are not in it.
+
+Abstract against the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make abstract-compare`` (``scripts/abstract_compare.tcl``) times the block itself at SS and
+at FF, from the final database with its SPEF and the same constraints, and compares every
+port arc of the abstract with it at the SDC's 10 fF load: input setup and hold (the data
+delay to the worst register against that register's clock latency) and clock to output (the
+late arrival at SS, the early one at FF, where the top checks hold). It fails beyond 5 ps,
+and it fails on r3: 488 of 568 arcs at SS and 568 at FF lie outside. The ranges below are
+r3's, abstract minus block, over the ports of each group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - arc
+     - SS (ps)
+     - FF (ps)
+   * - ``s_pix_*`` (in)
+     - setup / hold
+     - -35.6 to -20.3 / -26.3 to -19.8
+     - -21.1 to -11.4 / -15.7 to -13.0
+   * - ``m_pix_ready`` (in)
+     - setup / hold
+     - -22.9 to -19.8 / -19.3 to -18.4
+     - -12.7 to -11.5 / -12.7 to -12.2
+   * - ``s_axi_*`` (in)
+     - setup / hold
+     - -35.4 to -11.5 / -16.2 to -9.9
+     - -19.0 to -6.9 / -9.0 to -6.3
+   * - ``s_pix_ready`` (out)
+     - clock to output
+     - -19.1 to -14.2
+     - +44.4 to +65.0
+   * - ``m_pix_*`` (out)
+     - clock to output
+     - -19.8 to -4.0
+     - +28.8 to +50.5
+   * - ``s_axi_*`` (out)
+     - clock to output
+     - -19.6 to +3.3
+     - +18.1 to +209.6
+
+Two causes, both in how ``write_timing_model`` builds the model:
+
+- It leaves out the SDC's OCV derates (5% on cells and wires, 10% on the SRAMs), so every
+  setup, hold and late clock-to-output figure is smaller than the block's, by up to 35.6 ps
+  on an input and 19.8 ps on an output at SS.
+- A Liberty timing arc has one table, and the model fills it with the latest arrival at
+  every corner. At FF that is up to 209.6 ps later than the earliest arrival, which is the
+  figure that hold at the top needs. On ``s_axi_wready`` (356.4 ps in the model, 146.8 ps
+  early) the late path starts at the ``cfg_clk`` reset synchronizer, which gates the ready
+  and valid outputs, and the early one at the output's own register.
+
+So the abstract is optimistic for both checks at the top. Until a model with derates and
+early arrivals is written, the integrator should take the block's ports with these margins:
+for setup, at least 36 ps more on each input and 20 ps on each output than the abstract gives
+(the 28 ps setup uncertainty of the SDC comes on top); for hold, at least 27 ps more on each
+input, and clock-to-output at FF taken from the early arrivals, which lie from 220.8 to
+360.7 ps on ``m_pix_*``, 289.1 to 305.6 ps on ``s_pix_ready`` and 125.6 to 146.8 ps on
+``s_axi_*`` (r3, FF, 10 fF). Alternatively the boundary paths can be timed flat with
+``dmdn.v`` and ``dmdn.spef``. The per-port tables are written to
+``reports/abstract_compare_ss.txt`` and ``reports/abstract_compare_ff.txt`` under the build
+folder.
 
 Resets
 ------
@@ -408,8 +463,9 @@ In shift mode every port has 3 ns (30% of the 10 ns period) outside the block ea
      - 1,646
      - 0
 
-The lengths are those of r1 (13,174 scan flops). In r1 ``make sim-scan-shift`` shifted 400
-bits through each chain of the final netlist with no mismatch.
+The lengths are those of r3's final netlist (13,174 scan flops, the same as r1). In the r3
+release run ``make sim-scan-shift`` shifted 400 or 401 bits through each of the eight chains
+of the final netlist in Icarus, with no mismatch and no unknown bit.
 
 Views and make targets
 ----------------------
@@ -441,6 +497,13 @@ Every view is built from the final database by ``make`` in a checkout of the rel
    * - ``make gds``
      - ``final.gds``
      - layout
+   * - ``make sdc``
+     - ``views/dmdn_shift.sdc``
+     - shift-mode constraints as written for the final database
+   * - ``make handoff``
+     - ``reports/memory_map.txt``, ``domain_window.txt``, ``insertion_delay.txt``,
+       ``abstract_compare_ss.txt``, ``abstract_compare_ff.txt``
+     - the hand-off reports quoted here and in the memory map
    * - ``make views``
      - all of the above
      -

@@ -57,11 +57,17 @@ by the bank index registered with the read, and feeds the 126-bit capture regist
 clock pin, so it holds the macro's clock-to-output delay, the select and the wire from the
 bank to the capture register.
 
-The slacks below come from ``make memory-map`` on the routed database of run r1 (commit
-599a59d) with its extracted parasitics, in func mode with propagated clocks. For each bank
-the worst setup path at SS is taken, and then the hold slack of that same path at FF. The
-last column is the bank's worst hold at FF over all its read paths. The SRAM views are
-typical only and carry a 10% derate each way, so every figure is an estimate.
+The slacks below come from ``make memory-map`` (``scripts/memory_map.tcl``) on the signed-off
+database of run r3 (stages to detailed routing on commit 573ed46, the ECO, finish and views
+on 47fb62f; the release sign-off run is recorded in ``runs/r3_release.rst``), with the
+view stage's extracted parasitics, in func mode with propagated clocks. For each bank the
+worst setup path at SS is taken, and then the hold slack of that same path at FF. The last
+column is the bank's worst hold at FF over all its read paths. The SRAM views are typical
+only and carry a 10% derate each way, so every figure is an estimate.
+
+Every worst path starts at the bank's clock pin and ends at the capture register bit of the
+same index. On bank 0's path the macro's clock-to-output (239.8 ps at SS) is over half of the
+data delay, and the select adds four cells (INV, AO21, OA211, AOI21) and 188.9 ps.
 
 .. list-table::
    :header-rows: 1
@@ -74,28 +80,32 @@ typical only and carry a 10% derate each way, so every figure is an estimate.
      - worst hold slack at FF (ps)
    * - ``u_delay.u_bank0``
      - ``u_delay.u_dly0``
-     - ``rd_out[89]`` to ``ig_coef[89]_reg/D``
-     - +394.6 (estimate)
-     - +283.6 (estimate)
-     - +217.9 (estimate)
+     - ``rd_out[91]`` to ``ig_coef[91]_reg/D``
+     - +444.7 (estimate)
+     - +254.5 (estimate)
+     - +218.7 (estimate)
    * - ``u_delay.u_bank1``
      - ``u_delay.u_dly0``
-     - ``rd_out[91]`` to ``ig_coef[91]_reg/D``
-     - +389.1 (estimate)
-     - +270.8 (estimate)
-     - +218.6 (estimate)
+     - ``rd_out[12]`` to ``ig_coef[12]_reg/D``
+     - +435.6 (estimate)
+     - +257.4 (estimate)
+     - +217.9 (estimate)
    * - ``u_delay.u_bank2``
      - ``u_delay.u_dly1``
      - ``rd_out[97]`` to ``ig_coef[97]_reg/D``
-     - +393.8 (estimate)
-     - +295.6 (estimate)
-     - +212.5 (estimate)
+     - +420.1 (estimate)
+     - +270.2 (estimate)
+     - +219.4 (estimate)
    * - ``u_delay.u_bank3``
      - ``u_delay.u_dly1``
      - ``rd_out[97]`` to ``ig_coef[97]_reg/D``
-     - +378.8 (estimate)
-     - +297.6 (estimate)
-     - +213.0 (estimate)
+     - +405.9 (estimate)
+     - +272.4 (estimate)
+     - +220.2 (estimate)
+
+In r1 (commit 599a59d) the same report gave +378.8 to +394.6 ps of setup and at least
++212.5 ps of hold. The banks and the select are the same in both runs; the placement and
+the clock tree were rebuilt between them.
 
 The script also checks that each bank reaches exactly the 126 capture bits and nothing else,
 and it fails on a negative slack.

@@ -156,3 +156,16 @@ Self-test script
 
 ``scripts/check_selftest.sh`` no longer has a ``floorplan`` case, since the planter it drove
 is gone. Its clock, scan shift and four-state cases are unchanged.
+
+Hand-off reports
+----------------
+
+``scripts/domain_window.tcl`` (``make domain-window``) writes the window for the phase of
+``cfg_clk`` at the pins and fails when a path between the domains already misses with aligned
+pins, or when an input is missing. The script of commit 689c748, run with ``CHECK_SPEF`` naming a file
+that does not exist, it printed ``domain_window: FAIL no file /nonexistent.spef`` and exited
+with 1. The negative-slack branch has not been driven by a bad input.
+
+``scripts/abstract_compare.tcl`` fails on the release database itself (see the integration
+notes, Abstract against the block), which shows that its tolerance test can fail; no input
+was made on which it passes.

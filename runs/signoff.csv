@@ -2,7 +2,7 @@ name,figure,value
 dmdn,bench_latency_cycles,11072
 dmdn,bench_pixels_per_cycle,2
 dmdn,bench_shrink_lanes,3
-dmdn,cell_area_um2,10420.4
+dmdn,cell_area_um2,10420.5
 dmdn,core_area_um2,30841.9
 dmdn,die_area_um2,34154.5
 dmdn,excepted_endpoints,2540
@@ -16,4 +16,4 @@ dmdn,power_mw,118.177
 dmdn,setup_slack_ns,0.017552
 dmdn,synth_cells,57228
 dmdn,timed_endpoints,55660
-dmdn,wire_length_um,397192
+dmdn,wire_length_um,397193
