@@ -547,8 +547,16 @@ the requirements' estimate, so the block is built with ``SHRINK_LANES`` = 3.
    * - routed
      - 65,752
      - r1, sign-off placement check
+   * - placed, before the clock tree
+     - 59,769
+     - r2 (p4), placement summary
+   * - routed, released
+     - 67,273
+     - r3, release sign-off run (placement check)
 
-The block places about 20% more cells than estimated. The first netlist came near the
+The released block places about 35% more cells than estimated, of which about 7,500 are the
+clock tree, hold buffers and electrical repair that came after placement (59,769 to 67,273);
+the synthesized netlist alone is 14% over. The first netlist came near the
 estimate (p1: 50,256 cells with three lanes), but it predates both the pipelining of the long
 paths that p1 found and the flow's own synthesis script, which together gave 57,785 cells in
 p2. Of the 13,178 flops, 13,174 are scanned. In r1 the scan stage added 577 cells net (the scan

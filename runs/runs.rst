@@ -143,3 +143,25 @@ after it names the report, review or failing test that calls for it.
      - 0 router markers
      - 10,420
      - :doc:`r2_closure`
+   * - r2 signed
+     - 11b3490 (ECO, finish, views)
+     - ECO (7 nets, 88 split nets rerouted), finish, whole sign-off run: SIGNOFF FAIL on
+       electrical (one ECO hold buffer at 394 ps slew)
+     - +17.6
+     - 0.0
+     - +9.6 (TT +16.0)
+     - 0
+     - 0 judged
+     - 10,420
+     - :doc:`r2_closure`
+   * - r3
+     - 47fb62f (ECO, finish, views), sign-off from fc8aa6f and c201e01
+     - ECO with electrical repair on estimated wires, finish, views; whole sign-off run:
+       SIGNOFF PASS, 28 checks
+     - +17.6
+     - 0.0
+     - +9.6 (TT +16.0)
+     - 0
+     - 0 judged
+     - 10,421
+     - :doc:`r3_release`

@@ -9,33 +9,55 @@ one flat level, `dmdn`, in ASAP7 at 1.06 GHz.
 
 ![routed layout](runs/layout.png)
 
-**Status: not signed off.** Run r2 (573ed46, ECO and views on 11b3490) went through the whole
-sign-off run: 27 checks pass, among them slack (setup +17.6 ps SS, hold +9.6 ps FF, +16.0 ps
-TT), clocks (31.9 ps worst TT slew), IR (1.85%), DRC (0 markers), LVS and power (118.2 mW,
-estimate). One check fails: electrical, on one ECO hold buffer (hold11097) whose SI net has
-394 ps of slew at SS against 320 ps; it is in `signoff/pending`. See runs/r2_closure.rst.
+**Status: signed off, release 1.0.** `make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout of commit c201e01 gave SIGNOFF PASS for `dmdn`: 29 checks passed, five not
+applicable, nothing pending (`signoff/pending` is empty), and the project's own checks passed
+on the same database. Still open, outside the sign-off: the Liberty abstract is optimistic
+against the block (see Known weaknesses), and five mutants survive the bench.
 
 RTL freeze is declared at commit 47bfd0a, the last RTL change. From here an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
 
-| target | required | measured | run, commit |
+Measured on run r3, the released database (stages to detailed routing on 573ed46, ECO, finish
+and views on 47fb62f, both reproduced without change by `make` at c201e01). Timing, insertion
+delay, power and drop rest on the typical-only SRAM views and are estimates.
+
+| target | required | measured | source |
 |---|---|---|---|
-| core_clk setup at SS | 1.06 GHz (943.4 ps) | +22.1 ps, flow's extraction (estimate) | r2, 573ed46 |
-| hold at TT and FF | no negative slack | -2.2 ps TT, -5.3 ps FF before the ECO (estimate) | r2, 573ed46 |
-| pixel rate | at least 1.57 Gpixel/s | 2.12 Gpixel/s (2 pixels a cycle) | sign-off goals, r1 |
-| pixels per lane pair | at least 0.99 | 1.33 (3 lanes) | sign-off goals, r1 |
-| worst pixel latency | at most 12,544 cycles | 11,072 cycles | bench `workload`, runs/bench.rst |
-| macros | 14 at most | 13 | synthesis |
-| placed cells | about 50,000 | 59,769 placed, 67,268 after the tree and repair | r2, 573ed46 |
-| die area | at most 34,155 um2 | 34,155 um2 (261.36 x 130.68 um) | floorplan |
-| utilization | 53% at the start | 52.6% at floorplan, 59.5% after routing (cells over the free core) | r2, 573ed46 |
-| insertion delay at SS | at most 350 ps | 322.0 ps core_clk, 164.9 ps cfg_clk at the tree stage (estimate) | r2, `make check-clock-cts` |
-| SLVT share | at most 25% | 1.6% | r2, `make check-clock-cts` |
-| clock slew at TT | at most 60 ps | 36.8 ps worst at the tree stage, 0 pins over | r2, `make check-clock-cts` |
-| static IR drop | at most 2% per rail | 1.40% VDD, 1.56% VSS, own estimate on r1's cells (sign-off not yet run on r2) | runs/pdn2_grid.rst |
-| routing, DRC | clean | 0 router markers; grid-stage DRC pass | r2, `make check-grid-drc` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | release run, c201e01 |
+| core_clk setup at SS | 1.06 GHz (943.4 ps) | WNS +17.6 ps, TNS 0 (func; shift +3,343 ps) | release run |
+| hold at TT and FF | no negative slack | +16.0 ps TT, +9.6 ps FF | release run |
+| pixel rate | at least 1.57 Gpixel/s | 2.12 Gpixel/s (2 pixels a cycle) | release run (goals) |
+| pixels per lane pair | at least 0.99 | 1.33 (3 lanes) | release run (goals) |
+| worst pixel latency | at most 12,544 cycles | 11,072 cycles | release run (bench), runs/bench.rst |
+| macros | 14 at most | 13 | release run (macros) |
+| placed cells | about 50,000 | 67,273 placed (57,134 logic cells); see the specification, Cell count | release run |
+| die area | at most 34,155 um2 | 34,155 um2 (261.36 x 130.68 um) | release run |
+| utilization | 53% at the start | 52.6% at the floorplan, 59.5% routed (cells over the core less macros) | r2 floorplan report; `check-floorplan-final` in the release run |
+| insertion delay at SS | at most 350 ps | core_clk 313.0 ps max, skew 79.2 ps; cfg_clk 159.2 ps, skew 22.8 ps (with 5% derate) | `check-clock` in the release run |
+| SLVT share | at most 25% | 1.6% of cells | `check-clock` in the release run |
+| clock slew at TT | at most 60 ps | 31.9 ps worst, 0 pins over | release run (clocks) |
+| static IR drop | at most 2% per rail | 1.85% VDD (11.6 mV), 1.47% VSS (9.3 mV) | release run (ir) |
+| DRC, LVS | clean | 0 judged markers, LVS pass | release run |
+| power at SS | (reported) | 118.2 mW (macros 90.0, clock 12.4, leakage 2.9) | release run (power) |
+| scan | eight chains, full scan | 8 chains of 1,646 to 1,647 flops flushed, 0 mismatches | `sim-scan-shift` in the release run |
 
 The die is 261.36 x 130.68 um and the core 252.72 x 122.04 um.
+
+## Release 1.0
+
+Release 1.0 is commit c201e01. Its figures come from one run of
+
+    make signoff SIGNOFF_FLAGS=--release
+
+in a clean checkout on 2026-12-23, with `build/` a link to a cache folder that held the
+stages of run r3 (an empty folder rebuilds every stage from the committed files). Every stage is stamped by
+the content of its inputs, and make rebuilt none of them at c201e01, so the database is the
+one that c201e01's flow files produce. In that run `check-clock`, `sim-scan-shift`,
+`sim-four-state` and `check-floorplan-final` passed, and `signoff run --release` gave
+SIGNOFF PASS (record check within 2% of `runs/signoff.csv`, written by the `--record` run on
+the same database at fc8aa6f). runs/r3_release.rst holds the run record; the integration
+notes and the memory map quote `make handoff` on the same database.
 
 ## Documents
 
@@ -49,7 +71,8 @@ The die is 261.36 x 130.68 um and the core 252.72 x 122.04 um.
   scan, port budgets and views.
 - `runs/bench.rst`: the testbench runs on RTL and netlists; `runs/own_checks.rst`: each own
   check seen to fail on a bad input.
-- `runs/`: the run table and a record of each run that decided something.
+- `runs/`: the run table and a record of each run that decided something;
+  `runs/r3_release.rst` is the released run.
 
 ## Tools
 
@@ -71,8 +94,10 @@ Other targets: `make synth`, `make place`, `make cts`, `make route`, `make eco`,
 (GDS), `make views` (LEF, Liberty per corner in a session each, netlist, SPEF, SDC) and `make
 signoff` (everything from a clean checkout to GDS, then the project's own checks and the
 sign-off command, each run even if an earlier one fails). `make check-grid-drc` judges the
-grid's DRC at the grid stage; `make memory-map`, `make insertion-delay` and `make
-abstract-compare` write the hand-off reports. The ECO stage's repair round is on by default
+grid's DRC at the grid stage; `make handoff` writes the hand-off reports (`memory-map`,
+`domain-window`, `insertion-delay`, `abstract-compare`). `make signoff` records its figures in
+`runs/signoff.csv`; `SIGNOFF_FLAGS=--release` runs the release bars instead, which compare
+with that record. `make picture` redraws `runs/layout.png`. The ECO stage's repair round is on by default
 (`ECO_REPAIR=0` turns it off). `NUM_THREADS` (default 8) pins the thread count of the stages and
 `ROUTE_THREADS` (default 12) that of the detailed router, and a placement at 6 threads gave the
 same figures as at 8.
@@ -88,10 +113,13 @@ same figures as at 8.
   assertions fire in the RTL runs.
 - In the four-state run, RTL assertions print messages in the cycles before the first reset,
   when their operands are still unknown.
-- The Liberty abstract does not agree with the block's own timing: on r1 it differs by up to
-  39.9 ps at SS and 98.3 ps at FF (`make abstract-compare` fails at its 5 ps tolerance).
-  `write_timing_model` leaves out the OCV derates, and its clock-to-output tables at FF hold
-  the late arrival. The integration notes give the margins to add.
+- The Liberty abstract is optimistic against the block's own timing, and `make
+  abstract-compare` fails at its 5 ps tolerance on the released database (488 of 568 arcs at
+  SS, all 568 at FF). `write_timing_model` leaves out the SDC's OCV derates (inputs up to
+  35.6 ps short at SS, outputs up to 19.8 ps) and fills each clock-to-output arc with the
+  latest arrival at every corner, up to 209.6 ps above the earliest at FF, which hold at the
+  top needs. The integration notes (Abstract against the block) give the margins and the
+  early arrivals to use until a model with derates and early arrivals is written.
 - The floorplan check no longer holds the macros' order within a column or their distance
   from the south edge; it holds utilization, keep-outs, pin sides, macro orientation, chains
   and routing layers.
