@@ -177,5 +177,23 @@ Not run
 
 - The gate-level runs use zero-delay cells, so they check the netlists' function and not
   their timing. Timing is the sign-off command's slack check.
-- The netlists of the database rebuilt after r1 have not been simulated. The two commands
-  above repeat this record on them.
+- Timing-annotated (SDF) gate-level runs were not made.
+
+Release run (r3)
+----------------
+
+The release run of ``make signoff SIGNOFF_FLAGS=--release`` on commit c201e01 (see
+:doc:`r3_release`) ran the bench and the gate-level check again, on the RTL and on r3's
+netlists (``build/dmdn/synth.v``, unchanged since r2's synthesis, and the netlist that the
+sign-off command writes from r3's ``final.odb``)::
+
+    PASS  bench        14 of 14 items passed, 106 s
+    PASS  gatesim      20 of 20 items passed, 539 s
+
+Each of the ten tests ran on each netlist from three random starts and from all ones, 80
+gate-level runs, none with BENCH FAIL. Read with the ``grep`` lines above from
+``build/signoff/dmdn``, every test printed one and the same ``frames checked`` line from
+every start on both netlists, equal to that test's RTL line; so the pixels compared, frames,
+latencies and mismatches (none) of the table above hold for r3's final netlist too. The
+workload run gave 2 pixels a cycle and a worst latency of 11,072 cycles (figures of the
+release run).
