@@ -4,6 +4,7 @@
 # bounds how early or late cfg_clk may arrive (doc/integration.rst, Clocks).
 source flow/settings.tcl
 source flow/checks.tcl
+source scripts/ss_ff_session.tcl
 
 proc fail {message} {
   puts "domain_window: FAIL $message"
@@ -21,25 +22,7 @@ foreach file [list $::env(CHECK_DB) $::env(CHECK_SPEF) $func_sdc] {
   }
 }
 
-read_db $::env(CHECK_DB)
-read_missing_lefs $place_vts
-suppress_message STA 1212
-define_corners ss ff
-foreach corner {ss ff} kit_corner {SS FF} {
-  foreach lib [corner_libs $kit_corner $place_vts] {
-    read_liberty -corner $corner $lib
-  }
-}
-foreach corner {ss ff} {
-  tee -quiet -variable messages [list read_spef -corner $corner $::env(CHECK_SPEF)]
-  if {[regexp {(WARNING|ERROR) (STA|ORD)-[0-9]+} $messages]} {
-    puts $messages
-    fail "messages while reading $::env(CHECK_SPEF)"
-  }
-}
-set ::clock_tree_built 1
-set flow_test_inputs_free 0
-read_sdc_checked $func_sdc
+read_ss_ff_session $::env(CHECK_DB) $::env(CHECK_SPEF)
 
 # A setup slack from core_clk to cfg_clk bounds how early cfg_clk may come,
 # a hold slack in the same direction how late; the other direction the reverse.

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/checks.tcl
+source scripts/ss_ff_session.tcl
 
 proc fail {message} {
   puts "memory_map: FAIL $message"
@@ -28,25 +29,7 @@ foreach file [list $db_file $spef_file $func_sdc] {
 # SESSION
 # Setup at SS and hold at FF, each corner with its own annotation of the one
 # extraction.
-read_db $db_file
-read_missing_lefs $place_vts
-suppress_message STA 1212
-define_corners ss ff
-foreach corner {ss ff} kit_corner {SS FF} {
-  foreach lib [corner_libs $kit_corner $place_vts] {
-    read_liberty -corner $corner $lib
-  }
-}
-foreach corner {ss ff} {
-  tee -quiet -variable messages [list read_spef -corner $corner $spef_file]
-  if {[regexp {(WARNING|ERROR) (STA|ORD)-[0-9]+} $messages]} {
-    puts $messages
-    fail "messages while reading $spef_file"
-  }
-}
-set ::clock_tree_built 1
-set flow_test_inputs_free 0
-read_sdc_checked $func_sdc
+read_ss_ff_session $db_file $spef_file
 
 # READ PATHS
 # Bits 125:0 of each bank reach the capture register ig_coef; the top two are
