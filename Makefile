@@ -55,6 +55,8 @@ $(BUILD)/stamps/finish.sha: FORCE
 	@$(STAMP) $@ flow/finish.tcl flow/gds.py $(COMMON) -- "$(OPENROAD_VERSION)"
 $(BUILD)/stamps/shift_view.sha: FORCE
 	@$(STAMP) $@ flow/views.tcl $(COMMON) constraints/dmdn_shift.sdc -- "$(OPENROAD_VERSION)"
+$(BUILD)/stamps/liberty.sha: FORCE
+	@$(STAMP) $@ flow/views.tcl flow/port_timing.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)"
 $(BUILD)/stamps/views.sha: FORCE
 	@$(STAMP) $@ flow/views.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)"
 
@@ -129,7 +131,7 @@ lef: $(VIEWS)/$(DESIGN).lef
 netlist: $(VIEWS)/$(DESIGN).v
 spef: $(VIEWS)/$(DESIGN).spef
 sdc: $(VIEWS)/$(DESIGN).sdc
-liberty: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_tt.lib $(VIEWS)/$(DESIGN)_ff.lib
+liberty: $(foreach c,ss tt ff,$(VIEWS)/$(DESIGN)_$(c).lib $(VIEWS)/$(DESIGN)_$(c)_min.lib)
 views: lef netlist spef sdc liberty $(BUILD)/final.gds
 
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).sdc &: \
@@ -137,7 +139,7 @@ $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(D
 	@mkdir -p $(VIEWS) $(LOGS)
 	VIEW=physical $(OPENROAD) flow/views.tcl > $(LOGS)/views_physical.log 2>&1 \
 	  || { tail -40 $(LOGS)/views_physical.log; exit 1; }
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/stamps/views.sha $(BUILD)/final.odb $(VIEWS)/$(DESIGN).spef
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%_min.lib: $(BUILD)/stamps/liberty.sha $(BUILD)/final.odb $(VIEWS)/$(DESIGN).spef
 	VIEW=liberty VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 \
 	  || { tail -40 $(LOGS)/views_$*.log; exit 1; }
 
@@ -239,11 +241,12 @@ memory-map: $(VIEWS)/$(DESIGN).spef
 
 abstract-compare: liberty
 	@status=0; \
-	for corner in ss ff; do \
-	  $(HANDOFF) CHECK_LIB=$(VIEWS)/$(DESIGN)_$$corner.lib CHECK_CORNER=$$corner \
-	    CHECK_TOLERANCE=$(ABSTRACT_TOLERANCE) CHECK_REPORT=$(BUILD)/reports/abstract_compare_$$corner.txt \
+	for corner in ss ff; do for side in max min; do \
+	  lib=$(VIEWS)/$(DESIGN)_$$corner.lib; [ $$side = min ] && lib=$(VIEWS)/$(DESIGN)_$${corner}_min.lib; \
+	  $(HANDOFF) CHECK_LIB=$$lib CHECK_CORNER=$$corner CHECK_SIDE=$$side \
+	    CHECK_TOLERANCE=$(ABSTRACT_TOLERANCE) CHECK_REPORT=$(BUILD)/reports/abstract_compare_$${corner}_$$side.txt \
 	    $(OPENROAD) -threads 4 scripts/abstract_compare.tcl || status=1; \
-	done; \
+	done; done; \
 	exit $$status
 
 insertion-delay: $(VIEWS)/$(DESIGN).spef

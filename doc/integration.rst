@@ -321,24 +321,43 @@ a setup arc from its one-period bound with no hold arc. Inputs switch ideally wh
 is written, so the integrator's own driver applies. The model holds no internal path, so the
 paths between ``core_clk`` and ``cfg_clk`` are not in it.
 
+Each corner has two views. ``dmdn_<corner>.lib`` holds the latest clock-to-output, for setup
+at the top; ``dmdn_<corner>_min.lib`` the earliest, for hold (``read_liberty -min``). Both
+hold the same input setup and hold. The figures on the pixel and AXI4-Lite ports include the
+block's OCV derates (5% on cells and wires, 10% on the SRAMs), so a top that derates every
+cell arc derates them a second time; the scan, reset and test pins keep the drafted figures.
+
 Abstract against the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make abstract-compare`` (``scripts/abstract_compare.tcl``) times the block itself at SS and
-at FF, from the final database with its SPEF and the same constraints, and compares every
-port arc of the abstract with it at the SDC's 10 fF load: input setup and hold (the data
-delay to the worst register against that register's clock latency) and clock to output (the
-late arrival at SS, the early one at FF, where the top checks hold). It fails beyond 5 ps,
-and it fails on r3: 488 of 568 arcs at SS and 568 at FF lie outside. The ranges below are
-r3's, abstract minus block, over the ports of each group:
+``write_timing_model`` drafts the model, and on r3 its draft did not match the block:
+
+- It leaves out the SDC's OCV derates, so every setup, hold and late clock-to-output figure
+  was smaller than the block's, by up to 35.6 ps on an input and 19.8 ps on an output at SS.
+- A Liberty timing arc has one table, and the draft fills it with the latest arrival at every
+  corner. At FF that was up to 209.6 ps later than the earliest arrival, which hold at the top
+  needs. On ``s_axi_wready`` (356.4 ps in the draft, 146.8 ps early) the late path starts at
+  the ``cfg_clk`` reset synchronizer, which gates the ready and valid outputs, and the early
+  one at the output's own register.
+
+The view stage (``flow/views.tcl`` with ``flow/port_timing.tcl``) therefore times the block's
+ports in the same session and sets each of the 568 pixel and AXI4-Lite port arcs of the draft
+to the block's own figure at the SDC's 10 fF load, keeping each table's slope over load: the
+late arrival in the main view, the early one in the ``_min`` view. ``make abstract-compare``
+(``scripts/abstract_compare.tcl``) then times the block again in a session of its own and
+holds each view against it at SS and FF within 5 ps, the main view for setup and late clock
+to output, the ``_min`` view for the early one. Since the views take the block's figures, the
+comparison checks the writing (every arc present, the value at the load, the corner), not an
+independent model; it failed on the draft (568 arcs outside 5 ps at FF, early) and passes on
+the views. The drafted figures on r3, model minus block, over the ports of each group:
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - arc
-     - SS (ps)
-     - FF (ps)
+     - SS, late (ps)
+     - FF, early (ps)
    * - ``s_pix_*`` (in)
      - setup / hold
      - -35.6 to -20.3 / -26.3 to -19.8
@@ -364,27 +383,11 @@ r3's, abstract minus block, over the ports of each group:
      - -19.6 to +3.3
      - +18.1 to +209.6
 
-Two causes, both in how ``write_timing_model`` builds the model:
-
-- It leaves out the SDC's OCV derates (5% on cells and wires, 10% on the SRAMs), so every
-  setup, hold and late clock-to-output figure is smaller than the block's, by up to 35.6 ps
-  on an input and 19.8 ps on an output at SS.
-- A Liberty timing arc has one table, and the model fills it with the latest arrival at
-  every corner. At FF that is up to 209.6 ps later than the earliest arrival, which is the
-  figure that hold at the top needs. On ``s_axi_wready`` (356.4 ps in the model, 146.8 ps
-  early) the late path starts at the ``cfg_clk`` reset synchronizer, which gates the ready
-  and valid outputs, and the early one at the output's own register.
-
-So the abstract is optimistic for both checks at the top. Until a model with derates and
-early arrivals is written, the integrator should take the block's ports with these margins:
-for setup, at least 36 ps more on each input and 20 ps on each output than the abstract gives
-(the 28 ps setup uncertainty of the SDC comes on top); for hold, at least 27 ps more on each
-input, and clock-to-output at FF taken from the early arrivals, which lie from 220.8 to
-360.7 ps on ``m_pix_*``, 289.1 to 305.6 ps on ``s_pix_ready`` and 125.6 to 146.8 ps on
-``s_axi_*`` (r3, FF, 10 fF). Alternatively the boundary paths can be timed flat with
-``dmdn.v`` and ``dmdn.spef``. The per-port tables are written to
-``reports/abstract_compare_ss.txt`` and ``reports/abstract_compare_ff.txt`` under the build
-folder.
+At FF the early clock-to-output of the views lies from 220.8 to 360.7 ps on ``m_pix_*``,
+289.1 to 305.6 ps on ``s_pix_ready`` and 125.6 to 146.8 ps on ``s_axi_*`` at 10 fF (r3).
+Away from 10 fF the clock-to-output tables keep the draft's slope over load, which was not
+compared with the block. The per-arc tables are written to
+``reports/abstract_compare_<corner>_<side>.txt`` under the build folder.
 
 Resets
 ------
@@ -483,8 +486,9 @@ Every view is built from the final database by ``make`` in a checkout of the rel
      - ``views/dmdn.lef``
      - outline, pins and obstructions (abstract)
    * - ``make liberty``
-     - ``views/dmdn_ss.lib``, ``views/dmdn_tt.lib``, ``views/dmdn_ff.lib``
-     - timing model per corner
+     - ``views/dmdn_ss.lib``, ``views/dmdn_tt.lib``, ``views/dmdn_ff.lib`` and the
+       ``_min`` view of each
+     - timing model per corner, late and early clock to output
    * - ``make netlist``
      - ``views/dmdn.v``
      - gate-level netlist with scan
@@ -502,7 +506,7 @@ Every view is built from the final database by ``make`` in a checkout of the rel
      - shift-mode constraints as written for the final database
    * - ``make handoff``
      - ``reports/memory_map.txt``, ``domain_window.txt``, ``insertion_delay.txt``,
-       ``abstract_compare_ss.txt``, ``abstract_compare_ff.txt``
+       ``abstract_compare_<corner>_<side>.txt``
      - the hand-off reports quoted here and in the memory map
    * - ``make views``
      - all of the above

@@ -166,6 +166,8 @@ pins, or when an input is missing. The script of commit 689c748, run with ``CHEC
 that does not exist, it printed ``domain_window: FAIL no file /nonexistent.spef`` and exited
 with 1. The negative-slack branch has not been driven by a bad input.
 
-``scripts/abstract_compare.tcl`` fails on the release database itself (see the integration
-notes, Abstract against the block), which shows that its tolerance test can fail; no input
-was made on which it passes.
+``scripts/abstract_compare.tcl`` failed on the model that ``write_timing_model`` drafts for
+r3 at FF (``CHECK_SIDE=min``): ``abstract_compare: FAIL 568 fault(s)``, exit 1, with
+``m_pix_data[53] rising_edge rise: model 268.3 ps, block 236.3 ps`` among them. On the views
+that the view stage writes from that draft it passed at SS (max) and FF (min), largest
+difference 0.0 ps.

@@ -113,13 +113,12 @@ same figures as at 8.
   assertions fire in the RTL runs.
 - In the four-state run, RTL assertions print messages in the cycles before the first reset,
   when their operands are still unknown.
-- The Liberty abstract is optimistic against the block's own timing, and `make
-  abstract-compare` fails at its 5 ps tolerance on the released database (488 of 568 arcs at
-  SS, all 568 at FF). `write_timing_model` leaves out the SDC's OCV derates (inputs up to
-  35.6 ps short at SS, outputs up to 19.8 ps) and fills each clock-to-output arc with the
-  latest arrival at every corner, up to 209.6 ps above the earliest at FF, which hold at the
-  top needs. The integration notes (Abstract against the block) give the margins and the
-  early arrivals to use until a model with derates and early arrivals is written.
+- `write_timing_model` drafts a Liberty model without the SDC's OCV derates and with the
+  latest clock-to-output at every corner (on r3 up to 35.6 ps short at SS and up to 209.6 ps
+  late for hold at FF). The view stage sets each pixel and AXI4-Lite port arc to the block's
+  own figure at 10 fF and writes an early (`_min`) view per corner, so `make
+  abstract-compare` now checks the writing against a second timing session rather than an
+  independent model; the tables' slope over load is the draft's and was not compared.
 - The floorplan check no longer holds the macros' order within a column or their distance
   from the south edge; it holds utilization, keep-outs, pin sides, macro orientation, chains
   and routing layers.
