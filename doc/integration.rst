@@ -8,7 +8,7 @@ the GDS, the LEF, a Liberty model at SS, TT and FF, the netlist, its SPEF and th
 SDC, and times the three instances with the abstract rather than the block.
 
 The figures below name the run that gave them. Run r3 is the signed-off database: stages to
-detailed routing on commit 573ed46, the ECO, finish and views on 47fb62f, and the release
+detailed routing on commit 573ed46, the ECO and finish on 47fb62f, the views on c48fcb0, and the release
 sign-off run recorded in ``runs/r3_release.rst``. Figures of r1 (commit 5569d37, the first
 routed database) stay only where r3 has not replaced them, and say so. Every timing, power
 and drop figure is an estimate, since the SRAM views are typical only (see `Estimates`_).

@@ -107,10 +107,20 @@ cfg_clk 159.2 ps, skew 22.8 ps; worst TT clock-pin slew 31.0 ps; SLVT 1.6% of ce
 ``sim_four_state`` PASS (696 core cycles with every control output known),
 ``check_floorplan`` PASS on ``final.odb`` (six items, 59.5% routed utilization).
 
-Release run
------------
+Release runs
+------------
 
-``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of commit c201e01, with
+Release 1.0 is commit c48fcb0, whose view stage writes the block's own port figures into the
+Liberty views and an early (``_min``) view per corner (see the integration notes, Abstract
+against the block). ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of
+c48fcb0, with ``build/`` linked to the same cache, rebuilt only the shift-mode SDC view
+(whose script had changed) and gave **SIGNOFF PASS**, 29 passed and five not applicable,
+with the same checks passing and the same ``figures:`` line as the run at c201e01 below; the
+own checks passed with the same results (``check_clock``, ``sim_scan_shift``,
+``sim_four_state``, ``check_floorplan``). The sign-off command does not read the Liberty
+views.
+
+The first release run: ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of commit c201e01, with
 ``build/`` linked to the cache that held r3's stages, on 2026-12-23. Make rebuilt no stage
 (every stamp matched the content of c201e01's inputs). The own checks ran first, then
 ``signoff run signoff/dmdn.toml --release``, which gave **SIGNOFF PASS**, 29 checks passed

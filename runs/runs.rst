@@ -155,7 +155,7 @@ after it names the report, review or failing test that calls for it.
      - 10,420
      - :doc:`r2_closure`
    * - r3
-     - 47fb62f (ECO, finish, views), sign-off from fc8aa6f and c201e01
+     - 47fb62f (ECO, finish), views c48fcb0, sign-off from fc8aa6f, c201e01 and c48fcb0
      - ECO with electrical repair on estimated wires, finish, views; whole sign-off run:
        SIGNOFF PASS, 28 checks
      - +17.6

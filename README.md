@@ -10,7 +10,7 @@ one flat level, `dmdn`, in ASAP7 at 1.06 GHz.
 ![routed layout](runs/layout.png)
 
 **Status: signed off, release 1.0.** `make signoff SIGNOFF_FLAGS=--release` on a clean
-checkout of commit c201e01 gave SIGNOFF PASS for `dmdn`: 29 checks passed, five not
+checkout of commit c48fcb0 gave SIGNOFF PASS for `dmdn`: 29 checks passed, five not
 applicable, nothing pending (`signoff/pending` is empty), and the project's own checks passed
 on the same database. Still open, outside the sign-off: the Liberty abstract is optimistic
 against the block (see Known weaknesses), and five mutants survive the bench.
@@ -18,13 +18,14 @@ against the block (see Known weaknesses), and five mutants survive the bench.
 RTL freeze is declared at commit 47bfd0a, the last RTL change. From here an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
 
-Measured on run r3, the released database (stages to detailed routing on 573ed46, ECO, finish
-and views on 47fb62f, both reproduced without change by `make` at c201e01). Timing, insertion
-delay, power and drop rest on the typical-only SRAM views and are estimates.
+Measured on run r3, the released database: stages to detailed routing on 573ed46, ECO and
+finish on 47fb62f, views on c48fcb0, all reproduced without change by `make` at c48fcb0.
+Timing, insertion delay, power and drop rest on the typical-only SRAM views and are
+estimates.
 
 | target | required | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | release run, c201e01 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | release run, c48fcb0 |
 | core_clk setup at SS | 1.06 GHz (943.4 ps) | WNS +17.6 ps, TNS 0 (func; shift +3,343 ps) | release run |
 | hold at TT and FF | no negative slack | +16.0 ps TT, +9.6 ps FF | release run |
 | pixel rate | at least 1.57 Gpixel/s | 2.12 Gpixel/s (2 pixels a cycle) | release run (goals) |
@@ -46,18 +47,20 @@ The die is 261.36 x 130.68 um and the core 252.72 x 122.04 um.
 
 ## Release 1.0
 
-Release 1.0 is commit c201e01. Its figures come from one run of
+Release 1.0 is commit c48fcb0. Its figures come from one run of
 
     make signoff SIGNOFF_FLAGS=--release
 
 in a clean checkout on 2026-12-23, with `build/` a link to a cache folder that held the
-stages of run r3 (an empty folder rebuilds every stage from the committed files). Every stage is stamped by
-the content of its inputs, and make rebuilt none of them at c201e01, so the database is the
-one that c201e01's flow files produce. In that run `check-clock`, `sim-scan-shift`,
-`sim-four-state` and `check-floorplan-final` passed, and `signoff run --release` gave
-SIGNOFF PASS (record check within 2% of `runs/signoff.csv`, written by the `--record` run on
-the same database at fc8aa6f). runs/r3_release.rst holds the run record; the integration
-notes and the memory map quote `make handoff` on the same database.
+stages of run r3 (an empty folder rebuilds every stage from the committed files). Every stage
+is stamped by the content of its inputs: make rebuilt only the shift-mode SDC view, whose
+script had changed, and reused every database stage, so the database is the one that
+c48fcb0's flow files produce. In that run `check-clock`, `sim-scan-shift`, `sim-four-state`
+and `check-floorplan-final` passed, and `signoff run --release` gave SIGNOFF PASS (record
+check within 2% of `runs/signoff.csv`, written by the `--record` run on the same database at
+fc8aa6f). An earlier release run at c201e01, before the Liberty views took the block's own
+port figures, gave the same verdict and figures. runs/r3_release.rst holds the run record;
+the integration notes and the memory map quote `make handoff` on the same database.
 
 ## Documents
 
