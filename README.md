@@ -12,8 +12,9 @@ one flat level, `dmdn`, in ASAP7 at 1.06 GHz.
 **Status: signed off, release 1.0.** `make signoff SIGNOFF_FLAGS=--release` on a clean
 checkout of commit c48fcb0 gave SIGNOFF PASS for `dmdn`: 29 checks passed, five not
 applicable, nothing pending (`signoff/pending` is empty), and the project's own checks passed
-on the same database. Still open, outside the sign-off: the Liberty abstract is optimistic
-against the block (see Known weaknesses), and five mutants survive the bench.
+on the same database. Still open, outside the sign-off (see Known weaknesses): the Liberty
+views' clock-to-output slope over load is the drafted one and was not compared with the
+block, and five mutants survive the bench.
 
 RTL freeze is declared at commit 47bfd0a, the last RTL change. From here an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
