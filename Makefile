@@ -1,5 +1,17 @@
 DESIGN      := dmdn
-BUILD       ?= build/$(DESIGN)
+
+# SPEED GRADES
+# GRADE picks core_clk's period (set in the functional SDC), the sign-off
+# configuration and the build folder. The 1.06 GHz grade is the default.
+GRADES      := 1g06 1g2
+GRADE       ?= 1g06
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is one of $(GRADES))
+endif
+CONFIG      := $(if $(filter 1g06,$(GRADE)),$(DESIGN),$(DESIGN)_$(GRADE))
+BUILD       ?= build/$(CONFIG)
+CHECKS      := $(BUILD)/checks
+export DMDN_GRADE := $(GRADE)
 KIT         := build/kit
 NUM_THREADS ?= 8
 ROUTE_THREADS ?= 12
@@ -34,7 +46,7 @@ all: finish
 $(KIT).sha: FORCE
 	@$(STAMP) $@ flow/kit.sh -- $(FLOW_HOME)
 $(BUILD)/stamps/synth.sha: FORCE
-	@$(STAMP) $@ flow/synth.tcl $(COMMON) $(RTL_FILES) -- "$(YOSYS_VERSION)"
+	@$(STAMP) $@ flow/synth.tcl $(COMMON) $(RTL_FILES) -- "$(YOSYS_VERSION)" "grade $(GRADE)"
 $(BUILD)/stamps/floorplan.sha: FORCE
 	@$(STAMP) $@ flow/floorplan.tcl flow/pins.tcl $(COMMON) -- "$(OPENROAD_VERSION)"
 $(BUILD)/stamps/pdn.sha: FORCE
@@ -42,23 +54,23 @@ $(BUILD)/stamps/pdn.sha: FORCE
 $(BUILD)/stamps/scan.sha: FORCE
 	@$(STAMP) $@ flow/scan.tcl flow/pins.tcl $(COMMON) -- "$(OPENROAD_VERSION)"
 $(BUILD)/stamps/place.sha: FORCE
-	@$(STAMP) $@ flow/place.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)"
+	@$(STAMP) $@ flow/place.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)" "grade $(GRADE)"
 $(BUILD)/stamps/cts.sha: FORCE
-	@$(STAMP) $@ flow/cts.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)"
+	@$(STAMP) $@ flow/cts.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)" "grade $(GRADE)"
 $(BUILD)/stamps/route.sha: FORCE
-	@$(STAMP) $@ flow/route.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)" "route threads $(ROUTE_THREADS)"
+	@$(STAMP) $@ flow/route.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)" "grade $(GRADE)" "route threads $(ROUTE_THREADS)"
 $(BUILD)/stamps/extract.sha: FORCE
 	@$(STAMP) $@ flow/extract.tcl $(COMMON) -- "$(OPENROAD_VERSION)"
 $(BUILD)/stamps/eco.sha: FORCE
-	@$(STAMP) $@ flow/eco.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)" "route threads $(ROUTE_THREADS)" "repair $(ECO_REPAIR)"
+	@$(STAMP) $@ flow/eco.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)" "grade $(GRADE)" "route threads $(ROUTE_THREADS)" "repair $(ECO_REPAIR)"
 $(BUILD)/stamps/finish.sha: FORCE
 	@$(STAMP) $@ flow/finish.tcl flow/gds.py $(COMMON) -- "$(OPENROAD_VERSION)"
 $(BUILD)/stamps/shift_view.sha: FORCE
 	@$(STAMP) $@ flow/views.tcl $(COMMON) constraints/dmdn_shift.sdc -- "$(OPENROAD_VERSION)"
 $(BUILD)/stamps/liberty.sha: FORCE
-	@$(STAMP) $@ flow/views.tcl flow/port_timing.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)"
+	@$(STAMP) $@ flow/views.tcl flow/port_timing.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)" "grade $(GRADE)"
 $(BUILD)/stamps/views.sha: FORCE
-	@$(STAMP) $@ flow/views.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)"
+	@$(STAMP) $@ flow/views.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)" "grade $(GRADE)"
 
 # KIT
 kit: $(KIT)/.complete
@@ -151,7 +163,7 @@ ci-place: place
 	@cat $(BUILD)/reports/place_summary.txt
 
 early: place
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.odb --out build/signoff/$(DESIGN).early
+	signoff run signoff/$(CONFIG).toml --early $(BUILD)/place.odb --out build/signoff/$(CONFIG).early
 
 # OWN CHECKS
 # What signoff does not measure: floorplan and scan rules, insertion delay and
@@ -172,18 +184,18 @@ check-grid-drc: $(BUILD)/pdn.odb
 	  -rd out=$(GRID_CHECK)/grid.gds -r flow/gds.py > $(GRID_CHECK)/gds.log 2>&1 \
 	  || { tail -20 $(GRID_CHECK)/gds.log; exit 1; }
 	sed -e 's|^odb = .*|odb = "$(GRID_CHECK)/grid.odb"|' -e 's|^gds = .*|gds = "$(GRID_CHECK)/grid.gds"|' \
-	  signoff/$(DESIGN).toml > $(GRID_CHECK)/grid.toml
+	  signoff/$(CONFIG).toml > $(GRID_CHECK)/grid.toml
 	signoff run $(GRID_CHECK)/grid.toml --only drc --out $(GRID_CHECK)/signoff
 check-clock-cts: cts
 	CHECK_DB=$(BUILD)/cts.odb $(OPENROAD) -threads 4 scripts/check_clock.tcl
 check-clock: $(VIEWS)/$(DESIGN).spef
 	CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(VIEWS)/$(DESIGN).spef $(OPENROAD) -threads 4 scripts/check_clock.tcl
 sim-four-state:
-	scripts/sim_four_state.sh
+	SIM_OUT=$(CHECKS)/four_state scripts/sim_four_state.sh
 sim-scan-shift-scan: scan
-	python3 scripts/sim_scan_shift.py --netlist $(BUILD)/scan.v --out build/checks/scan_shift_scan
+	python3 scripts/sim_scan_shift.py --netlist $(BUILD)/scan.v --out $(CHECKS)/scan_shift_scan
 sim-scan-shift: $(BUILD)/final.odb
-	python3 scripts/sim_scan_shift.py --netlist $(BUILD)/final.v --out build/checks/scan_shift_final
+	python3 scripts/sim_scan_shift.py --netlist $(BUILD)/final.v --out $(CHECKS)/scan_shift_final
 check-selftest:
 	scripts/check_selftest.sh four_state
 
@@ -195,7 +207,7 @@ picture: $(BUILD)/final.odb
 
 # CI AND SIGN-OFF
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) sim-four-state
@@ -212,7 +224,7 @@ signoff: views
 	$(MAKE) sim-scan-shift || status=1; \
 	$(MAKE) sim-four-state || status=1; \
 	$(MAKE) check-floorplan-final || status=1; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(CONFIG).toml $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 clean:

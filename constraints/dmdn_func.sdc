@@ -1,6 +1,14 @@
 # CLOCKS
-set core_period 943.4
-set cfg_period  1886.8
+# The speed grade sets core_clk's period in ps. cfg_clk is core_clk divided
+# by two, so its period is derived rather than rounded on its own, which
+# keeps a common period for the paths between the clocks.
+set grade_periods {1g06 943.4 1g2 833.3}
+set grade 1g06
+if {[info exists ::env(DMDN_GRADE)] && $::env(DMDN_GRADE) ne ""} {
+  set grade $::env(DMDN_GRADE)
+}
+set core_period [dict get $grade_periods $grade]
+set cfg_period  [expr {2 * $core_period}]
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 # cfg_clk is core_clk divided by two upstream with rising edges aligned, so

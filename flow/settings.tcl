@@ -8,6 +8,12 @@ set func_sdc   constraints/dmdn_func.sdc
 set shift_sdc  constraints/dmdn_shift.sdc
 file mkdir $reports
 
+# SPEED GRADE
+set grade 1g06
+if {[info exists ::env(DMDN_GRADE)] && $::env(DMDN_GRADE) ne ""} {
+  set grade $::env(DMDN_GRADE)
+}
+
 # LIBRARIES
 set lib_dir    $kit/lib/NLDM
 set tech_lef   $kit/lef/asap7_tech_1x_201209.lef
@@ -57,7 +63,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL*
 set flow_test_inputs_free 1
 
 # SYNTHESIS
-set synth_period_ps 943
+# ABC's delay target per grade, in ps.
+set synth_period_ps [dict get {1g06 943 1g2 833} $grade]
 
 # FLOORPLAN
 set die_margin         4.32        ;# two multiples of the 2.16 um row and M4 grid
