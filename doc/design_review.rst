@@ -123,3 +123,44 @@ Second review
      - The back set loads when the priming pass (level-1 row 0) starts. The minimum blanking
        keeps that pass at least 2.5 Haar rows after the previous frame's output.
      - ``frames``.
+
+1.2 GHz grade
+-------------
+
+These cases were raised when the block was planned for core_clk at 1.2 GHz (833.3 ps) beside
+the released 1.06 GHz grade. The fixes serve both grades and leave every latency in cycles as
+it was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Reset fan-out. At 833.3 ps, 95 setup endpoints fail on the last stage of the core reset
+       synchronizer, which drives loads across the whole 261 x 131 um die. Nine of them are
+       clock-gate enables (``advance | rst``) whose gated clock arrives 126 ps early.
+     - serious
+     - The last stage is duplicated, one copy per region (16 copies: the port buffers, the
+       sequencer, each engine and the register slave). Every copy samples the one first stage,
+       so all regions leave reset on the same edge and the reset timing at the ports is
+       unchanged. The copies carry a keep attribute, because synthesis would merge them.
+     - ``reset_core`` and ``reset_both`` (handshakes low on the edge at which reset asserts,
+       a transfer in the first cycle after release). The synthesized netlist holds the 16
+       copies. The grade's setup timing at SS.
+   * - Pixel handshake across the die. ``m_pix_ready`` at the east pins decides, within one
+       cycle, whether the next frame's first beat may be taken in the last flush tick, and so
+       reaches ``s_pix_ready``'s register at x = 71.4 um. ``m_pix_valid`` comes from a flop at
+       x = 139.0 um. At 833.3 ps both miss by 3 to 71 ps.
+     - serious
+     - The port opens for the last flush tick without regard to the output, and a register
+       loaded from the output buffer's next state holds ``s_pix_ready`` low in a last flush
+       tick that stalls. ``m_pix_ready`` then reaches only that register within the cycle.
+       A bound on the output buffer from registered state alone was rejected, because the
+       output is busy at the end of every flush and each start of frame would come one cycle
+       late. ``m_pix_valid`` comes from its own copy of the head entry's valid flop. The ports
+       behave as before, cycle for cycle.
+     - ``workload``, ``frames`` and ``cfa`` (next start of frame taken at exactly the minimum
+       blanking), ``stalls`` (random gaps on both sides). The grade's sign-off timing.

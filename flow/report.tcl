@@ -23,11 +23,25 @@ proc write_summary {path} {
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
+  # LEAKAGE AT SS
+  set scene [sta::find_scene ss]
+  set leakage 0.0
+  set slvt_leakage 0.0
+  foreach inst [get_cells *] {
+    set power [lindex [sta::instance_power $inst $scene] 2]
+    set leakage [expr {$leakage + $power}]
+    if {[string match *_ASAP7_75t_SL [get_property $inst ref_name]]} {
+      set slvt_leakage [expr {$slvt_leakage + $power}]
+    }
+  }
+
   set file [open $path w]
   puts $file [format "%-30s %10d" "cells, taps and fill excluded" $cells]
   puts $file [format "%-30s %10.1f um2" "cell area" $cell_area]
   puts $file [format "%-30s %10.1f %%" "utilization" [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
   puts $file [format "%-30s %10.1f %%" "SLVT share of cells" [expr {100.0 * $slvt / $cells}]]
+  puts $file [format "%-30s %10.3f mW" "leakage at SS" [expr {1e3 * $leakage}]]
+  puts $file [format "%-30s %10.3f mW" "of which SLVT cells" [expr {1e3 * $slvt_leakage}]]
   puts $file [format "\n%-8s %12s %12s %12s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
   foreach corner {ss tt ff} {
     set scene [sta::find_scene $corner]

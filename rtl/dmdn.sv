@@ -49,12 +49,34 @@ module dmdn
   localparam int DET2_W = 16;
 
   // RESETS
-  logic core_rst_n_sync;
-  logic cfg_rst_n_sync;
-  logic core_rst;              // core in reset, synchronous to core_clk
-  logic cfg_rst;               // cfg in reset, synchronous to cfg_clk
+  // The core reset leaves its synchronizer as one copy per region, west to east, so that no
+  // reset net spans the die. All copies share the first stage and change on the same edge.
+  localparam int RST_PIX_IN    = 0;
+  localparam int RST_ROW_PAIR  = 1;    // row pairing and quad transform
+  localparam int RST_FWD_L1_Y  = 2;
+  localparam int RST_FWD_L1_C1 = 3;
+  localparam int RST_FWD_L1_C2 = 4;
+  localparam int RST_FWD_L2    = 5;
+  localparam int RST_DELAY     = 6;
+  localparam int RST_SHRINK    = 7;
+  localparam int RST_INV_L2    = 8;
+  localparam int RST_INV_L1_Y  = 9;
+  localparam int RST_INV_L1_C1 = 10;
+  localparam int RST_INV_L1_C2 = 11;
+  localparam int RST_RGB       = 12;
+  localparam int RST_PIX_OUT   = 13;
+  localparam int RST_SEQ       = 14;
+  localparam int RST_REGS      = 15;   // core reset as seen by the AXI4-Lite slave
+  localparam int CORE_RESETS   = 16;
 
-  dmdn_reset_sync u_core_rst_sync (
+  logic [CORE_RESETS-1:0] core_rst_n_sync;
+  logic                   cfg_rst_n_sync;
+  logic [CORE_RESETS-1:0] core_rst;    // core in reset, synchronous to core_clk
+  logic                   cfg_rst;     // cfg in reset, synchronous to cfg_clk
+
+  dmdn_reset_sync #(
+    .COPIES (CORE_RESETS)
+  ) u_core_rst_sync (
     .clk       (core_clk),
     .raw_rst_n (core_rst_n),
     .test_mode (test_mode),
@@ -68,7 +90,7 @@ module dmdn
     .rst_n     (cfg_rst_n_sync)
   );
 
-  assign core_rst = !core_rst_n_sync;
+  assign core_rst = ~core_rst_n_sync;
   assign cfg_rst  = !cfg_rst_n_sync;
 
   // Scan chains are stitched in the layout; the outputs stand tied until then.
@@ -92,7 +114,7 @@ module dmdn
     .clk           (cfg_clk),
     .rst           (cfg_rst),
     .scan_en       (scan_en),
-    .core_rst      (core_rst),
+    .core_rst      (core_rst[RST_REGS]),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
     .s_axi_awaddr  (s_axi_awaddr),
@@ -128,6 +150,7 @@ module dmdn
   logic        advance;
   logic        frame_start;
   logic        port_open;
+  logic        flush_stall;
   logic        in_pop;
   logic        in_empty;
   logic [23:0] in_data;
@@ -145,7 +168,7 @@ module dmdn
 
   dmdn_pix_in u_pix_in (
     .clk         (core_clk),
-    .rst         (core_rst),
+    .rst         (core_rst[RST_PIX_IN]),
     .cfg_rst     (cfg_rst),
     .scan_en     (scan_en),
     .s_pix_valid (s_pix_valid),
@@ -155,6 +178,7 @@ module dmdn
     .s_pix_eol   (s_pix_eol),
     .rows_div8   (ft_rows_div8),
     .port_open   (port_open),
+    .flush_stall (flush_stall),
     .frame_start (frame_start),
     .pop         (in_pop),
     .empty       (in_empty),
@@ -188,7 +212,7 @@ module dmdn
 
   dmdn_sequencer u_seq (
     .clk              (core_clk),
-    .rst              (core_rst),
+    .rst              (core_rst[RST_SEQ]),
     .scan_en          (scan_en),
     .advance          (advance),
     .reg_cfa_phase    (reg_cfa_phase),
@@ -206,6 +230,7 @@ module dmdn
     .in_eol           (in_eol),
     .in_pop           (in_pop),
     .port_open        (port_open),
+    .flush_stall      (flush_stall),
     .ob_valid         (ob_valid),
     .ob_sof           (ob_sof),
     .ob_eol           (ob_eol),
@@ -251,7 +276,7 @@ module dmdn
 
   dmdn_row_pair u_row_pair (
     .clk           (core_clk),
-    .rst           (core_rst),
+    .rst           (core_rst[RST_ROW_PAIR]),
     .advance       (advance),
     .scan_en       (scan_en),
     .ft_run        (ft_run),
@@ -284,7 +309,7 @@ module dmdn
 
   dmdn_haar u_haar (
     .clk          (core_clk),
-    .rst          (core_rst),
+    .rst          (core_rst[RST_ROW_PAIR]),
     .advance      (advance),
     .scan_en      (scan_en),
     .quad_valid   (quad_valid),
@@ -323,7 +348,7 @@ module dmdn
 
   dmdn_fwd_l1 u_fwd_l1_y (
     .clk          (core_clk),
-    .rst          (core_rst),
+    .rst          (core_rst[RST_FWD_L1_Y]),
     .advance      (advance),
     .scan_en      (scan_en),
     .chan_valid   (chan_valid),
@@ -343,7 +368,7 @@ module dmdn
 
   dmdn_fwd_l1 u_fwd_l1_c1 (
     .clk          (core_clk),
-    .rst          (core_rst),
+    .rst          (core_rst[RST_FWD_L1_C1]),
     .advance      (advance),
     .scan_en      (scan_en),
     .chan_valid   (chan_valid),
@@ -363,7 +388,7 @@ module dmdn
 
   dmdn_fwd_l1 u_fwd_l1_c2 (
     .clk          (core_clk),
-    .rst          (core_rst),
+    .rst          (core_rst[RST_FWD_L1_C2]),
     .advance      (advance),
     .scan_en      (scan_en),
     .chan_valid   (chan_valid),
@@ -390,7 +415,7 @@ module dmdn
 
   dmdn_fwd_l2 u_fwd_l2 (
     .clk        (core_clk),
-    .rst        (core_rst),
+    .rst        (core_rst[RST_FWD_L2]),
     .advance    (advance),
     .scan_en    (scan_en),
     .rows_div8  (ft_rows_div8),
@@ -418,7 +443,7 @@ module dmdn
 
   dmdn_delay_lines u_delay (
     .clk          (core_clk),
-    .rst          (core_rst),
+    .rst          (core_rst[RST_DELAY]),
     .advance      (advance),
     .scan_en      (scan_en),
     .l1_valid     (l1_valid[0]),
@@ -488,7 +513,7 @@ module dmdn
 
   dmdn_shrink u_shrink (
     .clk        (core_clk),
-    .rst        (core_rst),
+    .rst        (core_rst[RST_SHRINK]),
     .advance    (advance),
     .scan_en    (scan_en),
     .in_valid   (group_valid),
@@ -508,7 +533,7 @@ module dmdn
   // INVERSE LEVEL 2
   dmdn_inv_l2 u_inv_l2 (
     .clk          (core_clk),
-    .rst          (core_rst),
+    .rst          (core_rst[RST_INV_L2]),
     .advance      (advance),
     .scan_en      (scan_en),
     .it_run       (it_run),
@@ -535,7 +560,7 @@ module dmdn
 
   dmdn_inv_l1 #(.CHANNEL(0)) u_inv_l1_y (
     .clk          (core_clk),
-    .rst          (core_rst),
+    .rst          (core_rst[RST_INV_L1_Y]),
     .advance      (advance),
     .scan_en      (scan_en),
     .it_run       (it_run),
@@ -555,7 +580,7 @@ module dmdn
 
   dmdn_inv_l1 #(.CHANNEL(1)) u_inv_l1_c1 (
     .clk          (core_clk),
-    .rst          (core_rst),
+    .rst          (core_rst[RST_INV_L1_C1]),
     .advance      (advance),
     .scan_en      (scan_en),
     .it_run       (it_run),
@@ -575,7 +600,7 @@ module dmdn
 
   dmdn_inv_l1 #(.CHANNEL(2)) u_inv_l1_c2 (
     .clk          (core_clk),
-    .rst          (core_rst),
+    .rst          (core_rst[RST_INV_L1_C2]),
     .advance      (advance),
     .scan_en      (scan_en),
     .it_run       (it_run),
@@ -596,7 +621,7 @@ module dmdn
   // RGB RECONSTRUCTION
   dmdn_rgb u_rgb (
     .clk      (core_clk),
-    .rst      (core_rst),
+    .rst      (core_rst[RST_RGB]),
     .advance  (advance),
     .scan_en  (scan_en),
     .iq_valid (iq_valid[0]),
@@ -615,7 +640,7 @@ module dmdn
   // OUTPUT BUFFER
   dmdn_pix_out u_pix_out (
     .clk         (core_clk),
-    .rst         (core_rst),
+    .rst         (core_rst[RST_PIX_OUT]),
     .scan_en     (scan_en),
     .push        (out_push),
     .push_data   (ob_data),
@@ -634,7 +659,7 @@ module dmdn
 
   // STREAM RULES
   always_ff @(posedge core_clk) begin
-    if (!core_rst) begin
+    if (core_rst == '0) begin
       assert (!(l2_valid && ig_valid)) else $error("dmdn: both shrink sources offer a group in one tick");
       assert (l1_valid[1] == l1_valid[0] && l1_valid[2] == l1_valid[0] && l1_virtual[1] == l1_virtual[0]
               && l1_virtual[2] == l1_virtual[0] && l1_row[1] == l1_row[0] && l1_row[2] == l1_row[0]

@@ -17,6 +17,7 @@ module dmdn_pix_in
   // FRAME
   input  logic [8:0]  rows_div8,     // front set, loaded by frame_start
   input  logic        port_open,     // forward flush ends next cycle
+  input  logic        flush_stall,   // last flush tick stalls this cycle
   output logic        frame_start,
 
   // BUFFER HEAD
@@ -46,8 +47,9 @@ module dmdn_pix_in
 
   // HANDSHAKE
   // Ready falls in the cycle either reset flag rises, because the front set
-  // loads from cfg registers on the frame's first beat.
-  assign s_pix_ready = ready_q & !rst & !cfg_rst;
+  // loads from cfg registers on the frame's first beat. It also falls in a last
+  // flush tick that stalls, which ready_q does not know about.
+  assign s_pix_ready = ready_q & !flush_stall & !rst & !cfg_rst;
   assign accept      = s_pix_valid & s_pix_ready;
   assign frame_start = accept & s_pix_sof & !in_frame;
 

@@ -30,6 +30,7 @@ module dmdn_pix_out
   logic               head_clk;
   logic               spare_clk;
   logic               head_valid;
+  logic               head_valid_port;   // drives m_pix_valid alone
   logic               spare_valid;
   logic               head_valid_next;
   logic               spare_valid_next;
@@ -40,8 +41,8 @@ module dmdn_pix_out
   logic [ENTRY_W-1:0] spare;
 
   // HANDSHAKE
-  assign m_pix_valid = head_valid & !rst;
-  assign hand_over   = m_pix_valid & m_pix_ready;
+  assign m_pix_valid = head_valid_port & !rst;
+  assign hand_over   = head_valid & !rst & m_pix_ready;
   assign frame_done  = hand_over & head_last;
 
   // OCCUPANCY
@@ -54,12 +55,31 @@ module dmdn_pix_out
   assign full             = spare_valid;
   assign full_next        = spare_valid_next;
 
+  // head_valid also feeds the buffer logic, which places it mid-die, so a copy with the same
+  // next state drives the port from beside the east pins. Both carry keep, or synthesis
+  // merges them into one flop.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_valid  <= 1'b0;
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= head_valid_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid_port <= 1'b0;
+    end else begin
+      head_valid_port <= head_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       spare_valid <= 1'b0;
     end else begin
-      head_valid  <= head_valid_next;
       spare_valid <= spare_valid_next;
     end
   end

@@ -25,6 +25,7 @@ module dmdn_sequencer
   input  logic                   in_eol,
   output logic                   in_pop,
   output logic                   port_open,
+  output logic                   flush_stall,      // last flush tick stalls this cycle
 
   // OUTPUT BUFFER
   input  logic                   ob_valid,
@@ -178,12 +179,23 @@ module dmdn_sequencer
 
   // PORT OPEN
   // The next frame's first beat may be taken in the last tick of the flush,
-  // but only if that tick cannot stall, because the front set loads with it.
+  // but only if that tick does not stall, because the front set loads with it.
+  // Whether it stalls follows from m_pix_ready a cycle earlier, which cannot reach the
+  // input buffer at the west edge within one cycle. So port_open leaves the stall out,
+  // and flush_stall, registered here, holds s_pix_ready low in a last tick that stalls.
   assign flush_at_510  = ft_active && ft_row == ft_last_row && ft_slot == 9'd510;
   assign flush_at_511  = ft_active && ft_row == ft_last_row && ft_slot == 9'd511;
   assign ft_idle_next  = (!ft_active && !(ft_start && advance)) || (flush_at_511 && advance);
   assign ft_final_next = (flush_at_510 && advance) || (flush_at_511 && !advance);
-  assign port_open     = ft_idle_next || (ft_final_next && !(ot_active_next && out_full_next));
+  assign port_open     = ft_idle_next || ft_final_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_stall <= 1'b0;
+    end else begin
+      flush_stall <= ft_final_next && ot_active_next && out_full_next;
+    end
+  end
 
   // PRIMING COUNT
   assign prime_start = count_active && count == COUNT_W'(PRIME_START - 1);

@@ -439,7 +439,7 @@ if {[catch {
     if {[kind $inst] eq "scan" && ![dict exists $in_chain $inst]} {
       lappend outside [$inst getName]
     }
-    set sync [regexp {_rst_sync\.stage[12]_q_reg$} [$inst getName]]
+    set sync [regexp {_rst_sync\.(g_copy\\?\[[0-9]+\\?\]\.)?stage[12]_q_reg$} [$inst getName]]
     if {([kind $inst] eq "flop" && !$sync) || ([kind $inst] eq "scan" && $sync)} {
       lappend plain [$inst getName]
     }
