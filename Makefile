@@ -46,7 +46,7 @@ all: finish
 $(KIT).sha: FORCE
 	@$(STAMP) $@ flow/kit.sh -- $(FLOW_HOME)
 $(BUILD)/stamps/synth.sha: FORCE
-	@$(STAMP) $@ flow/synth.tcl $(COMMON) $(RTL_FILES) -- "$(YOSYS_VERSION)" "grade $(GRADE)"
+	@$(STAMP) $@ flow/synth.tcl flow/abc_delay.script $(COMMON) $(RTL_FILES) -- "$(YOSYS_VERSION)" "grade $(GRADE)"
 $(BUILD)/stamps/floorplan.sha: FORCE
 	@$(STAMP) $@ flow/floorplan.tcl flow/pins.tcl $(COMMON) -- "$(OPENROAD_VERSION)"
 $(BUILD)/stamps/pdn.sha: FORCE

@@ -164,3 +164,11 @@ it was.
        behave as before, cycle for cycle.
      - ``workload``, ``frames`` and ``cfa`` (next start of frame taken at exactly the minimum
        blanking), ``stalls`` (random gaps on both sides). The grade's sign-off timing.
+   * - Row count of the Bayer input. Synthesis folded ``s_pix_valid`` into the carry chain of
+       the row incrementer, 14 gates after the port's 380 ps input delay, and the grade's first
+       placements missed by 32 to 112 ps on ``u_pix_in.row[11:5]``.
+     - moderate
+     - The row count steps to a register that holds the row plus one, so the accept condition
+       only selects between registers. The count and every port stay cycle for cycle as before.
+     - An assertion in the input buffer that the register stays one ahead of the count, every
+       bench run (each frame counts its rows through this register), the grade's placement.

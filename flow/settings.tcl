@@ -63,8 +63,12 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL*
 set flow_test_inputs_free 1
 
 # SYNTHESIS
-# ABC's delay target per grade, in ps.
-set synth_period_ps [dict get {1g06 943 1g2 833} $grade]
+# ABC's default script passes the delay target only to its last mapping,
+# which gave the same netlist for every target from 50 to 943 ps. The 1.2 GHz
+# grade maps with a script that balances the logic for delay between two
+# mappings instead.
+set synth_period_ps 943
+set synth_abc_script [dict get {1g06 {} 1g2 flow/abc_delay.script} $grade]
 
 # FLOORPLAN
 set die_margin         4.32        ;# two multiples of the 2.16 um row and M4 grid

@@ -41,7 +41,11 @@ opt
 # LOGIC
 # No adder map: full adders from extract_fa were slower than ABC's own gates.
 setundef -zero
-abc -D $synth_period_ps {*}$liberty_args {*}$dont_use_args
+if {$synth_abc_script eq ""} {
+  abc -D $synth_period_ps {*}$liberty_args {*}$dont_use_args
+} else {
+  abc -script $synth_abc_script {*}$liberty_args {*}$dont_use_args
+}
 splitnets
 opt_clean -purge
 

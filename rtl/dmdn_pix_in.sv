@@ -43,6 +43,7 @@ module dmdn_pix_in
   logic               hold_next;
   logic [8:0]         beat;
   logic [11:0]        row;
+  logic [11:0]        row_inc;       // row + 1, kept as a register
   logic               last_beat;
 
   // HANDSHAKE
@@ -57,12 +58,16 @@ module dmdn_pix_in
   assign last_beat = (beat == 9'd511) && (row == {rows_div8 - 9'd1, 3'b111});
   assign hold_next = hold ? !port_open : (accept & in_frame & last_beat);
 
+  // The row count steps to a registered increment. With the adder behind the
+  // accept condition, synthesis folded s_pix_valid into the carry chain, 14
+  // gates deep after the port's input delay.
   always_ff @(posedge clk) begin
     if (rst) begin
       in_frame <= 1'b0;
       hold     <= 1'b0;
       beat     <= '0;
       row      <= '0;
+      row_inc  <= 12'd1;
     end else begin
       hold <= hold_next;
       if (accept) begin
@@ -70,12 +75,14 @@ module dmdn_pix_in
           in_frame <= s_pix_sof;
           beat     <= 9'd1;
           row      <= '0;
+          row_inc  <= 12'd1;
         end else begin
           if (last_beat) begin
             in_frame <= 1'b0;
           end
           if (beat == 9'd511) begin
-            row <= row + 1'b1;
+            row     <= row_inc;
+            row_inc <= row_inc + 1'b1;
           end
           beat <= beat + 1'b1;
         end
@@ -131,6 +138,7 @@ module dmdn_pix_in
     if (!rst) begin
       assert (!(pop && empty)) else $error("dmdn_pix_in: pop from an empty buffer");
       assert (!(accept && count == 2'd2)) else $error("dmdn_pix_in: push into a full buffer");
+      assert (row_inc == row + 12'd1) else $error("dmdn_pix_in: row increment out of step");
     end
   end
 
