@@ -46,6 +46,26 @@ set_wire_rc -clock -layers $clock_trunk_layers
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_buffer $clock_leaf_buffer {*}$clock_clusters -repair_clock_nets -dont_use_dummy_load
 
+# DELAY CHAINS
+if {$clock_delay_buffer ne ""} {
+  set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set sinks 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr sinks
+      }
+    }
+    if {$sinks == 1} {
+      $inst swapMaster $delay_master
+      incr swapped
+    }
+  }
+  puts "cts: $swapped delay buffers with a single load take $clock_delay_buffer"
+}
+
 # LEAF SPLIT
 # Gated branches of fewer than about 200 sinks get an H-tree without sink
 # clusters, whose bottom nets can span 100 um. Each leaf wider than the leaf

@@ -117,6 +117,12 @@ set clock_clusters     [list -sink_clustering_enable -sink_clustering_size $cloc
                           -sink_clustering_max_diameter $clock_leaf_diameter_um -distance_between_buffers 100]
 set clock_trunk_layers {M5 M6}
 
+# The tree balances its branches with delay buffers of the root's size. One
+# that drives a single pin gives about the same delay as a BUFx4 at a sixth of
+# the current (at SS, 20 ps a stage either way), and r3's worst drop sat on a
+# chain of them. The 1.2 GHz grade takes the small one.
+set clock_delay_buffer [dict get {1g06 {} 1g2 BUFx4_ASAP7_75t_SL} $grade]
+
 # Hold repair at the tree and at global route keeps this margin. In r1 hold
 # fell by 41 ps from global route to extraction, where the capture pins sat
 # behind a leaf whose wire delay rose to 51 ps once routed. Leaves now keep

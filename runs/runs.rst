@@ -1,19 +1,23 @@
 Runs
 ====
 
-One line per run of the flow that decided something. Slack figures are at SS with 5% OCV
-and 28 ps setup uncertainty, hold at FF, from the functional SDC with ``scan_en`` and
-``test_mode`` held at 0. Macro timing rests on typical-only SRAM views derated by 10%, so
+One line per run of the flow that decided something, with the speed grade it was built for.
+Slack figures are at SS with 5% OCV and 28 ps setup uncertainty, hold at FF, from the
+functional SDC with ``scan_en`` and ``test_mode`` held at 0. Macro timing rests on typical-only SRAM views derated by 10%, so
 every slack is an estimate. Records of each run are in the files named in the last column.
 
-RTL freeze: commit 47bfd0a, the last RTL change. Runs p3 to r1 use this RTL, and an RTL change
-after it names the report, review or failing test that calls for it.
+RTL freeze: commit 47bfd0a. Runs p3 to r3 use this RTL, and an RTL change after it names the
+report, review or failing test that calls for it. The 1.2 GHz grade brought three such
+changes, which serve both grades: the duplicated reset stage and the registered flush stall
+(commit ffe0bde) and the registered row increment (commit 00b3d14), each with its row in the
+design review.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - commit
+     - grade
      - stage reached
      - WNS (ps)
      - TNS (ns)
@@ -24,6 +28,7 @@ after it names the report, review or failing test that calls for it.
      - record
    * - p1, four lanes
      - 8a61a08
+     - 1.06 GHz
      - global and detailed placement, no timing repair
      - -140
      - -15.2
@@ -34,6 +39,7 @@ after it names the report, review or failing test that calls for it.
      - :doc:`p1_first_placement`
    * - p2, three lanes
      - e603239
+     - 1.06 GHz
      - placement, no timing repair
      - +13.6
      - 0.0
@@ -44,6 +50,7 @@ after it names the report, review or failing test that calls for it.
      - :doc:`p2_three_lanes`
    * - c1, three lanes
      - e603239
+     - 1.06 GHz
      - clock tree, repair after the tree
      - +5.1
      - 0.0
@@ -54,6 +61,7 @@ after it names the report, review or failing test that calls for it.
      - :doc:`p2_three_lanes`
    * - g1, three lanes
      - e603239
+     - 1.06 GHz
      - global route and repair on its parasitics; detailed route stopped on a deprecated option
      - +1.0
      - 0.0
@@ -64,6 +72,7 @@ after it names the report, review or failing test that calls for it.
      - :doc:`p2_three_lanes`
    * - p3, three lanes
      - 5569d37
+     - 1.06 GHz
      - placement, no timing repair
      - +22.4
      - 0.0
@@ -74,6 +83,7 @@ after it names the report, review or failing test that calls for it.
      - :doc:`r1_first_routed`
    * - c2, three lanes
      - 5569d37
+     - 1.06 GHz
      - clock tree, repair after the tree
      - +0.1
      - 0.0
@@ -84,6 +94,7 @@ after it names the report, review or failing test that calls for it.
      - :doc:`r1_first_routed`
    * - g2, three lanes
      - 5569d37
+     - 1.06 GHz
      - global route and repair on its parasitics
      - +11.8
      - 0.0
@@ -94,6 +105,7 @@ after it names the report, review or failing test that calls for it.
      - :doc:`r1_first_routed`
    * - r1, three lanes
      - 5569d37
+     - 1.06 GHz
      - detailed route, extracted (flow's own OpenRCX)
      - +15.8
      - 0.0
@@ -105,6 +117,7 @@ after it names the report, review or failing test that calls for it.
 
    * - p4, locked outline, new grid
      - 573ed46
+     - 1.06 GHz
      - placement with port buffers and the scan enable tree by location, no timing repair
      - -10.6
      - 0.0
@@ -115,6 +128,7 @@ after it names the report, review or failing test that calls for it.
      - :doc:`p4_placement`, :doc:`pdn2_grid`
    * - c3
      - 573ed46
+     - 1.06 GHz
      - clock tree with leaves of 20 sinks within 30 um, repair after the tree
      - -0.0
      - 0.0
@@ -125,6 +139,7 @@ after it names the report, review or failing test that calls for it.
      - :doc:`c3_clock_tree`
    * - g3
      - 573ed46
+     - 1.06 GHz
      - global route and repair on its parasitics
      - +3.8
      - 0.0
@@ -135,6 +150,7 @@ after it names the report, review or failing test that calls for it.
      - :doc:`r2_closure`
    * - r2
      - 573ed46
+     - 1.06 GHz
      - detailed route, extracted (flow's own OpenRCX); ECO, finish and sign-off not yet run
      - +22.1
      - 0.0
@@ -145,6 +161,7 @@ after it names the report, review or failing test that calls for it.
      - :doc:`r2_closure`
    * - r2 signed
      - 11b3490 (ECO, finish, views)
+     - 1.06 GHz
      - ECO (7 nets, 88 split nets rerouted), finish, whole sign-off run: SIGNOFF FAIL on
        electrical (one ECO hold buffer at 394 ps slew)
      - +17.6
@@ -156,6 +173,7 @@ after it names the report, review or failing test that calls for it.
      - :doc:`r2_closure`
    * - r3
      - 47fb62f (ECO, finish), views c48fcb0, sign-off from fc8aa6f, c201e01 and c48fcb0
+     - 1.06 GHz
      - ECO with electrical repair on estimated wires, finish, views; whole sign-off run:
        SIGNOFF PASS, 28 checks
      - +17.6
