@@ -140,8 +140,9 @@ the macros, of which the stated 3 mW per 256x64 and 5 mW per 256x128 are part.
 Clocks
 ------
 
-``core_clk`` runs at 1.06 GHz (943.4 ps). ``cfg_clk`` runs at 530 MHz and is ``core_clk``
-divided by 2 upstream, with each rising edge of ``cfg_clk`` on a rising edge of ``core_clk``.
+``core_clk`` runs at 1.06 GHz (943.4 ps), or at 1.2 GHz (833.3 ps) in the faster grade.
+``cfg_clk`` runs at half that rate (530 or 600 MHz) and is ``core_clk`` divided by 2
+upstream, with each rising edge of ``cfg_clk`` on a rising edge of ``core_clk``.
 The divider may start on either ``core_clk`` edge. The SDC times every path between the
 domains over one ``core_clk`` period whichever edge ``cfg_clk`` follows, and the core acts
 once on each strobe from a cfg flop, which lasts two core cycles. Both pins sit 6 um apart
@@ -301,11 +302,11 @@ every output drives 10 fF. The setup uncertainty is 28 ps and the hold uncertain
      - 0
    * - ``scan_in``, ``scan_out``
      - core_clk
-     - 283 (30% of the period)
+     - 283 (30% of the period; 250 in the 1.2 GHz grade)
      - 0
    * - ``core_rst_n``, ``cfg_rst_n``
      - own clock
-     - 943.4 from the pin to the first synchronizer stage, no hold check
+     - one core period from the pin to the first synchronizer stage, no hold check
      -
 
 ``test_mode`` and ``scan_en`` are held at 0 in this mode.
@@ -395,7 +396,7 @@ Resets
 Both resets are active low and asynchronous at the pins. Each passes a two-stage
 synchronizer in its own domain, so assertion and release both reach the logic on a clock
 edge, two cycles of that domain's clock after the pin changes. The wire from each pin to its
-first synchronizer stage is bounded to one core period (943.4 ps) in the SDC.
+first synchronizer stage is bounded to one core period (943.4 or 833.3 ps) in the SDC.
 
 .. list-table::
    :header-rows: 1
@@ -439,7 +440,7 @@ sits wherever a chain passes from one clock tree to the other.
    * - functional
      - 0
      - 0
-     - 1.06 GHz and 530 MHz
+     - 1.06 GHz and 530 MHz, or 1.2 GHz and 600 MHz
      - ``constraints/dmdn_func.sdc``
    * - shift
      - 1

@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      -
-     - pipeline clock, 1.06 GHz
+     - pipeline clock, 1.06 GHz (1.2 GHz in the faster grade)
    * - ``cfg_clk``
      - in
      - 1

@@ -8,7 +8,8 @@ Inside, a quad transform turns each 2x2 Bayer quad into luma and two chroma chan
 levels of LeGall 5/3 lifting split them into subbands, three shrink lanes soft-threshold the
 details against a noise model, and inverse lifting rebuilds the image.
 
-The block is one flat level, ``dmdn``, closed in ASAP7 at 1.06 GHz. Its ports and registers
+The block is one flat level, ``dmdn``, closed in ASAP7 at 1.06 GHz, with a second speed grade
+at 1.2 GHz built from the same RTL on the same outline. Its ports and registers
 are in the interface notes (:doc:`interface`). This document fixes the arithmetic bit for
 bit, the memories and their port schedules, the timing of every row, the frame rules, the
 clocks and resets, and the floorplan. The reference model in ``model/`` follows it exactly.
@@ -600,8 +601,13 @@ ends with ``m_pix_eol`` on its beat 1,023.
 Clocks, resets and modes
 ------------------------
 
-core_clk runs at 1.06 GHz (943.4 ps). cfg_clk is core_clk divided by 2 upstream, with rising
-edges aligned, so the two are timed together and no synchronizer sits between them.
+core_clk runs at 1.06 GHz (943.4 ps), or at 1.2 GHz (833.3 ps) in the faster speed grade.
+cfg_clk is core_clk divided by 2 upstream, with rising edges aligned, so the two are timed
+together and no synchronizer sits between them. The constraints derive cfg_clk's period as
+twice core_clk's, because two separately rounded periods (833.3 and 1,666.7 ps) would leave
+the timer no common period for the paths between them. The port budgets are the same in
+picoseconds in both grades, since the neighbours' delays do not shrink with the clock, and
+every latency in cycles is the same.
 Configuration enters core_clk only through the front shadow set. Status returns to cfg_clk
 as plain timed paths from core flops. Core events (errors, frame counts) are held in core
 flops and read as status. A write that clears ERROR bits toggles a cfg flop, and the core
@@ -613,7 +619,9 @@ Resets
 ``core_rst_n`` and ``cfg_rst_n`` are active low. Each passes through a two-stage
 synchronizer in its own domain that is not cleared asynchronously, so both assertion and
 release reach the logic on a clock edge and every path from the synchronizer is an ordinary
-timed one. The synchronizer flops are the only unscanned flops, and ``test_mode`` bypasses
+timed one. The core synchronizer's second stage is built as 16 copies, one for each region
+of the die, all loaded from the one first stage, so every region leaves reset on the same
+edge and no reset net spans the die. The synchronizer flops are the only unscanned flops, and ``test_mode`` bypasses
 them. All other flops take a synchronous reset or none. Every clock gate's enable is ORed
 with its domain's in-reset flag, so the reset reaches flops behind a closed gate.
 
