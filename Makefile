@@ -36,7 +36,7 @@ COMMON := flow/settings.tcl flow/checks.tcl flow/report.tcl
 .PHONY: all kit synth floorplan pdn scan place cts route eco finish gds views \
         lef liberty netlist spef sdc ci-place early clean FORCE ci signoff picture \
         check-floorplan check-clock check-clock-cts sim-four-state sim-scan-shift \
-        sim-scan-shift-scan check-selftest check-grid-drc
+        sim-scan-shift-scan check-selftest check-grid-drc early-synth
 
 all: finish
 
@@ -165,6 +165,11 @@ ci-place: place
 early: place
 	signoff run signoff/$(CONFIG).toml --early $(BUILD)/place.odb --out build/signoff/$(CONFIG).early
 
+# The 1.2 GHz grade's constraints on its synthesized netlist, which CI does
+# not place.
+early-synth: synth
+	signoff run signoff/$(CONFIG).toml --early $(BUILD)/synth.v --out build/signoff/$(CONFIG).early_synth
+
 # OWN CHECKS
 # What signoff does not measure: floorplan and scan rules, insertion delay and
 # SLVT share, the scan shift and the four-state run.
@@ -211,7 +216,8 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) sim-four-state
-	@echo "4 passed, 0 failed"
+	$(MAKE) early-synth GRADE=1g2
+	@echo "5 passed, 0 failed"
 
 # Every check runs even when an earlier one fails, and the target fails if
 # any did. By default the sign-off run writes its figures to runs/signoff.csv.

@@ -92,7 +92,8 @@ Test command (CI runs exactly this):
 
 It runs `signoff` on the lock, design, bench, coverage and mutants, takes the flow through
 global placement, runs `signoff --early` on the placed database and holds the placed design
-to the floorplan and scan rules.
+to the floorplan and scan rules. The 1.2 GHz grade is synthesized and its constraints are
+held by `signoff --early` on that netlist.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make eco`, `make finish`
 (GDS), `make views` (LEF, Liberty per corner in a session each, netlist, SPEF, SDC) and `make
