@@ -1,5 +1,5 @@
-f1 to f8: synthesis for the 1.2 GHz grade, judged at placement
-===============================================================
+f1 to f8 and f10: synthesis for the 1.2 GHz grade, judged at placement
+=======================================================================
 
 The 1.2 GHz grade (core_clk 833.3 ps) starts from release 1.0's flow. Each variant below was
 synthesized and placed with ``make place GRADE=1g2`` at 4 threads in a folder of its own,
@@ -116,6 +116,54 @@ the design review), so the port's late input only selects between registers.
 f5 was taken on through the clock tree and global route at 4 threads (6 for the router):
 setup +1.9 ps after the tree and +0.8 ps at global route, hold +15.0 ps at FF, 3,890 hold
 buffers at the tree, SLVT 1.6% of cells (the clock tree), utilization 61.8% after the tree.
+
+The row count, second try
+-------------------------
+
+On f9 (:doc:`f9_grade_run`) synthesis folded ``s_pix_valid`` into the new increment register
+instead (``u_pix_in.row_inc[11:6]``, -91.2 ps at placement). Run f10 counts the row one cycle
+after the row's last beat, from a registered step flag, so the accept condition only clears
+the count at a frame start. The count is read only together with beat 511, which never
+directly follows a step, and an assertion holds that. The bench passed on it (14 runs, same
+figures), and failed with the count stepped by two (start of frame taken inside the flush).
+Placed at 4 threads from commit e1683bd with that change (not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold WNS at FF (ps)
+     - utilization
+   * - f9
+     - placement
+     - -91.2
+     - -454.5
+     - -13.6
+     - 55.1%
+   * - f10
+     - placement
+     - +19.9
+     - 0
+     - -13.1
+     - 55.1%
+   * - f9
+     - clock tree and repair
+     - +0.3
+     - 0
+     - +15.0
+     - 60.4%
+   * - f10
+     - clock tree and repair
+     - +2.2
+     - 0
+     - +15.0
+     - 60.6%
+
+After repair at the tree the two differ by 1.9 ps, and f9 met setup by 21.3 ps once extracted,
+so f10's change was held back from the release runs, which had started on f9's RTL.
 
 Choice
 ------
