@@ -143,13 +143,15 @@ it was.
        synchronizer, which drives loads across the whole 261 x 131 um die. Nine of them are
        clock-gate enables (``advance | rst``) whose gated clock arrives 126 ps early.
      - serious
-     - The last stage is duplicated, one copy per region (16 copies: the port buffers, the
-       sequencer, each engine and the register slave). Every copy samples the one first stage,
-       so all regions leave reset on the same edge and the reset timing at the ports is
-       unchanged. The copies carry a keep attribute, because synthesis would merge them.
+     - The synchronizer keeps one second stage, and the reset reaches the die through the
+       buffer tree that timing repair builds for the grade's period. Sixteen second-stage
+       copies on one first stage were built and routed (run f9) and met setup, but a
+       synchronizer's first stage must feed one flop and nothing else, so that a late
+       resolution cannot split the regions across two cycles, and the copies' test-mode
+       bypass muxes put 20 loads on the ``test_mode`` net, over its slew limit.
      - ``reset_core`` and ``reset_both`` (handshakes low on the edge at which reset asserts,
-       a transfer in the first cycle after release). The synthesized netlist holds the 16
-       copies. The grade's setup timing at SS.
+       a transfer in the first cycle after release). The grade's crossings check and setup
+       timing at SS.
    * - Pixel handshake across the die. ``m_pix_ready`` at the east pins decides, within one
        cycle, whether the next frame's first beat may be taken in the last flush tick, and so
        reaches ``s_pix_ready``'s register at x = 71.4 um. ``m_pix_valid`` comes from a flop at
@@ -166,9 +168,13 @@ it was.
        blanking), ``stalls`` (random gaps on both sides). The grade's sign-off timing.
    * - Row count of the Bayer input. Synthesis folded ``s_pix_valid`` into the carry chain of
        the row incrementer, 14 gates after the port's 380 ps input delay, and the grade's first
-       placements missed by 32 to 112 ps on ``u_pix_in.row[11:5]``.
+       placements missed by 32 to 112 ps on ``u_pix_in.row[11:5]``. A register holding the
+       row plus one moved the fold to that register (-91.2 ps).
      - moderate
-     - The row count steps to a register that holds the row plus one, so the accept condition
-       only selects between registers. The count and every port stay cycle for cycle as before.
-     - An assertion in the input buffer that the register stays one ahead of the count, every
-       bench run (each frame counts its rows through this register), the grade's placement.
+     - The row count steps one cycle after the row's last beat, from a registered flag, so
+       the accept condition only clears the count at a frame start. The count is read only
+       together with beat 511, which never directly follows a step. Every port stays cycle for
+       cycle as before.
+     - An assertion in the input buffer that the count is never read in its step cycle, every
+       bench run (each frame ends on its row count; a count stepped by two fails
+       ``workload``, ``frames`` and ``stalls``), the grade's placement.

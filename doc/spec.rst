@@ -619,9 +619,7 @@ Resets
 ``core_rst_n`` and ``cfg_rst_n`` are active low. Each passes through a two-stage
 synchronizer in its own domain that is not cleared asynchronously, so both assertion and
 release reach the logic on a clock edge and every path from the synchronizer is an ordinary
-timed one. The core synchronizer's second stage is built as 16 copies, one for each region
-of the die, all loaded from the one first stage, so every region leaves reset on the same
-edge and no reset net spans the die. The synchronizer flops are the only unscanned flops, and ``test_mode`` bypasses
+timed one. The synchronizer flops are the only unscanned flops, and ``test_mode`` bypasses
 them. All other flops take a synchronous reset or none. Every clock gate's enable is ORed
 with its domain's in-reset flag, so the reset reaches flops behind a closed gate.
 

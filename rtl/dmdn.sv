@@ -49,34 +49,12 @@ module dmdn
   localparam int DET2_W = 16;
 
   // RESETS
-  // The core reset leaves its synchronizer as one copy per region, west to east, so that no
-  // reset net spans the die. All copies share the first stage and change on the same edge.
-  localparam int RST_PIX_IN    = 0;
-  localparam int RST_ROW_PAIR  = 1;    // row pairing and quad transform
-  localparam int RST_FWD_L1_Y  = 2;
-  localparam int RST_FWD_L1_C1 = 3;
-  localparam int RST_FWD_L1_C2 = 4;
-  localparam int RST_FWD_L2    = 5;
-  localparam int RST_DELAY     = 6;
-  localparam int RST_SHRINK    = 7;
-  localparam int RST_INV_L2    = 8;
-  localparam int RST_INV_L1_Y  = 9;
-  localparam int RST_INV_L1_C1 = 10;
-  localparam int RST_INV_L1_C2 = 11;
-  localparam int RST_RGB       = 12;
-  localparam int RST_PIX_OUT   = 13;
-  localparam int RST_SEQ       = 14;
-  localparam int RST_REGS      = 15;   // core reset as seen by the AXI4-Lite slave
-  localparam int CORE_RESETS   = 16;
+  logic core_rst_n_sync;
+  logic cfg_rst_n_sync;
+  logic core_rst;              // core in reset, synchronous to core_clk
+  logic cfg_rst;               // cfg in reset, synchronous to cfg_clk
 
-  logic [CORE_RESETS-1:0] core_rst_n_sync;
-  logic                   cfg_rst_n_sync;
-  logic [CORE_RESETS-1:0] core_rst;    // core in reset, synchronous to core_clk
-  logic                   cfg_rst;     // cfg in reset, synchronous to cfg_clk
-
-  dmdn_reset_sync #(
-    .COPIES (CORE_RESETS)
-  ) u_core_rst_sync (
+  dmdn_reset_sync u_core_rst_sync (
     .clk       (core_clk),
     .raw_rst_n (core_rst_n),
     .test_mode (test_mode),
@@ -90,7 +68,7 @@ module dmdn
     .rst_n     (cfg_rst_n_sync)
   );
 
-  assign core_rst = ~core_rst_n_sync;
+  assign core_rst = !core_rst_n_sync;
   assign cfg_rst  = !cfg_rst_n_sync;
 
   // Scan chains are stitched in the layout; the outputs stand tied until then.
@@ -114,7 +92,7 @@ module dmdn
     .clk           (cfg_clk),
     .rst           (cfg_rst),
     .scan_en       (scan_en),
-    .core_rst      (core_rst[RST_REGS]),
+    .core_rst      (core_rst),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
     .s_axi_awaddr  (s_axi_awaddr),
@@ -168,7 +146,7 @@ module dmdn
 
   dmdn_pix_in u_pix_in (
     .clk         (core_clk),
-    .rst         (core_rst[RST_PIX_IN]),
+    .rst         (core_rst),
     .cfg_rst     (cfg_rst),
     .scan_en     (scan_en),
     .s_pix_valid (s_pix_valid),
@@ -212,7 +190,7 @@ module dmdn
 
   dmdn_sequencer u_seq (
     .clk              (core_clk),
-    .rst              (core_rst[RST_SEQ]),
+    .rst              (core_rst),
     .scan_en          (scan_en),
     .advance          (advance),
     .reg_cfa_phase    (reg_cfa_phase),
@@ -276,7 +254,7 @@ module dmdn
 
   dmdn_row_pair u_row_pair (
     .clk           (core_clk),
-    .rst           (core_rst[RST_ROW_PAIR]),
+    .rst           (core_rst),
     .advance       (advance),
     .scan_en       (scan_en),
     .ft_run        (ft_run),
@@ -309,7 +287,7 @@ module dmdn
 
   dmdn_haar u_haar (
     .clk          (core_clk),
-    .rst          (core_rst[RST_ROW_PAIR]),
+    .rst          (core_rst),
     .advance      (advance),
     .scan_en      (scan_en),
     .quad_valid   (quad_valid),
@@ -348,7 +326,7 @@ module dmdn
 
   dmdn_fwd_l1 u_fwd_l1_y (
     .clk          (core_clk),
-    .rst          (core_rst[RST_FWD_L1_Y]),
+    .rst          (core_rst),
     .advance      (advance),
     .scan_en      (scan_en),
     .chan_valid   (chan_valid),
@@ -368,7 +346,7 @@ module dmdn
 
   dmdn_fwd_l1 u_fwd_l1_c1 (
     .clk          (core_clk),
-    .rst          (core_rst[RST_FWD_L1_C1]),
+    .rst          (core_rst),
     .advance      (advance),
     .scan_en      (scan_en),
     .chan_valid   (chan_valid),
@@ -388,7 +366,7 @@ module dmdn
 
   dmdn_fwd_l1 u_fwd_l1_c2 (
     .clk          (core_clk),
-    .rst          (core_rst[RST_FWD_L1_C2]),
+    .rst          (core_rst),
     .advance      (advance),
     .scan_en      (scan_en),
     .chan_valid   (chan_valid),
@@ -415,7 +393,7 @@ module dmdn
 
   dmdn_fwd_l2 u_fwd_l2 (
     .clk        (core_clk),
-    .rst        (core_rst[RST_FWD_L2]),
+    .rst        (core_rst),
     .advance    (advance),
     .scan_en    (scan_en),
     .rows_div8  (ft_rows_div8),
@@ -443,7 +421,7 @@ module dmdn
 
   dmdn_delay_lines u_delay (
     .clk          (core_clk),
-    .rst          (core_rst[RST_DELAY]),
+    .rst          (core_rst),
     .advance      (advance),
     .scan_en      (scan_en),
     .l1_valid     (l1_valid[0]),
@@ -513,7 +491,7 @@ module dmdn
 
   dmdn_shrink u_shrink (
     .clk        (core_clk),
-    .rst        (core_rst[RST_SHRINK]),
+    .rst        (core_rst),
     .advance    (advance),
     .scan_en    (scan_en),
     .in_valid   (group_valid),
@@ -533,7 +511,7 @@ module dmdn
   // INVERSE LEVEL 2
   dmdn_inv_l2 u_inv_l2 (
     .clk          (core_clk),
-    .rst          (core_rst[RST_INV_L2]),
+    .rst          (core_rst),
     .advance      (advance),
     .scan_en      (scan_en),
     .it_run       (it_run),
@@ -560,7 +538,7 @@ module dmdn
 
   dmdn_inv_l1 #(.CHANNEL(0)) u_inv_l1_y (
     .clk          (core_clk),
-    .rst          (core_rst[RST_INV_L1_Y]),
+    .rst          (core_rst),
     .advance      (advance),
     .scan_en      (scan_en),
     .it_run       (it_run),
@@ -580,7 +558,7 @@ module dmdn
 
   dmdn_inv_l1 #(.CHANNEL(1)) u_inv_l1_c1 (
     .clk          (core_clk),
-    .rst          (core_rst[RST_INV_L1_C1]),
+    .rst          (core_rst),
     .advance      (advance),
     .scan_en      (scan_en),
     .it_run       (it_run),
@@ -600,7 +578,7 @@ module dmdn
 
   dmdn_inv_l1 #(.CHANNEL(2)) u_inv_l1_c2 (
     .clk          (core_clk),
-    .rst          (core_rst[RST_INV_L1_C2]),
+    .rst          (core_rst),
     .advance      (advance),
     .scan_en      (scan_en),
     .it_run       (it_run),
@@ -621,7 +599,7 @@ module dmdn
   // RGB RECONSTRUCTION
   dmdn_rgb u_rgb (
     .clk      (core_clk),
-    .rst      (core_rst[RST_RGB]),
+    .rst      (core_rst),
     .advance  (advance),
     .scan_en  (scan_en),
     .iq_valid (iq_valid[0]),
@@ -640,7 +618,7 @@ module dmdn
   // OUTPUT BUFFER
   dmdn_pix_out u_pix_out (
     .clk         (core_clk),
-    .rst         (core_rst[RST_PIX_OUT]),
+    .rst         (core_rst),
     .scan_en     (scan_en),
     .push        (out_push),
     .push_data   (ob_data),
@@ -659,7 +637,7 @@ module dmdn
 
   // STREAM RULES
   always_ff @(posedge core_clk) begin
-    if (core_rst == '0) begin
+    if (!core_rst) begin
       assert (!(l2_valid && ig_valid)) else $error("dmdn: both shrink sources offer a group in one tick");
       assert (l1_valid[1] == l1_valid[0] && l1_valid[2] == l1_valid[0] && l1_virtual[1] == l1_virtual[0]
               && l1_virtual[2] == l1_virtual[0] && l1_row[1] == l1_row[0] && l1_row[2] == l1_row[0]

@@ -43,7 +43,7 @@ module dmdn_pix_in
   logic               hold_next;
   logic [8:0]         beat;
   logic [11:0]        row;
-  logic [11:0]        row_inc;       // row + 1, kept as a register
+  logic               row_step;      // a row ended in the last cycle
   logic               last_beat;
 
   // HANDSHAKE
@@ -58,31 +58,32 @@ module dmdn_pix_in
   assign last_beat = (beat == 9'd511) && (row == {rows_div8 - 9'd1, 3'b111});
   assign hold_next = hold ? !port_open : (accept & in_frame & last_beat);
 
-  // The row count steps to a registered increment. With the adder behind the
-  // accept condition, synthesis folded s_pix_valid into the carry chain, 14
-  // gates deep after the port's input delay.
+  // The row count steps one cycle after the row's last beat. Counted in the
+  // beat's own cycle, synthesis folded s_pix_valid into the incrementer's carry
+  // chain, 14 gates deep after the port's input delay. The count is read only
+  // with beat 511, which never follows a step directly.
   always_ff @(posedge clk) begin
     if (rst) begin
       in_frame <= 1'b0;
       hold     <= 1'b0;
       beat     <= '0;
       row      <= '0;
-      row_inc  <= 12'd1;
+      row_step <= 1'b0;
     end else begin
-      hold <= hold_next;
+      hold     <= hold_next;
+      row_step <= accept && in_frame && beat == 9'd511;
+      if (accept && !in_frame) begin
+        row <= '0;
+      end else if (row_step) begin
+        row <= row + 1'b1;
+      end
       if (accept) begin
         if (!in_frame) begin
           in_frame <= s_pix_sof;
           beat     <= 9'd1;
-          row      <= '0;
-          row_inc  <= 12'd1;
         end else begin
           if (last_beat) begin
             in_frame <= 1'b0;
-          end
-          if (beat == 9'd511) begin
-            row     <= row_inc;
-            row_inc <= row_inc + 1'b1;
           end
           beat <= beat + 1'b1;
         end
@@ -138,7 +139,7 @@ module dmdn_pix_in
     if (!rst) begin
       assert (!(pop && empty)) else $error("dmdn_pix_in: pop from an empty buffer");
       assert (!(accept && count == 2'd2)) else $error("dmdn_pix_in: push into a full buffer");
-      assert (row_inc == row + 12'd1) else $error("dmdn_pix_in: row increment out of step");
+      assert (!(row_step && beat == 9'd511)) else $error("dmdn_pix_in: row count read in its step cycle");
     end
   end
 

@@ -154,9 +154,10 @@ tests for it by name, but no bad input was made for it.
 Reset synchronizer copies
 -------------------------
 
-The core reset's second stage became 16 copies (``u_core_rst_sync.g_copy[i].stage2_q_reg``),
-and the cfg synchronizer's stage took the same form, so the scan_chains item now knows a
-synchronizer flop by a pattern that allows the copy index. On the 1.2 GHz grade's placement
+In runs f9 and f10 the core reset's second stage was built as 16 copies
+(``u_core_rst_sync.g_copy[i].stage2_q_reg``), and the cfg synchronizer's stage took the same
+form, so the scan_chains item knows a synchronizer flop by a pattern that allows a copy
+index. The RTL has since gone back to one second stage, which the pattern also matches. On the 1.2 GHz grade's placement
 of that RTL (run f10, ``make place GRADE=1g2``), the check passes: 8 chains of 1,647 to 1,648 flops, only the reset synchronizers unscanned.
 The check as it stood at commit 7a69c7d, run on the same database, fails on exactly the new
 names::

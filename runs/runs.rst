@@ -7,10 +7,11 @@ functional SDC with ``scan_en`` and ``test_mode`` held at 0. Macro timing rests 
 every slack is an estimate. Records of each run are in the files named in the last column.
 
 RTL freeze: commit 47bfd0a. Runs p3 to r3 use this RTL, and an RTL change after it names the
-report, review or failing test that calls for it. The 1.2 GHz grade brought three such
-changes, which serve both grades: the duplicated reset stage and the registered flush stall
-(commit ffe0bde) and the registered row increment (commit 00b3d14), each with its row in the
-design review.
+report, review or failing test that calls for it. The 1.2 GHz grade brought two such
+changes, which serve both grades, each with its row in the design review: the registered
+flush stall with its own ``m_pix_valid`` flop, and the input row count stepped a cycle after
+the row's last beat. A duplicated reset stage was built for run f9 and withdrawn, since it
+breaks the synchronizer rule.
 
 .. list-table::
    :header-rows: 1
