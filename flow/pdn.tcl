@@ -46,7 +46,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # SRAM GRID
 # Wide M5 straps over each SRAM land on every one of its M4 rails and replace
 # the core straps there. They stop short of the pin edge.
-define_pdn_grid -name sram -macro -cells $macro_masters -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+# Above and below a macro the core straps keep only half the halo. With the
+# full halo they began just past the rail of the first row above the three
+# SRAMs that end at 88.8 um, so that rail (89.91 um) met the grid only beside
+# each of them, 27 um between via stacks. r3 and f9 had their worst drop there.
+set sram_halo_y 0.54
+define_pdn_grid -name sram -macro -cells $macro_masters -halo [list $macro_halo $sram_halo_y $macro_halo $sram_halo_y]
 add_pdn_stripe -grid sram -layer M5 -width 0.408 -spacing 0.942 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
