@@ -250,8 +250,11 @@ $(VIEWS)/$(DESIGN)_shift.sdc: $(BUILD)/stamps/shift_view.sha $(BUILD)/final.odb
 # Read-path slack of the delay-line banks, the Liberty abstract against the
 # block's own timing, and the insertion delay per clock and corner, each
 # corner in a session of its own.
-# The abstract must agree with the block within 5 ps on every port arc.
+# The abstract must agree with the block within 5 ps on every port arc, with
+# every output at the SDC's 10 fF, at 20 fF and at 46.08 fF (a table point
+# where the drafted slope was 6 ps off), each load in a session of its own.
 ABSTRACT_TOLERANCE ?= 5
+ABSTRACT_LOADS ?= 10 20 46.08
 HANDOFF := CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(VIEWS)/$(DESIGN).spef
 .PHONY: memory-map abstract-compare insertion-delay domain-window handoff check-floorplan-final
 
@@ -260,13 +263,14 @@ memory-map: $(VIEWS)/$(DESIGN).spef
 	  $(OPENROAD) -threads 4 scripts/memory_map.tcl
 
 abstract-compare: liberty
+	@test -n "$(strip $(ABSTRACT_LOADS))" || { echo "abstract-compare: ABSTRACT_LOADS is empty"; exit 1; }
 	@status=0; \
-	for corner in ss ff; do for side in max min; do \
+	for corner in ss ff; do for side in max min; do for load in $(ABSTRACT_LOADS); do \
 	  lib=$(VIEWS)/$(DESIGN)_$$corner.lib; [ $$side = min ] && lib=$(VIEWS)/$(DESIGN)_$${corner}_min.lib; \
-	  $(HANDOFF) CHECK_LIB=$$lib CHECK_CORNER=$$corner CHECK_SIDE=$$side \
-	    CHECK_TOLERANCE=$(ABSTRACT_TOLERANCE) CHECK_REPORT=$(BUILD)/reports/abstract_compare_$${corner}_$$side.txt \
+	  $(HANDOFF) CHECK_LIB=$$lib CHECK_CORNER=$$corner CHECK_SIDE=$$side CHECK_LOAD=$$load \
+	    CHECK_TOLERANCE=$(ABSTRACT_TOLERANCE) CHECK_REPORT=$(BUILD)/reports/abstract_compare_$${corner}_$${side}_$${load}ff.txt \
 	    $(OPENROAD) -threads 4 scripts/abstract_compare.tcl || status=1; \
-	done; done; \
+	done; done; done; \
 	exit $$status
 
 insertion-delay: $(VIEWS)/$(DESIGN).spef

@@ -343,14 +343,25 @@ Abstract against the block
 
 The view stage (``flow/views.tcl`` with ``flow/port_timing.tcl``) therefore times the block's
 ports in the same session and sets each of the 568 pixel and AXI4-Lite port arcs of the draft
-to the block's own figure at the SDC's 10 fF load, keeping each table's slope over load: the
-late arrival in the main view, the early one in the ``_min`` view. ``make abstract-compare``
-(``scripts/abstract_compare.tcl``) then times the block again in a session of its own and
-holds each view against it at SS and FF within 5 ps, the main view for setup and late clock
-to output, the ``_min`` view for the early one. Since the views take the block's figures, the
-comparison checks the writing (every arc present, the value at the load, the corner), not an
-independent model; it failed on the draft (568 arcs outside 5 ps at FF, early) and passes on
-the views. The drafted figures on r3, model minus block, over the ports of each group:
+to the block's own figures, the late arrival in the main view and the early one in the
+``_min`` view. An input arc holds one setup or hold figure. A clock-to-output table holds the
+block's arrival at each of the table's seven loads, from 2.88 to 184.32 fF, so the top
+interpolates between the block's own figures anywhere in that range. The stage sets each load
+on every output and reads the SPEF again before timing it, because a load set after timing is
+otherwise timed wrongly (by up to 4.1 ps at 20 fF). The seven loads add about two minutes to
+each corner.
+
+``make abstract-compare`` (``scripts/abstract_compare.tcl``) then times the block again and
+holds each view against it within 5 ps at SS and FF, at the SDC's 10 fF, at 20 fF and at
+46.08 fF (a table point), the
+main view for setup and late clock to output and the ``_min`` view for the early one. Each
+corner, side and load has a session of its own, whose copy of the SDC sets the load before
+anything is timed. Since the views take the block's figures, the comparison at 10 fF checks
+the writing (every arc present, the value at the load, the corner) and not an independent
+model. At the other loads it also checks the interpolation between table points, a table
+point itself and the way the view stage sets the load. It failed on the draft (568 arcs outside 5 ps at FF, early) and passes
+on the views. The drafted figures on r3 at 10 fF, model minus block, over the ports of each
+group:
 
 .. list-table::
    :header-rows: 1
@@ -386,9 +397,48 @@ the views. The drafted figures on r3, model minus block, over the ports of each 
 
 At FF the early clock-to-output of the views lies from 220.8 to 360.7 ps on ``m_pix_*``,
 289.1 to 305.6 ps on ``s_pix_ready`` and 125.6 to 146.8 ps on ``s_axi_*`` at 10 fF (r3).
-Away from 10 fF the clock-to-output tables keep the draft's slope over load, which was not
-compared with the block. The per-arc tables are written to
-``reports/abstract_compare_<corner>_<side>.txt`` under the build folder.
+Earlier views kept the draft's slope over load and shifted each table to the block's figure
+at 10 fF. On the 1.2 GHz grade's database built at commit dd03720 the draft's slope was close
+to the block's near 10 fF but too shallow at larger loads, so those views were early by up to
+1.8 ps at 20 fF, 6.3 ps at 46.08 fF and 54.5 ps at 184.32 fF (SS, late). The largest
+difference over all arcs on that database, view minus block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock-to-output tables
+     - load
+     - SS, late (ps)
+     - SS, early (ps)
+     - FF, late (ps)
+     - FF, early (ps)
+   * - draft, shifted
+     - 10 fF
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+   * - draft, shifted
+     - 20 fF
+     - -1.8
+     - -0.4
+     - -1.2
+     - -0.5
+   * - block at each load
+     - 10 fF
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+   * - block at each load
+     - 20 fF
+     - -0.1
+     - 0.0
+     - -0.1
+     - -0.1
+
+The per-arc tables are written to ``reports/abstract_compare_<corner>_<side>_<load>ff.txt``
+under the build folder.
 
 Resets
 ------
@@ -507,7 +557,7 @@ Every view is built from the final database by ``make`` in a checkout of the rel
      - shift-mode constraints as written for the final database
    * - ``make handoff``
      - ``reports/memory_map.txt``, ``domain_window.txt``, ``insertion_delay.txt``,
-       ``abstract_compare_<corner>_<side>.txt``
+       ``abstract_compare_<corner>_<side>_<load>ff.txt``
      - the hand-off reports quoted here and in the memory map
    * - ``make views``
      - all of the above

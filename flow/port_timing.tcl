@@ -17,7 +17,8 @@ proc port_timing_ports {direction} {
 
 # The constraints without set_driving_cell, so that inputs switch ideally, as
 # the model is written; returns the path of the copy and the output load.
-proc port_timing_sdc {sdc copy} {
+# A load given here replaces the SDC's in the copy.
+proc port_timing_sdc {sdc copy {load ""}} {
   set file [open $sdc]
   set constraints [read $file]
   close $file
@@ -25,8 +26,14 @@ proc port_timing_sdc {sdc copy} {
   if {$dropped == 0 || [string match *set_driving_cell* $constraints]} {
     fail "$sdc: expected one plain set_driving_cell line to leave out, found $dropped"
   }
-  if {![regexp -line {^\s*set_load\s+([0-9.]+)\s+\[all_outputs\]} $constraints -> load]} {
+  set pattern {^(\s*set_load\s+)([0-9.]+)(\s+\[all_outputs\])}
+  if {![regexp -line $pattern $constraints -> - sdc_load]} {
     fail "$sdc: no set_load on all outputs"
+  }
+  if {$load eq ""} {
+    set load $sdc_load
+  } else {
+    regsub -line $pattern $constraints "\\1$load\\3" constraints
   }
   set file [open $copy w]
   puts -nonewline $file $constraints

@@ -42,13 +42,14 @@ if {$view eq "physical"} {
   foreach lib [corner_libs $kit_corner $place_vts] {
     read_liberty $lib
   }
-  read_spef $views/$design.spef
+  set spef $views/$design.spef
+  read_spef $spef
 
   # write_timing_model counts a port's driving cell into every arc, the clock
   # port's too, so the model is written from a copy of the constraints without
   # set_driving_cell. Inputs then switch ideally and the integrator's own
   # drivers apply.
-  lassign [port_timing_sdc $func_sdc $reports/views_model_$corner.sdc] model_sdc load
+  set model_sdc [lindex [port_timing_sdc $func_sdc $reports/views_model_$corner.sdc] 0]
   set ::clock_tree_built 1
   read_sdc_checked $model_sdc
   set draft $reports/views_model_$corner.lib
@@ -59,29 +60,67 @@ if {$view eq "physical"} {
   # clock-to-output arc with the latest arrival, also at the fast corner,
   # where hold at the top needs the earliest (r3: inputs up to 35.6 ps short
   # at SS, clock to output up to 209.6 ps late at FF). So each pixel and AXI
-  # port arc is set to the block's own figure at the SDC's load, with the
-  # table's slope kept: the main view holds the latest clock to output, and a
-  # second view (_min, for read_liberty -min) the earliest. Both hold the
-  # same input setup and hold.
+  # port arc is set to the block's own figures: the main view holds the
+  # latest clock to output, and a second view (_min, for read_liberty -min)
+  # the earliest. Both hold the same input setup and hold.
   set inputs [port_timing_inputs]
-  set late [dict merge $inputs [port_timing_outputs max]]
-  set early [dict merge $inputs [port_timing_outputs min]]
-  proc to_block {figures load key loads values} {
-    if {![dict exists $figures $key]} {
+
+  # CLOCK TO OUTPUT AT EACH TABLE LOAD
+  # The draft's slope over load is too shallow at large loads (54.5 ps early
+  # at 184 fF at SS on dd03720's 1.2 GHz database), so each table is filled
+  # with the block's own arrival at each of its loads.
+  proc unchanged {key loads values} {
+    return $values
+  }
+  set table_loads {}
+  dict for {key table} [port_timing_model $draft unchanged] {
+    if {[lindex $key 1] eq "rising_edge"} {
+      foreach point [lindex $table 0] {
+        dict set table_loads $point 1
+      }
+    }
+  }
+  set late {}
+  set early {}
+  set start [clock seconds]
+  foreach point [dict keys $table_loads] {
+    # Read the SPEF again after each set_load. Without it a load set after
+    # timing is timed wrongly, by up to 4.1 ps at 20 fF.
+    set_load $point [all_outputs]
+    read_spef $spef
+    dict for {key value} [port_timing_outputs max] {
+      dict set late $key $point $value
+    }
+    dict for {key value} [port_timing_outputs min] {
+      dict set early $key $point $value
+    }
+  }
+  puts "VIEWS: clock to output timed at [dict size $table_loads] loads ([join [dict keys $table_loads] {, }] fF) in [expr {[clock seconds] - $start}] s"
+
+  proc to_block {inputs outputs key loads values} {
+    if {[dict exists $outputs $key]} {
+      set timed {}
+      foreach point $loads {
+        if {![dict exists $outputs $key $point]} {
+          stop_flow "[join $key]: the block was not timed at $point fF"
+        }
+        lappend timed [format %.5f [dict get $outputs $key $point]]
+      }
+      return $timed
+    }
+    if {![dict exists $inputs $key]} {
       return $values
     }
-    set delta [expr {[dict get $figures $key] - [port_timing_lookup [list $loads $values] $load]}]
-    set shifted {}
-    foreach value $values {
-      lappend shifted [format %.5f [expr {$value + $delta}]]
+    if {[llength $loads]} {
+      stop_flow "[join $key]: the drafted constraint is a table, not one value"
     }
-    return $shifted
+    return [format %.5f [dict get $inputs $key]]
   }
-  foreach figures [list $late $early] suffix {"" _min} {
+  foreach outputs [list $late $early] suffix {"" _min} {
     set out $views/${design}_$corner$suffix.lib
-    set model [port_timing_model $draft [list to_block $figures $load] $out.tmp]
+    set model [port_timing_model $draft [list to_block $inputs $outputs] $out.tmp]
     set missing {}
-    foreach key [dict keys $figures] {
+    foreach key [concat [dict keys $inputs] [dict keys $outputs]] {
       if {![dict exists $model $key]} {
         lappend missing [join $key]
       }
@@ -99,7 +138,8 @@ if {$view eq "physical"} {
     puts -nonewline $file $text
     close $file
     file rename -force $out.tmp $out
-    puts "VIEWS: $out, [dict size $figures] port arcs set to the block's figures, [expr {[dict size $model] - [dict size $figures]}] other arcs as drafted"
+    set arcs [expr {[dict size $inputs] + [dict size $outputs]}]
+    puts "VIEWS: $out, $arcs port arcs set to the block's figures, [expr {[dict size $model] - $arcs}] other arcs as drafted"
   }
 } else {
   stop_flow "VIEW is $view, not physical, shift or liberty"

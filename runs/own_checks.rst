@@ -185,3 +185,13 @@ r3 at FF (``CHECK_SIDE=min``): ``abstract_compare: FAIL 568 fault(s)``, exit 1, 
 ``m_pix_data[53] rising_edge rise: model 268.3 ps, block 236.3 ps`` among them. On the views
 that the view stage writes from that draft it passed at SS (max) and FF (min), largest
 difference 0.0 ps.
+
+The comparison at a second load ran on the 1.2 GHz grade's database of run f9 (commit
+dd03720), with the views that f9's own view stage wrote (the draft shifted to the block at
+10 fF) and with the views of the new stage (the block timed at each table load). The old
+views pass at 10 and 20 fF (largest difference -1.8 ps) and fail at 46.08 fF on their own,
+with 65 faults at SS late, worst ``m_pix_data[21]`` rise, 460.0 ps in the model against
+466.4 ps in the block. A copy of the new SS view with every pixel and AXI4-Lite
+clock-to-output slope made 1.5 times steeper about 10 fF passed at 10 fF and failed at 20 fF
+(``abstract_compare: FAIL 228 fault(s)``, worst ``m_pix_valid`` rise, 558.1 ps against
+550.5 ps), and make exited with an error.

@@ -10,7 +10,8 @@ proc fail {message} {
 # INPUTS
 # CHECK_SIDE max compares the model's clock to output with the latest
 # arrival, min with the earliest (the _min view, for hold at the top).
-foreach name {CHECK_DB CHECK_SPEF CHECK_LIB CHECK_CORNER CHECK_SIDE CHECK_TOLERANCE CHECK_REPORT} {
+# CHECK_LOAD is the load on every output, in fF.
+foreach name {CHECK_DB CHECK_SPEF CHECK_LIB CHECK_CORNER CHECK_SIDE CHECK_LOAD CHECK_TOLERANCE CHECK_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
@@ -20,6 +21,7 @@ set spef_file $::env(CHECK_SPEF)
 set lib_file $::env(CHECK_LIB)
 set corner $::env(CHECK_CORNER)
 set side $::env(CHECK_SIDE)
+set output_load $::env(CHECK_LOAD)
 set tolerance $::env(CHECK_TOLERANCE)
 set report_file $::env(CHECK_REPORT)
 if {![dict exists {ss SS tt TT ff FF} $corner]} {
@@ -27,6 +29,9 @@ if {![dict exists {ss SS tt TT ff FF} $corner]} {
 }
 if {$side ni {max min}} {
   fail "side $side is neither max nor min"
+}
+if {![string is double -strict $output_load] || $output_load <= 0} {
+  fail "load $output_load is not a positive number of fF"
 }
 if {![string is double -strict $tolerance] || $tolerance <= 0} {
   fail "tolerance $tolerance is not a positive number of ps"
@@ -45,8 +50,9 @@ set model [port_timing_model $lib_file unchanged]
 
 # BLOCK
 # Timed from the same copy of the constraints as the model (no port driver),
-# at one corner.
-lassign [port_timing_sdc $func_sdc $reports/abstract_compare_${corner}_$side.sdc] model_sdc output_load
+# at one corner. The copy sets the load before anything is timed, because a
+# later set_load is timed wrongly until the SPEF is read again.
+set model_sdc [lindex [port_timing_sdc $func_sdc $reports/abstract_compare_${corner}_${side}_$output_load.sdc $output_load] 0]
 read_db $db_file
 read_missing_lefs $place_vts
 suppress_message STA 1212
@@ -131,6 +137,6 @@ if {[llength $faults]} {
   foreach fault [lrange $faults 0 19] {
     puts "  $fault"
   }
-  fail "[llength $faults] fault(s), full table in $report_file"
+  fail "[llength $faults] fault(s) at $output_load fF, full table in $report_file"
 }
-puts "abstract_compare: PASS, $corner $side, full table in $report_file"
+puts "abstract_compare: PASS, $corner $side at $output_load fF, full table in $report_file"
