@@ -184,3 +184,37 @@ breaks the synchronizer rule.
      - 0 judged
      - 10,421
      - :doc:`r3_release`
+   * - f1 to f8
+     - 7148111, ffe0bde
+     - 1.2 GHz
+     - placement of eight synthesis variants (f5 on through global route)
+     - -114.8 to +9.2
+     - -0.64 to 0.0
+     - -13.6 (ideal clocks)
+     - 0 (f5)
+     - not routed
+     - 9,470 to 9,961
+     - :doc:`f1_grade_synthesis`
+   * - f9
+     - dd03720
+     - 1.2 GHz
+     - whole flow from an empty folder, ECO, finish, views; sign-off: SIGNOFF FAIL on crossings,
+       electrical, ir and rtl
+     - +22.0
+     - 0.0
+     - +3.3 (TT +7.6)
+     - 0
+     - 0 judged
+     - 10,619
+     - :doc:`f9_grade_run`
+   * - f10
+     - e1683bd with the row count stepped a cycle late
+     - 1.2 GHz
+     - placement, clock tree and repair
+     - +2.2 (placement +19.9)
+     - 0.0
+     - +15.0
+     - not routed
+     - not routed
+     - 10,600 (after the tree)
+     - :doc:`f1_grade_synthesis`
