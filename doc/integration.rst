@@ -12,6 +12,9 @@ detailed routing on commit 573ed46, the ECO and finish on 47fb62f, the views on 
 sign-off run recorded in ``runs/r3_release.rst``. Figures of r1 (commit 5569d37, the first
 routed database) stay only where r3 has not replaced them, and say so. Every timing, power
 and drop figure is an estimate, since the SRAM views are typical only (see `Estimates`_).
+The 1.2 GHz grade has the same outline, pins, supplies and views. Its figures come from run
+f12 (``runs/f12_grade_run.rst``), signed off on commit dd3717d, and stand beside r3's where
+they differ.
 
 Outline and pins
 ----------------
@@ -131,11 +134,26 @@ per rail is its own share of the chip budget.
      - ``clkbuf_1_0__f_u_delay.engine_clk`` (111.8, 39.4 um)
      - 2%
      - r3 release sign-off run, estimate
+   * - VDD, 1.2 GHz grade
+     - 1.83% (11.5 mV)
+     - ``clkbuf_split_4`` (112.2, 68.9 um)
+     - 2%
+     - f12 sign-off run, estimate
+   * - VSS, 1.2 GHz grade
+     - 1.87% (11.8 mV)
+     - ``clkbuf_0_u_inv_l1_c1.engine_clk`` (207.1, 65.3 um)
+     - 2%
+     - f12 sign-off run, estimate
 
 In r1 the drop was 4.9% on VDD and 8.4% on VSS, at the west macros, whose M4 rails that grid
 reached through thin M5 straps only; the specification (Power grid) gives the causes and the
 rebuilt grid. The drop rests on the workload's power at SS, 118.2 mW in r3 with 90.0 mW in
-the macros, of which the stated 3 mW per 256x64 and 5 mW per 256x128 are part.
+the macros, of which the stated 3 mW per 256x64 and 5 mW per 256x128 are part. In the
+1.2 GHz grade the workload draws 126.8 mW at SS (macros 94.9, clock 13.9, leakage 2.9 mW,
+f12). r3's worst VDD point lay on the rail of the first row above the three SRAMs that end at
+88.8 um, which the grid reached only beside them. The SRAM grid now keeps half the halo above
+and below each macro, so that rail has its via stacks (specification, Power grid, and
+``runs/f9_grade_run.rst``).
 
 Clocks
 ------
@@ -186,7 +204,10 @@ stage's extracted parasitics, setup at SS and hold at FF:
 
 So in r3 the rising edge of ``cfg_clk`` may reach its pin from 16.4 ps before to 111.6 ps
 after that of ``core_clk``, beyond the uncertainty already in the SDC (r1: 23.5 ps before to
-115.6 ps after). These slacks are estimates.
+115.6 ps after). In the 1.2 GHz grade (f12) the window is 22.9 ps before to 114.7 ps after,
+set by ``clear_mask[1]_reg`` to ``status_error[1]_reg`` (hold at FF) and by
+``u_core_rst_sync.stage2_q_reg`` to ``s_axi_rdata[1]_reg`` (setup at SS, 29.6 ps).
+These slacks are estimates.
 
 In scan shift the tester drives both pins at 100 MHz with aligned edges.
 
@@ -253,6 +274,68 @@ r3's. Of the 12,906 ``core_clk`` pins, 13 are SRAM clock pins, which arrive from
      - 91.4
      - 97.3
      - 14.6
+
+In the 1.2 GHz grade (f12, ``make insertion-delay GRADE=1g2`` in a session for each
+corner, without derate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - pins
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+     - skew (ps)
+   * - ``core_clk``
+     - SS
+     - 12,909
+     - 209.1
+     - 252.9
+     - 295.7
+     - 86.6
+   * - ``core_clk``
+     - TT
+     - 12,909
+     - 161.3
+     - 199.9
+     - 236.8
+     - 75.5
+   * - ``core_clk``
+     - FF
+     - 12,909
+     - 136.9
+     - 173.3
+     - 211.5
+     - 74.6
+   * - ``cfg_clk``
+     - SS
+     - 286
+     - 133.2
+     - 140.3
+     - 145.5
+     - 12.3
+   * - ``cfg_clk``
+     - TT
+     - 286
+     - 100.2
+     - 106.5
+     - 111.1
+     - 10.8
+   * - ``cfg_clk``
+     - FF
+     - 286
+     - 83.1
+     - 89.3
+     - 93.8
+     - 10.6
+
+The 13 SRAM clock pins of that grade arrive from 246.6 to 280.8 ps at SS. With the 5% derate
+``make check-clock GRADE=1g2`` reads 310.5 ps for ``core_clk`` and 152.7 ps for ``cfg_clk``
+at SS, and a worst clock-pin slew of 26.5 ps at TT. The grade's mean arrival for the port
+budgets was 246.6 ps for ``core_clk`` and 137.3 ps for ``cfg_clk`` at SS, 195.2 and 104.3 ps
+at TT, and 169.3 and 87.6 ps at FF (f12 sign-off run).
 
 With the late derate of 5% that sign-off applies, ``make check-clock`` reads 313.0 ps for
 ``core_clk`` and 159.2 ps for ``cfg_clk`` at SS on the same database (limit 350 ps), with a

@@ -103,6 +103,38 @@ data delay, and the select adds four cells (INV, AO21, OA211, AOI21) and 188.9 p
      - +272.4 (estimate)
      - +220.2 (estimate)
 
+In the 1.2 GHz grade (run f12, commit dd3717d, ``make memory-map GRADE=1g2``), with 110.1 ps
+less in the period, the same paths still read in one cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - worst setup path at SS
+     - setup slack at SS (ps)
+     - hold slack at FF, same path (ps)
+     - worst hold slack at FF (ps)
+   * - ``u_delay.u_bank0``
+     - ``rd_out[92]`` to ``ig_coef[92]_reg/D``
+     - +307.6 (estimate)
+     - +294.0 (estimate)
+     - +234.1 (estimate)
+   * - ``u_delay.u_bank1``
+     - ``rd_out[92]`` to ``ig_coef[92]_reg/D``
+     - +276.7 (estimate)
+     - +304.7 (estimate)
+     - +247.0 (estimate)
+   * - ``u_delay.u_bank2``
+     - ``rd_out[92]`` to ``ig_coef[92]_reg/D``
+     - +319.0 (estimate)
+     - +286.6 (estimate)
+     - +237.9 (estimate)
+   * - ``u_delay.u_bank3``
+     - ``rd_out[93]`` to ``ig_coef[93]_reg/D``
+     - +335.1 (estimate)
+     - +278.2 (estimate)
+     - +230.6 (estimate)
+
 In r1 (commit 599a59d) the same report gave +378.8 to +394.6 ps of setup and at least
 +212.5 ps of hold. The banks and the select are the same in both runs; the placement and
 the clock tree were rebuilt between them.

@@ -218,3 +218,14 @@ breaks the synchronizer rule.
      - not routed
      - 10,600 (after the tree)
      - :doc:`f1_grade_synthesis`
+   * - f12
+     - 3dcbae4 (database), dd3717d (views, sign-off)
+     - 1.2 GHz
+     - whole flow from an empty folder, ECO, finish, views; sign-off: SIGNOFF PASS, 27 checks
+     - +18.4
+     - 0.0
+     - +5.0 (TT +15.5)
+     - 0
+     - 0 judged
+     - 10,622
+     - :doc:`f12_grade_run`

@@ -17,3 +17,21 @@ dmdn,setup_slack_ns,0.017552
 dmdn,synth_cells,57228
 dmdn,timed_endpoints,55660
 dmdn,wire_length_um,397193
+dmdn_1g2,bench_latency_cycles,11072
+dmdn_1g2,bench_pixels_per_cycle,2
+dmdn_1g2,bench_shrink_lanes,3
+dmdn_1g2,cell_area_um2,10621.5
+dmdn_1g2,core_area_um2,30841.9
+dmdn_1g2,die_area_um2,34154.5
+dmdn_1g2,excepted_endpoints,2542
+dmdn_1g2,exceptions,8
+dmdn_1g2,hold_slack_ns,0.005021
+dmdn_1g2,max_delays_ns,10.8333
+dmdn_1g2,period_ns,0.8333
+dmdn_1g2,pixel_rate_gpix_s,2.4001
+dmdn_1g2,pixels_per_lane_pair,1.33333
+dmdn_1g2,power_mw,126.761
+dmdn_1g2,setup_slack_ns,0.018373
+dmdn_1g2,synth_cells,58857
+dmdn_1g2,timed_endpoints,55670
+dmdn_1g2,wire_length_um,405883

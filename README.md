@@ -5,24 +5,59 @@ instance in each of the three pixel pipes. Bayer samples arrive in stripes of 1,
 two 12-bit samples a cycle, and leave as two 36-bit RGB pixels a cycle. A quad transform, two
 levels of LeGall 5/3 lifting, three soft-threshold shrink lanes driven by a shot and read
 noise model, and the inverse transforms run on thirteen single-port SRAM macros. The block is
-one flat level, `dmdn`, in ASAP7 at 1.06 GHz.
+one flat level, `dmdn`, in ASAP7, built from one RTL and one flow in two speed grades on the
+same outline and pins: core_clk at 1.06 GHz (sign-off configuration `dmdn`, the default) and
+at 1.2 GHz (`dmdn_1g2`, `make ... GRADE=1g2`).
 
-![routed layout](runs/layout.png)
+![routed layout, 1.2 GHz grade](runs/layout_1g2.png)
 
-**Status: signed off, release 1.0.** `make signoff SIGNOFF_FLAGS=--release` on a clean
-checkout of commit c48fcb0 gave SIGNOFF PASS for `dmdn`: 29 checks passed, five not
-applicable, nothing pending (`signoff/pending` is empty), and the project's own checks passed
-on the same database. Still open, outside the sign-off (see Known weaknesses): the Liberty
-views' clock-to-output slope over load is the drafted one and was not compared with the
-block, and five mutants survive the bench.
+**Status, 1.2 GHz grade (`dmdn_1g2`): signed off in run f12, not yet released.** `make signoff
+GRADE=1g2` from an empty build folder gave SIGNOFF PASS for `dmdn_1g2` (27 checks passed,
+nothing pending), and the project's own checks passed on the same database. Its database
+stages ran from commit 3dcbae4 and its views, own checks and sign-off from dd3717d, whose
+database stages are the same files.
 
-RTL freeze is declared at commit 47bfd0a, the last RTL change. From here an RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
+**Status, 1.06 GHz grade (`dmdn`): signed off at release 1.0 (c48fcb0), not yet on the current
+RTL.** The RTL, the grid and the views changed for the 1.2 GHz grade and serve both grades.
+The 1.06 GHz grade's rebuild from an empty folder on commit dd3717d (run r4) was still
+running when this was written, so release 1.1, which needs both grades from one commit, is
+not cut. The 1.06 GHz figures below are release 1.0's.
 
-Measured on run r3, the released database: stages to detailed routing on 573ed46, ECO and
-finish on 47fb62f, views on c48fcb0, all reproduced without change by `make` at c48fcb0.
-Timing, insertion delay, power and drop rest on the typical-only SRAM views and are
-estimates.
+RTL freeze is declared at commit 47bfd0a. From there an RTL change needs a reason from a
+report, a review or a failing test, named in its commit. The 1.2 GHz grade brought two, which
+serve both grades: the pixel handshake no longer crosses the die in one cycle, and the input
+row count steps a cycle after the row's last beat (design review, 1.2 GHz grade). Timing,
+insertion delay, power and drop rest on the typical-only SRAM views and are estimates.
+
+## 1.2 GHz grade
+
+Measured on run f12 (`runs/f12_grade_run.rst`), sign-off on commit dd3717d.
+
+| target | required | measured | source |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | f12 sign-off run |
+| core_clk setup at SS | 1.2 GHz (833.3 ps), cfg_clk 600 MHz | WNS +18.4 ps, TNS 0 (func; shift +3,392.6 ps) | f12 |
+| hold at TT and FF | no negative slack | +15.5 ps TT, +5.0 ps FF | f12 |
+| pixel rate | at least 1.78 Gpixel/s | 2.40 Gpixel/s (2 pixels a cycle) | f12 (goals) |
+| pixels per lane pair | at least 0.99 | 1.33 (3 lanes) | f12 (goals) |
+| worst pixel latency | at most 12,544 cycles | 11,072 cycles | f12 (bench) |
+| cells | at most 100,000 | 68,870 placed (58,763 logic cells), 58,857 synthesized | f12 |
+| die area | at most 34,155 um2 | 34,155 um2 (261.36 x 130.68 um, the same die) | f12 |
+| utilization | 53% within 3 points, placed | 55.1% placed, 60.7% routed | f12 place summary; `check-floorplan-final` |
+| insertion delay at SS | at most 350 ps per clock | core_clk 310.5 ps max, skew 90.9 ps; cfg_clk 152.7 ps, skew 12.9 ps (with 5% derate) | `check-clock` in f12 |
+| SLVT share | at most 25% | 1.6% of cells | `check-clock` in f12 |
+| clock slew at TT | at most 60 ps | 27.2 ps worst (`check-clock`: 26.5 ps, 0 pins over) | f12 (clocks) |
+| static IR drop | at most 2% per rail | 1.83% VDD (11.5 mV), 1.87% VSS (11.8 mV) | f12 (ir) |
+| DRC, LVS | clean | 0 judged markers, LVS pass | f12 |
+| power at SS | (reported) | 126.8 mW (macros 94.9, clock 13.9, leakage 2.9) | f12 (power) |
+| scan | eight chains, full scan | 8 chains of 1,647 to 1,648 flops flushed, 0 mismatches | `sim-scan-shift` in f12 |
+| delay-line read | one cycle with bank select | setup +276.7 to +335.1 ps at SS, hold at least +230.6 ps at FF | `memory-map` on f12 |
+| Liberty views against the block | within 5 ps at SS and FF | within 0.1 ps at 10, 20 and 46.08 fF | `abstract-compare` on f12 |
+
+## 1.06 GHz grade
+
+Measured on run r3, release 1.0's database: stages to detailed routing on 573ed46, ECO and
+finish on 47fb62f, views on c48fcb0. These figures predate the changes for the 1.2 GHz grade.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -45,6 +80,14 @@ estimates.
 | scan | eight chains, full scan | 8 chains of 1,646 to 1,647 flops flushed, 0 mismatches | `sim-scan-shift` in the release run |
 
 The die is 261.36 x 130.68 um and the core 252.72 x 122.04 um.
+
+## Release 1.1
+
+Release 1.1 is to be the commit from which `make signoff` and `make signoff GRADE=1g2`, each
+from an empty build folder, give SIGNOFF PASS for `dmdn` and `dmdn_1g2` with the own checks
+passing. The 1.2 GHz grade has done so in run f12; the 1.06 GHz grade's run r4 on the same
+flow files had not finished when this was written. `runs/signoff.csv` holds release 1.0's
+record for `dmdn` and f12's for `dmdn_1g2`.
 
 ## Release 1.0
 
@@ -76,7 +119,8 @@ the integration notes and the memory map quote `make handoff` on the same databa
 - `runs/bench.rst`: the testbench runs on RTL and netlists; `runs/own_checks.rst`: each own
   check seen to fail on a bad input.
 - `runs/`: the run table and a record of each run that decided something;
-  `runs/r3_release.rst` is the released run.
+  `runs/r3_release.rst` is release 1.0's run, `runs/f1_grade_synthesis.rst`,
+  `runs/f9_grade_run.rst` and `runs/f12_grade_run.rst` the 1.2 GHz grade's.
 
 ## Tools
 
@@ -105,25 +149,40 @@ grid's DRC at the grid stage; `make handoff` writes the hand-off reports (`memor
 with that record. `make picture` redraws `runs/layout.png`. The ECO stage's repair round is on by default
 (`ECO_REPAIR=0` turns it off). `NUM_THREADS` (default 8) pins the thread count of the stages and
 `ROUTE_THREADS` (default 12) that of the detailed router, and a placement at 6 threads gave the
-same figures as at 8.
+same figures as at 8. `GRADE=1g2` runs any of these targets for the 1.2 GHz grade in
+`build/dmdn_1g2` against `signoff/dmdn_1g2.toml`; `make picture GRADE=1g2` draws
+`runs/layout_1g2.png`. Two detailed routes at 12 threads need about 27 GB each, so the two
+grades' routing and ECO stages do not fit side by side in 48 GB.
 
 ## Known weaknesses
 
-- Five mutants survive the bench (27 of 30 and 18 of 20 caught, one in each group proved
-  equivalent). Each was applied by hand and changes nothing at the ports: extra reads in rows
-  whose read data is ignored, write-backs of words that the next priming pass rewrites, a
-  valid flag that feeds only a clock-gate enable and an assertion, and registers loaded in a
-  tick in which their input is unchanged. The bench may not look inside the design, and the
-  mutant runs drop assertions, so no test can see them. With two of them the design's own
-  assertions fire in the RTL runs.
+- Five mutants survive the bench in f12's sign-off run (27 of 30 and 18 of 20 caught, one in
+  each group proved equivalent). The survivors of release 1.0 were each applied by hand and
+  change nothing at the ports: extra reads in rows whose read data is ignored, write-backs of
+  words that the next priming pass rewrites, a valid flag that feeds only a clock-gate enable
+  and an assertion, and registers loaded in a tick in which their input is unchanged. The
+  draw on the current RTL holds one not seen before, a shrink lane's `variance_valid`
+  inverted where `valid_q` clears (`rtl/dmdn_shrink_lane.sv`, line 175), which has not been
+  applied by hand. The bench may not look inside the design, and the mutant runs drop
+  assertions.
 - In the four-state run, RTL assertions print messages in the cycles before the first reset,
   when their operands are still unknown.
-- `write_timing_model` drafts a Liberty model without the SDC's OCV derates and with the
-  latest clock-to-output at every corner (on r3 up to 35.6 ps short at SS and up to 209.6 ps
-  late for hold at FF). The view stage sets each pixel and AXI4-Lite port arc to the block's
-  own figure at 10 fF and writes an early (`_min`) view per corner, so `make
-  abstract-compare` now checks the writing against a second timing session rather than an
-  independent model; the tables' slope over load is the draft's and was not compared.
+- `write_timing_model` drafts a Liberty model without the SDC's OCV derates, with the latest
+  clock-to-output at every corner and with a slope over load that was 54.5 ps early at
+  184.32 fF on f9. The view stage writes the block's own figures into every pixel and
+  AXI4-Lite arc, clock-to-output at each of the table's seven loads, and an early (`_min`)
+  view per corner, so `make abstract-compare` checks the writing and the interpolation at 10,
+  20 and 46.08 fF against a second timing session rather than an independent model.
 - The floorplan check no longer holds the macros' order within a column or their distance
   from the south edge; it holds utilization, keep-outs, pin sides, macro orientation, chains
   and routing layers.
+- The grade's plan asked for the core reset's last stage to be duplicated on one first stage.
+  That structure (run f9) fails sign-off's synchronizer rule, a first stage feeding one flop
+  only, so the reset keeps one second stage and reaches the die through the buffers of timing
+  repair; the reset-gated clock-gate enables missed by up to 238 ps before that repair at the
+  1.2 GHz grade's tree and met after it.
+- On f9's netlist, with a registered row increment in place of the current row count, the
+  `rtl` check failed on 1,070 registers across the engines while `equiv` and the gate-level
+  bench passed. The cause was not found; the current RTL passes the check.
+- Both rails of the 1.2 GHz grade drop 1.83 and 1.87% against the 2% limit, at clock buffers
+  in mid-die.
