@@ -162,9 +162,10 @@ grades' routing and ECO stages do not fit side by side in 48 GB.
   words that the next priming pass rewrites, a valid flag that feeds only a clock-gate enable
   and an assertion, and registers loaded in a tick in which their input is unchanged. The
   draw on the current RTL holds one not seen before, a shrink lane's `variance_valid`
-  inverted where `valid_q` clears (`rtl/dmdn_shrink_lane.sv`, line 175), which has not been
-  applied by hand. The bench may not look inside the design, and the mutant runs drop
-  assertions.
+  inverted where a root stage's `valid_q` clears in reset (`rtl/dmdn_shrink_lane.sv`, line
+  175). Applied by hand to every root stage, it left all 14 bench runs passing with the same
+  figures, and no assertion fired. The bench may not look inside the design, and the mutant
+  runs drop assertions.
 - In the four-state run, RTL assertions print messages in the cycles before the first reset,
   when their operands are still unknown.
 - `write_timing_model` drafts a Liberty model without the SDC's OCV derates, with the latest
