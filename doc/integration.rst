@@ -12,7 +12,10 @@ detailed routing on commit 573ed46, the ECO and finish on 47fb62f, the views on 
 sign-off run recorded in ``runs/r3_release.rst``. Figures of r1 (commit 5569d37, the first
 routed database) stay only where r3 has not replaced them, and say so. Every timing, power
 and drop figure is an estimate, since the SRAM views are typical only (see `Estimates`_).
-The 1.2 GHz grade has the same outline, pins, supplies and views. Its figures come from run
+Release 1.1 rebuilt the 1.06 GHz grade as run r4 on commit dd3717d (SIGNOFF PASS,
+``runs/r4_rebuild.rst``). Its sign-off figures are in that record and the README; the
+1.06 GHz hand-off figures below are still r3's where not marked otherwise. The 1.2 GHz grade
+has the same outline, pins, supplies and views. Its figures come from run
 f12 (``runs/f12_grade_run.rst``), signed off on commit dd3717d, and stand beside r3's where
 they differ.
 

@@ -229,3 +229,14 @@ breaks the synchronizer rule.
      - 0 judged
      - 10,622
      - :doc:`f12_grade_run`
+   * - r4
+     - 3dcbae4 (to the tree), dd3717d
+     - 1.06 GHz
+     - whole flow from an empty folder, ECO, finish, views; sign-off: SIGNOFF PASS, 27 checks
+     - +29.3
+     - 0.0
+     - +6.4 (TT +17.0)
+     - 0
+     - 0 judged
+     - 10,491
+     - :doc:`r4_rebuild`

@@ -11,17 +11,11 @@ at 1.2 GHz (`dmdn_1g2`, `make ... GRADE=1g2`).
 
 ![routed layout, 1.2 GHz grade](runs/layout_1g2.png)
 
-**Status, 1.2 GHz grade (`dmdn_1g2`): signed off in run f12, not yet released.** `make signoff
-GRADE=1g2` from an empty build folder gave SIGNOFF PASS for `dmdn_1g2` (27 checks passed,
-nothing pending), and the project's own checks passed on the same database. Its database
-stages ran from commit 3dcbae4 and its views, own checks and sign-off from dd3717d, whose
-database stages are the same files.
-
-**Status, 1.06 GHz grade (`dmdn`): signed off at release 1.0 (c48fcb0), not yet on the current
-RTL.** The RTL, the grid and the views changed for the 1.2 GHz grade and serve both grades.
-The 1.06 GHz grade's rebuild from an empty folder on commit dd3717d (run r4) was still
-running when this was written, so release 1.1, which needs both grades from one commit, is
-not cut. The 1.06 GHz figures below are release 1.0's.
+**Status: both grades signed off, release 1.1 (commit dd3717d).** From that commit, with
+build folders that started empty, `make signoff` gave SIGNOFF PASS for `dmdn` (1.06 GHz, run
+r4) and `make signoff GRADE=1g2` gave SIGNOFF PASS for `dmdn_1g2` (1.2 GHz, run f12), 27
+checks passed each and nothing pending, and the project's own checks passed on both
+databases. Release 1.0 (c48fcb0) stays the 1.06 GHz grade's earlier release.
 
 RTL freeze is declared at commit 47bfd0a. From there an RTL change needs a reason from a
 report, a review or a failing test, named in its commit. The 1.2 GHz grade brought two, which
@@ -56,38 +50,45 @@ Measured on run f12 (`runs/f12_grade_run.rst`), sign-off on commit dd3717d.
 
 ## 1.06 GHz grade
 
-Measured on run r3, release 1.0's database: stages to detailed routing on 573ed46, ECO and
-finish on 47fb62f, views on c48fcb0. These figures predate the changes for the 1.2 GHz grade.
+Measured on run r4 (`runs/r4_rebuild.rst`), sign-off on commit dd3717d.
 
 | target | required | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | release run, c48fcb0 |
-| core_clk setup at SS | 1.06 GHz (943.4 ps) | WNS +17.6 ps, TNS 0 (func; shift +3,343 ps) | release run |
-| hold at TT and FF | no negative slack | +16.0 ps TT, +9.6 ps FF | release run |
-| pixel rate | at least 1.57 Gpixel/s | 2.12 Gpixel/s (2 pixels a cycle) | release run (goals) |
-| pixels per lane pair | at least 0.99 | 1.33 (3 lanes) | release run (goals) |
-| worst pixel latency | at most 12,544 cycles | 11,072 cycles | release run (bench), runs/bench.rst |
-| macros | 14 at most | 13 | release run (macros) |
-| placed cells | about 50,000 | 67,273 placed (57,134 logic cells); see the specification, Cell count | release run |
-| die area | at most 34,155 um2 | 34,155 um2 (261.36 x 130.68 um) | release run |
-| utilization | 53% at the start | 52.6% at the floorplan, 59.5% routed (cells over the core less macros) | r2 floorplan report; `check-floorplan-final` in the release run |
-| insertion delay at SS | at most 350 ps | core_clk 313.0 ps max, skew 79.2 ps; cfg_clk 159.2 ps, skew 22.8 ps (with 5% derate) | `check-clock` in the release run |
-| SLVT share | at most 25% | 1.6% of cells | `check-clock` in the release run |
-| clock slew at TT | at most 60 ps | 31.9 ps worst, 0 pins over | release run (clocks) |
-| static IR drop | at most 2% per rail | 1.85% VDD (11.6 mV), 1.47% VSS (9.3 mV) | release run (ir) |
-| DRC, LVS | clean | 0 judged markers, LVS pass | release run |
-| power at SS | (reported) | 118.2 mW (macros 90.0, clock 12.4, leakage 2.9) | release run (power) |
-| scan | eight chains, full scan | 8 chains of 1,646 to 1,647 flops flushed, 0 mismatches | `sim-scan-shift` in the release run |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | r4 sign-off run |
+| core_clk setup at SS | 1.06 GHz (943.4 ps) | WNS +29.3 ps, TNS 0 (func; shift +3,363.5 ps) | r4 |
+| hold at TT and FF | no negative slack | +17.0 ps TT, +6.4 ps FF | r4 |
+| pixel rate | at least 1.57 Gpixel/s | 2.12 Gpixel/s (2 pixels a cycle) | r4 (goals) |
+| pixels per lane pair | at least 0.99 | 1.33 (3 lanes) | r4 (goals) |
+| worst pixel latency | at most 12,544 cycles | 11,072 cycles | r4 (bench) |
+| macros | 14 at most | 13 | r4 (macros) |
+| placed cells | about 50,000 | 67,885 placed (57,723 logic cells); see the specification, Cell count | r4 |
+| die area | at most 34,155 um2 | 34,155 um2 (261.36 x 130.68 um) | r4 |
+| utilization | 53% at the start | 54.3% placed, 59.9% routed | r4 place summary; `check-floorplan-final` |
+| insertion delay at SS | at most 350 ps | core_clk 305.4 ps max, skew 108.1 ps; cfg_clk 158.6 ps, skew 23.6 ps (with 5% derate) | `check-clock` in r4 |
+| SLVT share | at most 25% | 1.6% of cells | `check-clock` in r4 |
+| clock slew at TT | at most 60 ps | 29.3 ps worst (`check-clock`: 28.5 ps, 0 pins over) | r4 (clocks) |
+| static IR drop | at most 2% per rail | 1.51% VDD (9.5 mV), 1.68% VSS (10.6 mV) | r4 (ir) |
+| DRC, LVS | clean | 0 judged markers, LVS pass | r4 |
+| power at SS | (reported) | 118.3 mW (macros 90.0, clock 12.4, leakage 2.9) | r4 (power) |
+| scan | eight chains, full scan | 8 chains of 1,647 to 1,648 flops flushed, 0 mismatches | `sim-scan-shift` in r4 |
 
 The die is 261.36 x 130.68 um and the core 252.72 x 122.04 um.
 
 ## Release 1.1
 
-Release 1.1 is to be the commit from which `make signoff` and `make signoff GRADE=1g2`, each
-from an empty build folder, give SIGNOFF PASS for `dmdn` and `dmdn_1g2` with the own checks
-passing. The 1.2 GHz grade has done so in run f12; the 1.06 GHz grade's run r4 on the same
-flow files had not finished when this was written. `runs/signoff.csv` holds release 1.0's
-record for `dmdn` and f12's for `dmdn_1g2`.
+Release 1.1 is commit dd3717d. Its figures come from two runs in checkouts of that commit,
+each with `build/` a link to a cache folder that started empty:
+
+    make signoff            # run r4, dmdn, 1.06 GHz
+    make signoff GRADE=1g2  # run f12, dmdn_1g2, 1.2 GHz
+
+Synthesis to the clock tree of r4, and every database stage of f12, ran from commit 3dcbae4,
+whose files for those stages are the same as dd3717d's; the later stages, the views, the own
+checks and sign-off ran from dd3717d. Both gave SIGNOFF PASS with the `--record` default,
+which wrote `runs/signoff.csv` (one record per configuration). No release run
+(`SIGNOFF_FLAGS=--release`) against that record has been made yet. The commits after dd3717d
+change only documents and records. The hand-off reports of the 1.2 GHz grade are in the
+integration notes and the memory map; those of the 1.06 GHz grade there are still r3's.
 
 ## Release 1.0
 
@@ -120,7 +121,9 @@ the integration notes and the memory map quote `make handoff` on the same databa
   check seen to fail on a bad input.
 - `runs/`: the run table and a record of each run that decided something;
   `runs/r3_release.rst` is release 1.0's run, `runs/f1_grade_synthesis.rst`,
-  `runs/f9_grade_run.rst` and `runs/f12_grade_run.rst` the 1.2 GHz grade's.
+  `runs/f9_grade_run.rst` and `runs/f12_grade_run.rst` the 1.2 GHz grade's, and
+  `runs/r4_rebuild.rst` the 1.06 GHz grade's run for release 1.1. `runs/layout.png` is r4's
+  layout and `runs/layout_1g2.png` f12's.
 
 ## Tools
 
