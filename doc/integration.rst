@@ -13,8 +13,8 @@ sign-off run recorded in ``runs/r3_release.rst``. Figures of r1 (commit 5569d37,
 routed database) stay only where r3 has not replaced them, and say so. Every timing, power
 and drop figure is an estimate, since the SRAM views are typical only (see `Estimates`_).
 Release 1.1 rebuilt the 1.06 GHz grade as run r4 on commit dd3717d (SIGNOFF PASS,
-``runs/r4_rebuild.rst``). Its sign-off figures are in that record and the README; the
-1.06 GHz hand-off figures below are still r3's where not marked otherwise. The 1.2 GHz grade
+``runs/r4_rebuild.rst``). Its sign-off figures are in that record and the README, and its
+hand-off reports in `Release 1.1, 1.06 GHz grade`_; the 1.06 GHz tables below are r3's. The 1.2 GHz grade
 has the same outline, pins, supplies and views. Its figures come from run
 f12 (``runs/f12_grade_run.rst``), signed off on commit dd3717d, and stand beside r3's where
 they differ.
@@ -606,6 +606,20 @@ In shift mode every port has 3 ns (30% of the 10 ns period) outside the block ea
 The lengths are those of r3's final netlist (13,174 scan flops, the same as r1). In the r3
 release run ``make sim-scan-shift`` shifted 400 or 401 bits through each of the eight chains
 of the final netlist in Icarus, with no mismatch and no unknown bit.
+
+Release 1.1, 1.06 GHz grade
+---------------------------
+
+The hand-off reports on r4's final database (commit dd3717d, the scripts of the make targets
+run by hand with their environment) give, without derate, a ``core_clk`` insertion delay of
+187.8 / 252.1 / 290.8 ps (min, mean, max; skew 103.0) at SS, 144.3 / 199.0 / 234.1 (89.8) at
+TT and 121.9 / 172.1 / 206.8 (84.9) at FF over 12,909 pins, and for ``cfg_clk`` 128.5 /
+142.1 / 151.0 (22.5), 97.4 / 108.2 / 115.3 (17.8) and 81.6 / 90.8 / 97.0 (15.4) over 286
+pins. ``cfg_clk`` may reach its pin from 23.5 ps before to 115.6 ps after ``core_clk``. The
+delay-line banks read in one cycle with setup +395.6 to +439.2 ps at SS and hold at least
++224.5 ps at FF. Every Liberty view agreed with the block within 0.1 ps at SS and FF, late
+and early, at 10, 20 and 46.08 fF. The mean arrival for the port budgets in r4's sign-off run
+was 245.7 ps for ``core_clk`` at SS. All are estimates.
 
 Views and make targets
 ----------------------

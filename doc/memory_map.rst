@@ -135,6 +135,9 @@ less in the period, the same paths still read in one cycle:
      - +278.2 (estimate)
      - +230.6 (estimate)
 
+On the 1.06 GHz grade's release 1.1 database (run r4, commit dd3717d) the banks read with
+setup +395.6 to +439.2 ps at SS and hold at least +224.5 ps at FF (estimates).
+
 In r1 (commit 599a59d) the same report gave +378.8 to +394.6 ps of setup and at least
 +212.5 ps of hold. The banks and the select are the same in both runs; the placement and
 the clock tree were rebuilt between them.

@@ -87,8 +87,9 @@ whose files for those stages are the same as dd3717d's; the later stages, the vi
 checks and sign-off ran from dd3717d. Both gave SIGNOFF PASS with the `--record` default,
 which wrote `runs/signoff.csv` (one record per configuration). No release run
 (`SIGNOFF_FLAGS=--release`) against that record has been made yet. The commits after dd3717d
-change only documents and records. The hand-off reports of the 1.2 GHz grade are in the
-integration notes and the memory map; those of the 1.06 GHz grade there are still r3's.
+change only documents and records. The hand-off reports of both grades (insertion delay per
+clock and corner, domain window, delay-line read paths, the Liberty views against the block at
+10, 20 and 46.08 fF) are in the integration notes, and passed on r4 and f12.
 
 ## Release 1.0
 
