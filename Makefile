@@ -8,7 +8,18 @@ GRADE       ?= 1g06
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE is one of $(GRADES))
 endif
-CONFIG      := $(if $(filter 1g06,$(GRADE)),$(DESIGN),$(DESIGN)_$(GRADE))
+BASE_CONFIG := $(if $(filter 1g06,$(GRADE)),$(DESIGN),$(DESIGN)_$(GRADE))
+BASE_BUILD  := build/$(BASE_CONFIG)
+
+# FUNCTIONAL ECOS
+# ECO=eco1 builds the grade's ECO in its own folder, from the grade's
+# released database, on RTL, model and bench patched from eco/.
+ECOS        := eco1
+ECO         ?=
+ifneq ($(filter-out $(ECOS),$(ECO)),)
+$(error ECO is empty or one of $(ECOS))
+endif
+CONFIG      := $(BASE_CONFIG)$(if $(ECO),_$(ECO))
 BUILD       ?= build/$(CONFIG)
 CHECKS      := $(BUILD)/checks
 export DMDN_GRADE := $(GRADE)
@@ -16,13 +27,15 @@ KIT         := build/kit
 NUM_THREADS ?= 8
 ROUTE_THREADS ?= 12
 ECO_REPAIR ?= 1
-RTL_FILES   ?= rtl/dmdn_pkg.sv $(filter-out rtl/dmdn_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RELEASED_RTL := rtl/dmdn_pkg.sv $(filter-out rtl/dmdn_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+ECO_SRC     := $(BUILD)/src
+RTL_FILES   := $(if $(ECO),$(addprefix $(ECO_SRC)/,$(RELEASED_RTL)),$(RELEASED_RTL))
 
 # Yosys's ABC hangs with TERM unset or a long TMPDIR.
 export TERM ?= dumb
 export TMPDIR := /tmp
 export FLOW_KIT := $(abspath $(KIT))
-export BUILD NUM_THREADS ROUTE_THREADS ECO_REPAIR RTL_FILES
+export BUILD BASE_BUILD NUM_THREADS ROUTE_THREADS ECO_REPAIR RTL_FILES
 
 OPENROAD := openroad -no_init -exit
 STAMP    := scripts/flow_stamp.sh
@@ -95,6 +108,7 @@ $(BUILD)/synth.v: $(BUILD)/stamps/synth.sha $(KIT)/.complete
 	yosys -q -l $(LOGS)/synth.log -c flow/synth.tcl > /dev/null 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }; \
 	echo "synth: $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/runtimes.txt
 
+ifeq ($(ECO),)
 floorplan: $(BUILD)/floorplan.odb
 $(BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan.sha $(BUILD)/synth.v
 	$(call run_openroad,floorplan)
@@ -131,6 +145,35 @@ $(BUILD)/eco.odb: $(BUILD)/stamps/eco.sha $(BUILD)/route.spef
 finish gds: $(BUILD)/final.gds
 $(BUILD)/final.odb: $(BUILD)/stamps/finish.sha $(BUILD)/eco.odb
 	$(call run_openroad,finish)
+else
+# The ECO starts from the grade's released database, which a run without
+# ECO builds or finds up to date. Its date changes only when it is rebuilt.
+ECO_PATCHES := eco/order_rtl.patch eco/order_model.patch eco/order_bench.patch
+$(BUILD)/stamps/src.sha: FORCE
+	@$(STAMP) $@ $(ECO_PATCHES) $(RELEASED_RTL) model/dmdn_model.sv tb/dmdn_tb.sv
+$(ECO_SRC)/.complete: $(BUILD)/stamps/src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	cd $(ECO_SRC) && for p in $(ECO_PATCHES); do patch -s -p1 < $(CURDIR)/$$p || exit 1; done
+	touch $@
+$(BUILD)/stamps/synth.sha: $(ECO_SRC)/.complete
+$(BUILD)/stamps/order_eco.sha: FORCE
+	@$(STAMP) $@ flow/order_eco.tcl flow/reroute.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)" "grade $(GRADE)" "route threads $(ROUTE_THREADS)"
+
+$(BASE_BUILD)/final.odb $(BASE_BUILD)/views/$(DESIGN).spef &: FORCE
+	@$(MAKE) --no-print-directory ECO= BUILD=$(BASE_BUILD) RTL_FILES='$(RELEASED_RTL)' finish spef
+
+src: $(ECO_SRC)/.complete
+# The ECO stage edits, places and routes in one session, since the router's
+# incremental mode starts before the first edit. It checkpoints the placed
+# edit in order_edit.odb.
+eco: $(BUILD)/final.odb
+finish gds: $(BUILD)/final.gds
+$(BUILD)/final.odb: $(BUILD)/stamps/order_eco.sha $(BASE_BUILD)/final.odb $(BASE_BUILD)/views/$(DESIGN).spef $(BUILD)/synth.v
+	$(call run_openroad,order_eco)
+endif
+
 $(BUILD)/final.gds: $(BUILD)/final.odb
 	klayout -zz -rd design=$(DESIGN) -rd def=$(BUILD)/final.def -rd kit=$(FLOW_KIT) \
 	  -rd out=$@ -r flow/gds.py > $(LOGS)/gds.log 2>&1 || { tail -40 $(LOGS)/gds.log; exit 1; }
@@ -195,8 +238,8 @@ check-clock-cts: cts
 	CHECK_DB=$(BUILD)/cts.odb $(OPENROAD) -threads 4 scripts/check_clock.tcl
 check-clock: $(VIEWS)/$(DESIGN).spef
 	CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(VIEWS)/$(DESIGN).spef $(OPENROAD) -threads 4 scripts/check_clock.tcl
-sim-four-state:
-	SIM_OUT=$(CHECKS)/four_state scripts/sim_four_state.sh
+sim-four-state: $(if $(ECO),$(ECO_SRC)/.complete)
+	SIM_OUT=$(CHECKS)/four_state SIM_RTL=$(if $(ECO),$(ECO_SRC)/rtl,rtl) scripts/sim_four_state.sh
 sim-scan-shift-scan: scan
 	python3 scripts/sim_scan_shift.py --netlist $(BUILD)/scan.v --out $(CHECKS)/scan_shift_scan
 sim-scan-shift: $(BUILD)/final.odb
@@ -225,14 +268,19 @@ ci:
 # any did. By default the sign-off run writes its figures to runs/signoff.csv.
 # A release run (SIGNOFF_FLAGS=--release) may leave nothing open and compares
 # its figures with that record instead, so it cannot write it.
+# Without ECO the grade's released database is signed off first and then each
+# of its ECOs, every one in its own folder.
 SIGNOFF_FLAGS ?= --record
-signoff: views
+signoff: views $(if $(ECO),$(ECO_SRC)/.complete)
 	@status=0; \
 	$(MAKE) check-clock || status=1; \
 	$(MAKE) sim-scan-shift || status=1; \
 	$(MAKE) sim-four-state || status=1; \
 	$(MAKE) check-floorplan-final || status=1; \
 	signoff run signoff/$(CONFIG).toml $(SIGNOFF_FLAGS) || status=1; \
+	if [ -z "$(ECO)" ]; then \
+	  for eco in $(ECOS); do $(MAKE) signoff ECO=$$eco BUILD=build/$(CONFIG)_$$eco || status=1; done; \
+	fi; \
 	exit $$status
 
 clean:

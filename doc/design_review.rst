@@ -178,3 +178,68 @@ it was.
      - An assertion in the input buffer that the count is never read in its step cycle, every
        bench run (each frame ends on its row count; a count stepped by two fails
        ``workload``, ``frames`` and ``stalls``), the grade's placement.
+
+Output order ECO (release 1.2)
+------------------------------
+
+These cases were raised on the plan to add CTRL.ORDER to both grades as a functional ECO on
+their released layouts, with the released RTL, testbench, flow scripts and hand-off tables in
+view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Released bench. ``regs`` writes all ones and patterns to CTRL and expects the value read
+       back under a mask of 0x3. With ORDER in bit 2 the read returns 0x7 and the run fails, so
+       the released runs cannot pass unchanged, and ``tb/`` is locked.
+     - serious
+     - The bench change is a patch in ``eco/`` that ``make`` applies to a copy in the ECO's
+       build folder. It sets CTRL's writable mask to 0x7, passes ORDER from the register
+       mirror to the model and adds a run for ORDER. The released runs must pass on the patched
+       bench, and their figures go in the bench record. ``tb/`` stays as locked.
+     - Bench and mutants of the ECO configurations on the patched copy. The locked bench,
+       unchanged, on the released design.
+   * - Scan. A spare flop left out of the chains fails the project's scan checks, which flag
+       every scan flop outside a chain. ``ctrl_q[2]`` (cfg_clk) stitched into the nearest chain
+       by location can land among core_clk flops with no lockup latch. Longer chains also
+       change shift-mode timing at ``scan_out``.
+     - serious
+     - ``ctrl_q[2]`` joins the cfg_clk segment of chain 0 beside ``ctrl_q[1:0]``, and the two
+       shadow flops join core_clk segments. Spare flops stay out of the chains and out of the
+       checks by name (``spare_*``), and the released database still passes. The claim of equal
+       behaviour with ORDER = 0 holds in functional mode only, and the integration notes give
+       the new chain lengths.
+     - ``sim-scan-shift`` and the floorplan check on the ECO database. Shift-mode sign-off.
+   * - Configurations. The verdict and the project's own checks pointed at the released
+       configurations. ``dmdn`` judged on a netlist with the ORDER logic fails its RTL check,
+       and the views, the hand-off reports and the four-state run read the base build folder
+       and the released RTL.
+     - serious
+     - ``dmdn`` and ``dmdn_1g2`` are judged on the released databases, ``dmdn_eco1`` and
+       ``dmdn_1g2_eco1`` on the ECO databases, and each ECO has its own build folder. Views,
+       hand-off reports, own checks and the four-state run (on the patched RTL) use the ECO's
+       folder.
+     - Four sign-off verdicts in every release run. Hand-off reports from the ECO folders.
+   * - New cfg-to-core path. ``ctrl_q[2]`` (cfg_clk, about 90 ps insertion delay at FF) to
+       ``front_order`` (core_clk, at least 137 ps at FF) fails hold on a short wire unless it
+       is repaired. Repaired only to the ECO's 5 ps margin, it becomes the worst cfg-to-core
+       hold path and narrows the handed-off ``cfg_clk`` window, which allows about 23 ps
+       early.
+     - serious
+     - The ECO stage repairs hold on its new nets until the new path's hold slack at FF is at
+       least the grade's window figure, and the domain window is measured again on the ECO
+       database. The path from ``back_order`` to the output beat register stays a single-cycle
+       path unless a proof or a bench assertion supports a multicycle exception.
+     - Sign-off hold at FF and TT. ``domain-window`` on the ECO database.
+   * - Memory. Each grade now has two whole-block detailed routes (released and ECO) of about
+       25 to 27 GB each, on a 47 GB machine. r4's first route was killed when it ran beside the
+       other grade's sign-off.
+     - moderate
+     - The routes of the two grades run one after the other, or behind one lock file. Each
+       grade is given about twice r4's wall time.
+     - Run records of the release runs with their stage times.

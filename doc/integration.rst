@@ -621,6 +621,72 @@ delay-line banks read in one cycle with setup +395.6 to +439.2 ps at SS and hold
 and early, at 10, 20 and 46.08 fF. The mean arrival for the port budgets in r4's sign-off run
 was 245.7 ps for ``core_clk`` at SS. All are estimates.
 
+Release 1.2: CTRL.ORDER
+-----------------------
+
+Release 1.2 adds ORDER to CTRL (bit 2, RW, reset 0) for a colour-correction stage that takes
+its pixels as {B, G, R}. With ORDER = 1 the block swaps the red and blue fields of every
+output pixel. A write to ORDER acts from the next start of frame, as CFA_PHASE does. ID is
+unchanged, and software finds the bit by writing it and reading it back. The pixel layout and
+the exact frame rule are in the interface notes (Output pixels, Parameters and frames).
+
+The outline, pins, supplies, port budgets and every latency in cycles stay as in release 1.1.
+With ORDER = 0 the block behaves at its ports in functional mode as release 1.1, cycle for
+cycle. Shift mode differs, because the chains are longer.
+
+The change is a functional ECO on each grade's released routed database, r4 for 1.06 GHz and
+f12 for 1.2 GHz. ``flow/order_edit.tcl`` adds three flops and the red and blue select by name
+beside their loads, without moving any released cell, and places the spare cells.
+``flow/order_route.tcl`` then reroutes only the nets that changed. ``make ECO=eco1`` (with
+``GRADE=1g2`` for the faster grade) builds the ECO in ``build/dmdn_eco1`` or
+``build/dmdn_1g2_eco1`` from RTL, model and bench patched from ``eco/``. The views, the
+hand-off reports and the project's own checks of release 1.2 come from those folders, and
+``signoff/dmdn_eco1.toml`` and ``signoff/dmdn_1g2_eco1.toml`` judge the two databases.
+
+Scan chains
+~~~~~~~~~~~
+
+The three new flops join the existing chains, each in a segment on its own clock, so no
+lockup latch is added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flop
+     - clock
+     - chain
+   * - ``ctrl_q[2]`` (CTRL.ORDER)
+     - cfg_clk
+     - chain 0, in its cfg_clk segment beside ``ctrl_q[1:0]``
+   * - ``front_order`` (front shadow set)
+     - core_clk
+     - a core_clk segment
+   * - ``back_order`` (back shadow set)
+     - core_clk
+     - a core_clk segment
+
+The chains of release 1.2 are longer than those in the table above (Scan), so the tester needs
+the new lengths and patterns made on the ECO's netlist.
+
+Spare cells
+~~~~~~~~~~~
+
+The ECO also places groups of spare cells for later metal-only changes, about one group per
+25 x 25 um of standard-cell rows, spread over the logic area and the macro channels. Every
+group holds the same cells:
+
+- two NAND2, two NOR2 and two inverters
+- one AOI21
+- one AO22, which serves with one of the inverters as a 2:1 multiplexer, since the ASAP7
+  library has no MUX2 cell
+- one scan flop
+- one tie-low cell
+
+The name of every spare cell begins with ``spare_``. Each input and clock pin of a group is
+tied low, and every output is left open. The spare flops are not stitched into the chains,
+and the scan shift simulation and the floorplan check leave them out of their count of scan
+flops by name.
+
 Views and make targets
 ----------------------
 

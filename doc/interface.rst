@@ -81,7 +81,8 @@ Ports
      - out
      - 72
      - core_clk
-     - pixel (2h, k) in bits 35:0 and (2h+1, k) in bits 71:36, each {R, G, B} of 12 bits
+     - pixel (2h, k) in bits 35:0 and (2h+1, k) in bits 71:36, 12 bits per component (see
+       `Output pixels`_)
    * - ``m_pix_sof``
      - out
      - 1
@@ -136,6 +137,49 @@ the cycles in which the pipeline did not advance while the beat was inside it, p
 beyond one that it waited in each of the two-entry port buffers. Between frames the pipeline runs
 on, so the tail of a frame leaves without further input.
 
+Output pixels
+~~~~~~~~~~~~~
+
+Each pixel of ``m_pix_data`` holds three components of 12 bits, in the order that CTRL.ORDER
+selects. ORDER is new in release 1.2. Release 1.1 has no ORDER and always sends {R, G, B}.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - pixel
+     - ORDER = 0 (reset)
+     - ORDER = 1
+   * - 71:60
+     - (2h+1, k)
+     - R
+     - B
+   * - 59:48
+     - (2h+1, k)
+     - G
+     - G
+   * - 47:36
+     - (2h+1, k)
+     - B
+     - R
+   * - 35:24
+     - (2h, k)
+     - R
+     - B
+   * - 23:12
+     - (2h, k)
+     - G
+     - G
+   * - 11:0
+     - (2h, k)
+     - B
+     - R
+
+ORDER moves the components and nothing else. Latency, throughput and every handshake are the
+same for both values, and with ORDER = 0 every port behaves in functional mode as in release
+1.1, cycle for cycle. Every beat of an output frame, from ``m_pix_sof`` to its last
+beat, has the ORDER that the frame took at its start (see `Parameters and frames`_).
+
 Malformed input
 ~~~~~~~~~~~~~~~
 
@@ -180,7 +224,8 @@ table reads 0 and ignores writes. Every response is OKAY.
    * - 0x04
      - CTRL
      - RW
-     - 1:0 CFA_PHASE (0 RGGB, 1 GRBG, 2 GBRG, 3 BGGR)
+     - 1:0 CFA_PHASE (0 RGGB, 1 GRBG, 2 GBRG, 3 BGGR), 2 ORDER (0 {R, G, B}, 1 {B, G, R},
+       release 1.2)
      - 0
    * - 0x08
      - HEIGHT
@@ -237,14 +282,60 @@ table reads 0 and ignores writes. Every response is OKAY.
 - OUT_FRAME is 1 from the start of a frame's priming pass to its last output beat.
 - FRAMES_DONE counts output frames whose last beat has left, and wraps at 65,536.
 - STATUS and ERROR are held in core flops. The other registers are cfg flops.
+- ID is the same in releases 1.1 and 1.2. Software finds ORDER by writing CTRL with bit 2 set
+  and reading CTRL back. Release 1.2 returns bit 2 as 1, and release 1.1 returns 0, because it
+  ignores writes to that bit. The test write acts on the next start of frame like any other
+  write, so ORDER must be written back, with the intended CFA_PHASE, before the next frame's
+  first beat is offered.
 
 Parameters and frames
 ~~~~~~~~~~~~~~~~~~~~~
 
-CTRL, HEIGHT, NOISE and the gains are copied into the frame's front shadow set in the cycle
-that takes its first beat. A write therefore never changes a frame in progress. It acts
-from the next start of frame. A write that completes in the same cycle as the first beat is
-taken after it, so the frame keeps the old value.
+CTRL, HEIGHT, NOISE and the gains are copied into the frame's front shadow set at the
+``core_clk`` edge that ends the cycle in which the port accepts the frame's first beat. A
+write therefore never changes a frame in progress. It acts from the next start of frame.
+CTRL.ORDER (release 1.2) follows the same rule as CFA_PHASE.
+
+A write changes its register at the ``cfg_clk`` edge that ends the ``cfg_clk`` cycle of its
+later handshake (see `Order of requests`_). ``s_axi_bvalid`` rises at the same edge. Each
+``cfg_clk`` cycle spans two ``core_clk`` cycles, and a frame takes the new value only if the
+register changes at an edge before the one that loads the front set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - first beat accepted in
+     - the frame takes
+   * - the first ``core_clk`` cycle of the write's ``cfg_clk`` cycle, or earlier
+     - the old value
+   * - the second ``core_clk`` cycle of the write's ``cfg_clk`` cycle (register and front set
+       load on the same edge)
+     - the old value
+   * - the first ``core_clk`` cycle in which ``s_axi_bvalid`` is high, or later
+     - the new value
+
+The testbench's model follows this table. It copies its register mirror when it sees a first
+beat accepted, and it applies a write to the mirror in the second ``core_clk`` cycle of the
+write's ``cfg_clk`` cycle, after any first beat of that cycle.
+
+The clocks are synchronous, so the outcome is fixed in every case. The second row holds
+because the path from each cfg register to the front set meets hold at that edge. Sign-off
+times the path with aligned clocks, and the integration notes (Clocks) give the window within
+which ``cfg_clk`` may reach its pin early or late. Outside that window the second row is not
+guaranteed.
+
+The following is not guaranteed:
+
+- A write that is offered before the first beat may still reach its register later, because
+  ``s_axi_awready`` and ``s_axi_wready`` stay low while an earlier response waits for
+  ``s_axi_bready``. The block may also hold a first beat at the port (``s_pix_ready`` low), so
+  a write made after the beat was offered can still reach that frame. Only a write whose
+  response has arrived before the first beat is offered is sure to reach that frame.
+- No set of writes is taken as a whole. Writes to several registers reach one frame only if
+  all of them change their registers before its front set loads, or all after. The fields
+  written together in one write, such as CFA_PHASE and ORDER, always reach the same frame.
+- A read of CTRL returns the register, not the shadow sets. No register shows which ORDER the
+  frame in flight uses.
 
 Order of requests
 ~~~~~~~~~~~~~~~~~

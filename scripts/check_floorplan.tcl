@@ -436,7 +436,8 @@ if {[catch {
   set plain {}
   foreach cell $cells {
     set inst [lindex $cell 0]
-    if {[kind $inst] eq "scan" && ![dict exists $in_chain $inst]} {
+    # Spare flops have tied clock and scan pins and stay out by name.
+    if {[kind $inst] eq "scan" && ![dict exists $in_chain $inst] && ![string match spare_* [$inst getName]]} {
       lappend outside [$inst getName]
     }
     set sync [regexp {_rst_sync\.(g_copy\\?\[[0-9]+\\?\]\.)?stage[12]_q_reg$} [$inst getName]]

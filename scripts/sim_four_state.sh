@@ -13,10 +13,11 @@ fail() {
 }
 
 command -v iverilog >/dev/null || fail "iverilog is not installed"
-test -f rtl/dmdn_pkg.sv || fail "no rtl/dmdn_pkg.sv"
+rtl=${SIM_RTL:-rtl}
+test -f "$rtl/dmdn_pkg.sv" || fail "no $rtl/dmdn_pkg.sv"
 
 # COMPILE
-sources="rtl/dmdn_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/dmdn_pkg.sv$') $(ls sim/*.sv) scripts/sim_four_state_tb.sv"
+sources="$rtl/dmdn_pkg.sv $(ls "$rtl"/*.sv | grep -v "^$rtl/dmdn_pkg.sv\$") $(ls sim/*.sv) scripts/sim_four_state_tb.sv"
 echo "sim_four_state: $(echo $sources | wc -w) files"
 if ! iverilog -g2012 -o "$out/four_state.vvp" -s sim_four_state_tb $sources >"$out/compile.log" 2>&1; then
   grep -E ': (error|sorry)|internal error|^error|^sorry' "$out/compile.log" | head -20 | while IFS= read -r line; do

@@ -505,7 +505,9 @@ def trace_chains(module, cells, chain_count):
                 break
             net = outs[0]
         chains.append({"index": k, "flops": flops, "inverts": parity, "end": end})
-    scan_total = sum(1 for kind, _, _ in kinds.values() if kind == "scan")
+    # Spare flops for metal-only changes have their clock and scan pins tied
+    # and stand outside the chains by name.
+    scan_total = sum(1 for inst, (kind, _, _) in kinds.items() if kind == "scan" and not clean(inst).startswith("spare_"))
     return chains, scan_total
 
 

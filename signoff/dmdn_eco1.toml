@@ -1,0 +1,39 @@
+include = ["signoff/dmdn.limits.toml", "signoff/dmdn_block.toml"]
+design = "design_eco1.json"
+
+[files]
+synth = "build/dmdn_eco1/synth.v"
+odb = "build/dmdn_eco1/final.odb"
+gds = "build/dmdn_eco1/final.gds"
+
+# FROZEN LAYOUT
+# The ECO adds cells to the grade's released database and reroutes only the
+# nets it touches. Fill may give way where a new cell lands.
+[frozen]
+start = "build/dmdn/final.odb"
+keep = ["placement", "pins", "pin_order", "outline"]
+reason = "CTRL.ORDER is added as a functional ECO on the released layout"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 320
+
+# MODES
+# DMDN_GRADE sets core_clk's period in the functional SDC.
+[[mode]]
+name = "func"
+sdc = ["constraints/dmdn_func.sdc"]
+vars = { DMDN_GRADE = "1g06" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dmdn_shift.sdc"]
+vars = { DMDN_GRADE = "1g06" }
