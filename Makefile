@@ -170,7 +170,7 @@ src: $(ECO_SRC)/.complete
 # edit in order_edit.odb.
 eco: $(BUILD)/final.odb
 finish gds: $(BUILD)/final.gds
-$(BUILD)/final.odb: $(BUILD)/stamps/order_eco.sha $(BASE_BUILD)/final.odb $(BASE_BUILD)/views/$(DESIGN).spef $(BUILD)/synth.v
+$(BUILD)/final.odb: $(BUILD)/stamps/order_eco.sha $(BASE_BUILD)/final.odb $(BASE_BUILD)/views/$(DESIGN).spef
 	$(call run_openroad,order_eco)
 endif
 
@@ -271,7 +271,7 @@ ci:
 # Without ECO the grade's released database is signed off first and then each
 # of its ECOs, every one in its own folder.
 SIGNOFF_FLAGS ?= --record
-signoff: views $(if $(ECO),$(ECO_SRC)/.complete)
+signoff: views $(if $(ECO),$(ECO_SRC)/.complete $(BUILD)/synth.v)
 	@status=0; \
 	$(MAKE) check-clock || status=1; \
 	$(MAKE) sim-scan-shift || status=1; \

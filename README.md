@@ -167,9 +167,12 @@ grades' routing and ECO stages do not fit side by side in 48 GB.
   and an assertion, and registers loaded in a tick in which their input is unchanged. The
   draw on the current RTL holds one not seen before, a shrink lane's `variance_valid`
   inverted where a root stage's `valid_q` clears in reset (`rtl/dmdn_shrink_lane.sv`, line
-  175). Applied by hand to every root stage, it left all 14 bench runs passing with the same
-  figures, and no assertion fired. The bench may not look inside the design, and the mutant
-  runs drop assertions.
+  175). Applied by hand to every root stage and built without assertions, it left every bench
+  run passing with the same figures, and a log of every output port over five runs
+  (382,595 cycles) matched the unmutated design. Built with assertions, as Verilator does by
+  default, the design's own lane-depth assertion in `dmdn_shrink` fires in every run that
+  carries a frame. The bench may not look inside the design, and the mutant runs drop
+  assertions, so the mutant survives.
 - In the four-state run, RTL assertions print messages in the cycles before the first reset,
   when their operands are still unknown.
 - `write_timing_model` drafts a Liberty model without the SDC's OCV derates, with the latest
