@@ -20,6 +20,7 @@ config.produce_pins = False
 config.produce_lef_pins = False
 config.produce_obstructions = False
 config.produce_blockages = False
+config.instance_property_name = 1
 config.routing_datatype = 0
 config.special_routing_datatype = 5
 layout.read(os.environ["DEF"], options)
@@ -32,12 +33,29 @@ die_layer = layout.layer(200, 0, "DIE")
 cell_layer = layout.layer(201, 0, "CELLS")
 macro_layer = layout.layer(202, 0, "MACROS")
 top.shapes(die_layer).insert(top.bbox())
+# Cells of a functional ECO (order_eco_*) and spare cells (spare_*) are
+# marked 1.5 um larger than they are, so that they show at this scale.
+eco_boxes = []
+spare_boxes = []
 for instance in top.each_inst():
     box = instance.bbox()
+    name = str(instance.property(1) or "")
     if instance.cell.name.startswith("fakeram"):
         top.shapes(macro_layer).insert(box)
     else:
         top.shapes(cell_layer).insert(box)
+    if name.startswith("order_eco_") or name in ("reg_order_reg", "u_seq.front_order_reg", "back_order_reg"):
+        eco_boxes.append(box.enlarged(1500, 1500))
+    elif name.startswith("spare_"):
+        spare_boxes.append(box.enlarged(1500, 1500))
+if eco_boxes:
+    eco_layer = layout.layer(203, 0, "ECO")
+    for box in eco_boxes:
+        top.shapes(eco_layer).insert(box)
+if spare_boxes:
+    spare_layer = layout.layer(204, 0, "SPARE")
+    for box in spare_boxes:
+        top.shapes(spare_layer).insert(box)
 
 # STYLES
 # Later entries are drawn over earlier ones: macro and cell areas, signal
@@ -54,6 +72,10 @@ styles = [
     ("MACROS", 0, "#1f3864", "#1f3864", 2, 1),
     ("DIE", 0, "#000000", "#000000", 1, 1),
 ]
+if spare_boxes:
+    styles.append(("SPARE", 0, "#7030a0", "#7030a0", 1, 0))
+if eco_boxes:
+    styles.append(("ECO", 0, "#e00000", "#e00000", 1, 0))
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
