@@ -182,7 +182,10 @@ proc net_source {net} {
 # SCAN LINK
 # Puts a new flop into a chain right after a released flop: the new flop
 # takes the released flop's output as scan input, and the element that
-# followed takes the new flop's output.
+# followed takes the new flop's output. Hold buffers on a scan link can also
+# drive the released flop's functional loads, so the link's buffers move
+# with it only where they serve the chain alone; otherwise the new flop
+# drives the next scan input through copies of them.
 proc scan_successor {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
@@ -190,27 +193,43 @@ proc scan_successor {net} {
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
     if {($pin eq "SI" && [string match SDF* $master]) || ($pin eq "D" && [string match DLL* $master])} {
-      return $iterm
+      return [list $iterm 1 {}]
     }
-    if {[regexp {^(BUF|HB)} $master] && [scan_successor [pin_net $inst Y]] ne ""} {
-      return $iterm
+    if {[regexp {^(BUF|HB)} $master]} {
+      set out [pin_net $inst Y]
+      lassign [scan_successor $out] deeper alone buffers
+      if {$deeper eq ""} continue
+      set loads [expr {[$out getITermCount] - 1 + [$out getBTermCount]}]
+      if {$alone && $loads == 1} {
+        return [list $iterm 1 {}]
+      }
+      return [list $deeper 0 [concat [list $master] $buffers]]
     }
   }
-  return ""
+  return {"" 0 {}}
 }
 
+set link_buffers 0
 proc link_after {previous flop} {
   set link [pin_net $previous QN]
-  set next [scan_successor $link]
+  lassign [scan_successor $link] next alone buffers
   if {$next eq ""} {
     stop_flow "no scan successor after [$previous getName]"
   }
   set out [pin_net $flop QN]
   disconnect_pin $next
+  foreach master $buffers {
+    set buffer [odb::dbInst_create $::block [$::db findMaster $master] "order_eco_link_$::link_buffers"]
+    lappend ::added $buffer
+    incr ::link_buffers
+    [$buffer findITerm A] connect $out
+    set out [new_net]
+    [$buffer findITerm Y] connect $out
+  }
   connect_pin $next $out
   connect_pin [$flop findITerm SI] $link
   connect_pin [$flop findITerm SE] [pin_net $previous SE]
-  note "scan: [$flop getName] after [$previous getName], before [[$next getInst] getName]/[[$next getMTerm] getName]"
+  note "scan: [$flop getName] after [$previous getName], before [[$next getInst] getName]/[[$next getMTerm] getName][expr {[llength $buffers] ? " through copies of $buffers" : ""}]"
 }
 
 # A new register on the clock leaf of a released neighbour, whose gated

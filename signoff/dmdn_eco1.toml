@@ -24,7 +24,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 320
+max = 330
 
 # MODES
 # DMDN_GRADE sets core_clk's period in the functional SDC.
