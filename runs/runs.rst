@@ -240,3 +240,14 @@ breaks the synchronizer rule.
      - 0 judged
      - 10,491
      - :doc:`r4_rebuild`
+   * - o1
+     - 79963c9
+     - 1.06 GHz
+     - CTRL.ORDER ECO on r4's database: 328 cells added, 0 moved, 0 routing violations; sign-off stopped on equiv and gatesim failures (a moved scan-link hold buffer)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - :doc:`o1_order_eco`
