@@ -31,3 +31,14 @@ Fix (790c28b). A buffer on a scan link moves with the link only where it serves 
 alone. Otherwise the new flop reaches the next scan input through a copy of the link's
 buffers, and the released buffers keep their loads. The back set's link (``hold7534``)
 serves the chain alone and moves as before. Run o2 repeats the ECO with this change.
+
+Run o2 (790c28b) on the same released database: 329 cells added (59 functional and hold, 270
+spare in 27 groups), 0 moved, 148 changed nets and 57 split nets rerouted, 0 routing
+violations. Its sign-off was still running at the time of this record. These had reported:
+lock, placement, size, grid, structure, macros, bench (15 of 15), crossings, parasitics,
+electrical, slack (36 of 36), corners, design, coverage, frozen (4 of 4), equiv (6 of 6),
+lvs, mutants, exceptions, clocks, constrained and sdc passed. gatesim, rtl, drc, power, ir,
+routing, goals and record had not. The own checks on o2: ``check-floorplan-final`` passed
+(8 chains of 1,647 to 1,649 flops, spare flops left out by name) and ``sim-scan-shift``
+flushed all 8 chains (lengths 1648 1647 1647 1647 1647 1649 1647 1648). No views, hand-off
+reports or four-state run were made on o2.
