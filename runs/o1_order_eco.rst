@@ -37,8 +37,8 @@ spare in 27 groups), 0 moved, 148 changed nets and 57 split nets rerouted, 0 rou
 violations. Its sign-off was still running at the time of this record. These had reported:
 lock, placement, size, grid, structure, macros, bench (15 of 15), crossings, parasitics,
 electrical, slack (36 of 36), corners, design, coverage, frozen (4 of 4), equiv (6 of 6),
-lvs, mutants, exceptions, clocks, constrained and sdc passed. gatesim, rtl, drc, power, ir,
-routing, goals and record had not. The own checks on o2: ``check-floorplan-final`` passed
+lvs, mutants, exceptions, clocks, constrained, sdc, power, routing, gatesim (22 of 22), ir
+and drc (3 of 3) passed. rtl, goals and record had not reported. The own checks on o2: ``check-floorplan-final`` passed
 (8 chains of 1,647 to 1,649 flops, spare flops left out by name) and ``sim-scan-shift``
 flushed all 8 chains (lengths 1648 1647 1647 1647 1647 1649 1647 1648). No views, hand-off
 reports or four-state run were made on o2.
