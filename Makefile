@@ -91,11 +91,24 @@ $(KIT)/.complete: $(KIT).sha
 	flow/kit.sh $(KIT)
 	touch $@
 
+# MEMORY
+# A whole-block detailed route at 12 threads takes about 27 GB, and two do not
+# fit in 48 GB. The stages that route (route, eco, order_eco) hold an
+# exclusive lock on ROUTE_LOCK, and a sign-off run a shared one, so that both
+# grades can build side by side (make signoff & make signoff GRADE=1g2) and
+# their routes run one after the other. ROUTE_LOCK= turns the lock off.
+ROUTE_LOCK   ?= $(TMPDIR)/dmdn-route.lock
+ROUTE_STAGES := route eco order_eco
+# Sign-off runs also take ROUTE_LOCK.record in turn, since each rewrites
+# runs/signoff.csv. A stage's run time counts from when it holds the lock.
+LOCK_ROUTE   := $(if $(ROUTE_LOCK),exec 9>$(ROUTE_LOCK); flock -x 9;)
+LOCK_SIGNOFF := $(if $(ROUTE_LOCK),flock -x $(ROUTE_LOCK).record flock -s $(ROUTE_LOCK))
+
 # STAGES
 define run_openroad
 	@mkdir -p $(LOGS)
 	@echo "$(1): $(LOGS)/$(1).log"
-	@start=$$(date +%s); \
+	@$(if $(filter $(1),$(ROUTE_STAGES)),$(LOCK_ROUTE)) start=$$(date +%s); \
 	$(OPENROAD) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; exit 1; }; \
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/runtimes.txt
 endef
@@ -277,7 +290,7 @@ signoff: views $(if $(ECO),$(ECO_SRC)/.complete $(BUILD)/synth.v)
 	$(MAKE) sim-scan-shift || status=1; \
 	$(MAKE) sim-four-state || status=1; \
 	$(MAKE) check-floorplan-final || status=1; \
-	signoff run signoff/$(CONFIG).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(LOCK_SIGNOFF) signoff run signoff/$(CONFIG).toml $(SIGNOFF_FLAGS) || status=1; \
 	if [ -z "$(ECO)" ]; then \
 	  for eco in $(ECOS); do $(MAKE) signoff ECO=$$eco BUILD=build/$(CONFIG)_$$eco || status=1; done; \
 	fi; \

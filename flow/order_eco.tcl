@@ -153,6 +153,23 @@ proc register_output {name} {
   return [pin_net [find_inst $name] QN]
 }
 
+# A released register's output through a new buffer that stands beside the
+# register, for registers whose released paths bind: the register then sees
+# one small pin next to it instead of a new wire. In run o2 the core reset
+# synchronizer's last stage drove the ECO's reset gate directly, and its
+# released paths to the front set and a shrink lane's clock-gate enable lost
+# 24.5 and 21.8 ps at SS (33.4 to 11.6 ps on the enable).
+set anchored [dict create]
+proc register_tap {name} {
+  set flop [find_inst $name]
+  set buffer [new_cell BUFx2]
+  connect_pin [$buffer findITerm A] [pin_net $flop QN]
+  set out [new_net]
+  [$buffer findITerm Y] connect $out
+  dict set ::anchored [$buffer getName] [$flop getName]
+  return $out
+}
+
 # The source of a net through buffers, hold buffers and inverter pairs, as
 # an instance name and a parity.
 proc net_source {net} {
@@ -252,7 +269,7 @@ set test_mode [port_input test_mode]
 
 # Reset as the synchronizer gives it: rst = !(test_mode ? raw : stage2).
 proc domain_reset {raw_port sync} {
-  set stage2 [register_output $sync.stage2_q_reg]
+  set stage2 [register_tap $sync.stage2_q_reg]
   set released_stage [gate NOR2x1 [dict create A $::test_mode B $stage2]]
   return [gate AOI21x1 [dict create A1 $::test_mode A2 [port_input $raw_port] B $released_stage]]
 }
@@ -539,8 +556,13 @@ foreach inst [$block getInsts] {
   }
 }
 set functional [lrange $added 0 [expr {$functional_cells - 1}]]
+# A tap buffer starts on its register; the legalizer puts it beside it.
+dict for {buffer flop} $anchored {
+  dict set placed $buffer [dict get $placed $flop]
+}
 foreach pass {1 2 3} {
   foreach inst $functional {
+    if {[dict exists $anchored [$inst getName]]} continue
     set centre [connected_centre $inst $placed]
     if {$centre ne ""} {
       dict set placed [$inst getName] $centre

@@ -22,9 +22,12 @@ max = 0
 figure = "cells_removed"
 max = 0
 
+# The ECO's plan: 56 functional cells (two of them buffers that tap the reset
+# synchronizers), at most 8 hold buffers and copies of scan-link buffers, and
+# 270 spare cells in 27 groups. Fill is not counted.
 [[goal]]
 figure = "cells_added"
-max = 330
+max = 334
 
 # MODES
 # DMDN_GRADE sets core_clk's period in the functional SDC.
