@@ -635,9 +635,10 @@ With ORDER = 0 the block behaves at its ports in functional mode as release 1.1,
 cycle. Shift mode differs, because the chains are longer.
 
 The change is a functional ECO on each grade's released routed database, r4 for 1.06 GHz and
-f12 for 1.2 GHz. ``flow/order_edit.tcl`` adds three flops and the red and blue select by name
-beside their loads, without moving any released cell, and places the spare cells.
-``flow/order_route.tcl`` then reroutes only the nets that changed. ``make ECO=eco1`` (with
+f12 for 1.2 GHz. One stage, ``flow/order_eco.tcl``, adds three flops, the red and blue
+select and the hold buffers of the new paths by name beside their loads, without moving any
+released cell, places the spare cells, checkpoints the placed edit (``order_edit.odb``) and
+reroutes only the nets that changed and those that a new cell split. ``make ECO=eco1`` (with
 ``GRADE=1g2`` for the faster grade) builds the ECO in ``build/dmdn_eco1`` or
 ``build/dmdn_1g2_eco1`` from RTL, model and bench patched from ``eco/``. The views, the
 hand-off reports and the project's own checks of release 1.2 come from those folders, and

@@ -1168,9 +1168,9 @@ Release 1.2 ECO
 CTRL.ORDER is added to both grades without placing or routing the block again. The released
 RTL, scripts and constraints stay as they are, so ``make`` still rebuilds each grade's
 released database. The ECO's RTL, model and bench changes are patches in ``eco/`` that ``make`` applies
-to a copy in the ECO's build folder, and two flow stages (``flow/order_edit.tcl`` and
-``flow/order_route.tcl``) edit the released routed database of each grade (r4 for 1.06 GHz,
-f12 for 1.2 GHz).
+to a copy in the ECO's build folder, and one flow stage (``flow/order_eco.tcl``, make's
+``order_eco``) edits the released routed database of each grade (r4 for 1.06 GHz, f12 for
+1.2 GHz), checkpoints the placed edit and reroutes the changed nets.
 
 The logic is three flops and a select:
 
@@ -1200,7 +1200,12 @@ The logic is three flops and a select:
 
 Every new flop hangs on a gated branch that exists in release 1.1, so the ECO adds no clock
 gate. The edit stage adds each cell by name next to its loads, moves no released cell and
-reroutes only the nets that change. It also places groups of spare cells over the logic area
+reroutes only the nets that change. The new flops' reset comes from each domain's
+synchronizer as the released reset does (the last stage, or the raw port in test mode). The
+stage reads each synchronizer's last stage through a new buffer placed beside it: on the
+first routed ECO of the 1.06 GHz grade (run o2), a direct load there cost the released reset
+paths up to 24.5 ps at SS, and a shrink lane's clock-gate enable fell from +33.4 to
++11.6 ps. It also places groups of spare cells over the logic area
 and the channels for later metal-only changes. Their contents,
 names and ties, and the scan chain of each new flop, are in the integration notes
 (Release 1.2: CTRL.ORDER).

@@ -251,3 +251,25 @@ breaks the synchronizer rule.
      - not run
      - not read
      - :doc:`o1_order_eco`
+   * - o2
+     - 790c28b
+     - 1.06 GHz
+     - CTRL.ORDER ECO on r4's database with the scan-link fix: 329 cells added, 0 moved, 0 routing violations; ``signoff run signoff/dmdn_eco1.toml --record``: SIGNOFF PASS, 29 checks; the new reset gate on the core reset synchronizer cost released paths up to 24.5 ps
+     - +11.6
+     - 0.0
+     - +6.2 (TT +15.6)
+     - 0
+     - 0 judged
+     - 10,527
+     - :doc:`o1_order_eco`
+   * - o3
+     - 772009b
+     - 1.2 GHz
+     - CTRL.ORDER ECO on f12's database: 330 cells added, 0 moved, 0 routing violations; stopped before writing its database (script changed on disk mid-run), not signed off
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - :doc:`o1_order_eco`
