@@ -667,7 +667,38 @@ lockup latch is added:
      - a core_clk segment
 
 The chains of release 1.2 are longer than those in the table above (Scan), so the tester needs
-the new lengths and patterns made on the ECO's netlist.
+the new lengths and patterns made on the ECO's netlist. Lengths in flops, from
+``sim-scan-shift`` on each ECO's final netlist (every chain flushed with no mismatch), and the
+place of each new flop counted from the chain's ``scan_out`` end (a walk of the final
+database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - 1.06 GHz, run o4
+     - 1.2 GHz, run o5
+   * - 0
+     - 1,648 (``ctrl_q[2]`` 1,476th)
+     - 1,648 (``ctrl_q[2]`` 1,483rd)
+   * - 1 to 3
+     - 1,647 each
+     - 1,647 each
+   * - 4
+     - 1,647
+     - 1,648 (``back_order`` 806th)
+   * - 5
+     - 1,649 (``front_order`` 10th, ``back_order`` 802nd)
+     - 1,648 (``front_order`` 144th)
+   * - 6
+     - 1,647
+     - 1,647
+   * - 7
+     - 1,648
+     - 1,648
+
+The longest chain holds 1,649 flops at 1.06 GHz (one more than in release 1.1) and 1,648 at
+1.2 GHz (as in release 1.1); no chain grew by more than two flops (0.12%). Every new flop sits in a segment of its own clock, so no lockup latch was added.
 
 Spare cells
 ~~~~~~~~~~~
@@ -687,6 +718,100 @@ The name of every spare cell begins with ``spare_``. Each input and clock pin of
 tied low, and every output is left open. The spare flops are not stitched into the chains,
 and the scan shift simulation and the floorplan check leave them out of their count of scan
 flops by name.
+
+Each group's place is the mean of its ten cells' origins (um from the die's lower-left
+corner), as ``flow/order_eco.tcl`` writes it to ``reports/spare_cells.txt`` of the ECO's
+folder. The cells of group ``g`` are named ``spare_<g>_*``: ``spare_<g>_tie``,
+``spare_<g>_nand2_0`` and ``_1``, ``spare_<g>_nor2_2`` and ``_3``, ``spare_<g>_inv_4`` and
+``_5``, ``spare_<g>_aoi21_6``, ``spare_<g>_ao22_7`` and ``spare_<g>_sdfh_8``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - 1.06 GHz, o4: x, y (um)
+     - 1.2 GHz, o5: x, y (um)
+   * - 0
+     - 14.71, 112.81
+     - 14.60, 113.08
+   * - 1
+     - 33.83, 90.77
+     - 33.93, 90.80
+   * - 2
+     - 37.34, 112.51
+     - 37.23, 112.62
+   * - 3
+     - 58.85, 37.45
+     - 58.61, 37.15
+   * - 4
+     - 58.95, 62.64
+     - 58.83, 62.72
+   * - 5
+     - 61.38, 89.61
+     - 60.98, 89.50
+   * - 6
+     - 62.87, 112.48
+     - 62.64, 112.83
+   * - 7
+     - 87.31, 94.88
+     - 87.38, 94.61
+   * - 8
+     - 90.83, 109.57
+     - 90.45, 109.59
+   * - 9
+     - 106.62, 37.56
+     - 106.64, 37.26
+   * - 10
+     - 106.27, 62.26
+     - 107.03, 63.07
+   * - 11
+     - 110.01, 89.37
+     - 110.34, 89.42
+   * - 12
+     - 112.07, 112.75
+     - 112.00, 112.59
+   * - 13
+     - 138.10, 93.77
+     - 138.61, 93.96
+   * - 14
+     - 136.56, 113.62
+     - 137.34, 112.51
+   * - 15
+     - 154.94, 37.61
+     - 155.47, 37.72
+   * - 16
+     - 155.08, 62.32
+     - 154.80, 62.51
+   * - 17
+     - 159.74, 89.99
+     - 159.90, 90.83
+   * - 18
+     - 162.27, 112.51
+     - 163.16, 112.27
+   * - 19
+     - 189.50, 92.72
+     - 189.46, 92.91
+   * - 20
+     - 187.37, 112.70
+     - 187.61, 112.83
+   * - 21
+     - 209.39, 91.23
+     - 209.31, 90.58
+   * - 22
+     - 212.18, 113.16
+     - 212.59, 112.75
+   * - 23
+     - 233.67, 38.50
+     - 233.65, 38.58
+   * - 24
+     - 238.46, 62.72
+     - 238.14, 62.37
+   * - 25
+     - 237.96, 87.70
+     - 237.79, 87.72
+   * - 26
+     - 237.43, 112.86
+     - 237.14, 112.70
 
 Views and make targets
 ----------------------
@@ -729,6 +854,12 @@ Every view is built from the final database by ``make`` in a checkout of the rel
    * - ``make views``
      - all of the above
      -
+   * - ``make handoff ECO=eco1``
+     - the reports above and ``reports/order_paths.txt``
+     - in the ECO's folder (``build/dmdn_eco1``, or ``build/dmdn_1g2_eco1`` with
+       ``GRADE=1g2``), with setup at SS and hold at FF of each leg of the ORDER path
+
+Release 1.2's views come from the same targets with ``ECO=eco1``, in the ECO's folder.
 
 ``make lef``, ``make netlist``, ``make spef`` and ``make sdc`` come from one session and are
 built together.

@@ -273,3 +273,36 @@ breaks the synchronizer rule.
      - not run
      - not read
      - :doc:`o1_order_eco`
+   * - r5
+     - f9f5266
+     - 1.06 GHz
+     - release 1.1's database rebuilt from an empty folder (stage stamps equal to r4's, layout equal up to the clock tree's last legalization); sign-off: SIGNOFF PASS, 28 checks
+     - +27.9
+     - 0.0
+     - +5.0 (TT +14.9)
+     - 0
+     - 0 judged
+     - 10,491
+     - :doc:`o4_eco_1g06`
+   * - o4
+     - f9f5266
+     - 1.06 GHz
+     - CTRL.ORDER ECO on r5's database, from the same ``make signoff``: 331 cells added, 0 moved, 0 routing violations; sign-off of ``dmdn_eco1``: SIGNOFF PASS, 29 checks
+     - +20.3
+     - 0.0
+     - +4.9 (TT +17.0)
+     - 0
+     - 0 judged
+     - 10,528
+     - :doc:`o4_eco_1g06`
+   * - f13
+     - f9f5266
+     - 1.2 GHz
+     - release 1.1's database rebuilt from an empty folder beside r5 (equal to f12 in every figure read); sign-off: SIGNOFF PASS, 28 checks
+     - +18.4
+     - 0.0
+     - +5.0 (TT +15.5)
+     - 0
+     - 0 judged
+     - 10,622
+     - :doc:`o5_eco_1g2`

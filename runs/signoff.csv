@@ -2,21 +2,21 @@ name,figure,value
 dmdn,bench_latency_cycles,11072
 dmdn,bench_pixels_per_cycle,2
 dmdn,bench_shrink_lanes,3
-dmdn,cell_area_um2,10490.6
+dmdn,cell_area_um2,10490.5
 dmdn,core_area_um2,30841.9
 dmdn,die_area_um2,34154.5
 dmdn,excepted_endpoints,2546
 dmdn,exceptions,8
-dmdn,hold_slack_ns,0.006425
+dmdn,hold_slack_ns,0.004999
 dmdn,max_delays_ns,10.9434
 dmdn,period_ns,0.9434
 dmdn,pixel_rate_gpix_s,2.11999
 dmdn,pixels_per_lane_pair,1.33333
-dmdn,power_mw,118.25
-dmdn,setup_slack_ns,0.029252
+dmdn,power_mw,118.259
+dmdn,setup_slack_ns,0.027858
 dmdn,synth_cells,57817
 dmdn,timed_endpoints,55672
-dmdn,wire_length_um,393177
+dmdn,wire_length_um,393129
 dmdn_1g2,bench_latency_cycles,11072
 dmdn_1g2,bench_pixels_per_cycle,2
 dmdn_1g2,bench_shrink_lanes,3
@@ -38,18 +38,18 @@ dmdn_1g2,wire_length_um,405883
 dmdn_eco1,bench_latency_cycles,11072
 dmdn_eco1,bench_pixels_per_cycle,2
 dmdn_eco1,bench_shrink_lanes,3
-dmdn_eco1,cell_area_um2,10527.4
+dmdn_eco1,cell_area_um2,10527.5
 dmdn_eco1,core_area_um2,30841.9
 dmdn_eco1,die_area_um2,34154.5
 dmdn_eco1,excepted_endpoints,2556
 dmdn_eco1,exceptions,8
-dmdn_eco1,hold_slack_ns,0.006204
+dmdn_eco1,hold_slack_ns,0.004875
 dmdn_eco1,max_delays_ns,10.9434
 dmdn_eco1,period_ns,0.9434
 dmdn_eco1,pixel_rate_gpix_s,2.11999
 dmdn_eco1,pixels_per_lane_pair,1.33333
-dmdn_eco1,power_mw,118.274
-dmdn_eco1,setup_slack_ns,0.011643
+dmdn_eco1,power_mw,118.281
+dmdn_eco1,setup_slack_ns,0.020261
 dmdn_eco1,synth_cells,57825
 dmdn_eco1,timed_endpoints,55686
-dmdn_eco1,wire_length_um,396483
+dmdn_eco1,wire_length_um,396422

@@ -9,13 +9,15 @@ one flat level, `dmdn`, in ASAP7, built from one RTL and one flow in two speed g
 same outline and pins: core_clk at 1.06 GHz (sign-off configuration `dmdn`, the default) and
 at 1.2 GHz (`dmdn_1g2`, `make ... GRADE=1g2`).
 
-![routed layout, 1.2 GHz grade](runs/layout_1g2.png)
+![routed layout, 1.06 GHz grade with the release 1.2 ECO: its cells in red, the spare groups in violet](runs/layout_eco1.png)
 
-**Status: both grades signed off, release 1.1 (commit dd3717d).** From that commit, with
-build folders that started empty, `make signoff` gave SIGNOFF PASS for `dmdn` (1.06 GHz, run
-r4) and `make signoff GRADE=1g2` gave SIGNOFF PASS for `dmdn_1g2` (1.2 GHz, run f12), 27
-checks passed each and nothing pending, and the project's own checks passed on both
-databases. Release 1.0 (c48fcb0) stays the 1.06 GHz grade's earlier release.
+**Status: release 1.2 in sign-off, commit f9f5266.** Release 1.2 adds CTRL.ORDER (red and
+blue swapped in every output pixel) as a functional ECO on each grade's released layout:
+placement, pins and outline of release 1.1 kept, the change proven against its RTL. In one
+checkout of f9f5266, with `build/` a link to a cache folder that started empty,
+`make signoff` and `make signoff GRADE=1g2` ran side by side (routes in turn) and rebuilt
+both released databases and both ECOs. `dmdn` (r5), `dmdn_eco1` (o4) and `dmdn_1g2` (f13) gave SIGNOFF PASS, with the own checks passing on each database; the sign-off of `dmdn_1g2_eco1` (o5) and the release runs (`SIGNOFF_FLAGS=--release`) were still running at this commit, so release 1.2 is not yet signed off. Release 1.1 (dd3717d) and 1.0 (c48fcb0)
+stay the earlier releases; their figures are quoted below as they were.
 
 RTL freeze is declared at commit 47bfd0a. From there an RTL change needs a reason from a
 report, a review or a failing test, named in its commit. The 1.2 GHz grade brought two, which
@@ -23,7 +25,71 @@ serve both grades: the pixel handshake no longer crosses the die in one cycle, a
 row count steps a cycle after the row's last beat (design review, 1.2 GHz grade). Timing,
 insertion delay, power and drop rest on the typical-only SRAM views and are estimates.
 
-## 1.2 GHz grade
+## Release 1.2
+
+CTRL gains bit 2, ORDER (RW, reset 0): with ORDER = 1 each output pixel is {B, G, R} in
+place of {R, G, B}, for a colour-correction stage that takes that order. ORDER travels with
+the frame like CFA_PHASE, every latency in cycles is unchanged, and with ORDER = 0 the ports
+behave in functional mode cycle for cycle as in release 1.1 (interface notes, CTRL; the
+specification, Release 1.2 ECO).
+
+The released RTL, model, bench, constraints and stage scripts are untouched, so make
+rebuilds each grade's release 1.1 database with the same stage stamps. The ECO's RTL, model
+and bench changes are the patches in `eco/`, which make applies to a copy in the ECO's build
+folder. One stage, `flow/order_eco.tcl`, edits the grade's released routed database: it adds
+three flops, the red and blue select, two buffers that tap the reset synchronizers and the
+hold buffers of the new paths by name beside their loads, places 27 groups of spare cells,
+moves no released cell, and reroutes only the changed nets. `signoff/dmdn_eco1.toml` and
+`signoff/dmdn_1g2_eco1.toml` judge the ECOs against the grade's limits, with a `[frozen]`
+table on the released database (placement, pins, pin order and outline kept) and the ECO's
+own goals: no cell moved or removed, at most 334 cells added (the plan: 56 functional, at
+most 8 hold and scan-link buffers, 270 spare).
+
+    make signoff            # dmdn (run r5), then dmdn_eco1 (run o4)
+    make signoff GRADE=1g2  # dmdn_1g2 (run f13), then dmdn_1g2_eco1 (run o5)
+    make handoff ECO=eco1   # hand-off reports of the ECO, with GRADE=1g2 for the other grade
+
+The ECO builds in `build/dmdn_eco1` and `build/dmdn_1g2_eco1`, and `make views ECO=eco1`,
+`make handoff ECO=eco1` and the own checks run against those folders. Records:
+`runs/o4_eco_1g06.rst` (r5 and o4) and `runs/o5_eco_1g2.rst` (f13 and o5); the first ECO
+runs o1 to o3 are in `runs/o1_order_eco.rst`.
+
+### 1.06 GHz grade, release 1.2
+
+Runs r5 (the released database, rebuilt) and o4 (its ECO), both from `make signoff` on
+commit f9f5266 (`runs/o4_eco_1g06.rst`). Sign-off figures come from each configuration's own
+sign-off run, the rest from the own checks in the same `make signoff`.
+
+| target | required | `dmdn`, r5 | `dmdn_eco1`, o4 | source |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed (frozen, equiv and rtl among them) | sign-off runs |
+| core_clk setup at SS | 1.06 GHz (943.4 ps) | WNS +27.9 ps, TNS 0 (shift +3,362.7 ps) | WNS +20.3 ps, TNS 0 (shift +3,356.6 ps) | sign-off (slack) |
+| hold at TT and FF | no negative slack | +14.9 ps TT, +5.0 ps FF | +17.0 ps TT, +4.9 ps FF | sign-off (slack) |
+| clock slew at TT | at most 60 ps | 29.9 ps (`check-clock` 29.1 ps) | 29.9 ps (`check-clock` 29.1 ps) | sign-off (clocks), `check-clock` |
+| insertion delay at SS | at most 350 ps | core_clk 303.1 ps, skew 106.0; cfg_clk 158.8 ps, skew 24.0 | core_clk 304.1 ps, skew 107.1; cfg_clk 158.8 ps, skew 23.9 | `check-clock` (5% derate) |
+| SLVT share | at most 25% | 1.61% of cells | 1.60% of cells | `check-clock` |
+| static IR drop | at most 2% per rail | VDD 1.51% (9.5 mV), VSS 1.68% (10.6 mV) | VDD 1.51% (9.5 mV), VSS 1.68% (10.6 mV) | sign-off (ir) |
+| DRC, LVS | clean | 0 judged markers, LVS pass | 0 judged markers, LVS pass | sign-off (drc, lvs) |
+| power at SS | (reported) | 118.3 mW (clock 12.5) | 118.3 mW (clock 12.5) | sign-off (power) |
+| cells | at most 100,000 | 67,884 placed | 68,215 placed | sign-off (size) |
+| ECO: cells moved, removed, added | 0, 0, at most 334 | | 0, 0, 331 (61 functional and hold, 270 spare) | sign-off (frozen, goals) |
+| ECO: nets rerouted | (reported) | | 150 changed and 53 split nets routed again; sign-off counts 428 | ECO stage, sign-off |
+| ORDER path: ctrl_q[2] to the front set, hold at FF | at least 23.5 ps (cfg_clk window) | | +64.6 ps (setup +496.3 ps at SS) | `order-paths` |
+| scan | 8 chains within 1% | 1,647 to 1,648 flops | 1,647 to 1,649 flops, all flushed | `sim-scan-shift` |
+| utilization, routed | (reported) | 59.9% | 60.2% | `check-floorplan-final` |
+| pixel latency, rate | at most 12,544 cycles; at least 1.57 Gpixel/s | 11,072 cycles; 2.12 Gpixel/s | 11,072 cycles; 2.12 Gpixel/s | sign-off (bench, goals) |
+
+### 1.2 GHz grade, release 1.2
+
+Runs f13 (the released database, rebuilt) and o5 (its ECO), both from `make signoff
+GRADE=1g2` on commit f9f5266 (`runs/o5_eco_1g2.rst`).
+
+f13 gave SIGNOFF PASS for `dmdn_1g2` (28 passed): WNS +18.4 ps at SS, hold +5.0 ps at FF
+and +15.5 ps at TT, the figures of f12. o5's ECO stage routed clean (332 cells added: 62
+functional and hold, 270 spare; 0 moved) and its own checks passed; its sign-off was still
+running at this commit.
+
+## 1.2 GHz grade (release 1.1)
 
 Measured on run f12 (`runs/f12_grade_run.rst`), sign-off on commit dd3717d.
 
@@ -48,7 +114,7 @@ Measured on run f12 (`runs/f12_grade_run.rst`), sign-off on commit dd3717d.
 | delay-line read | one cycle with bank select | setup +276.7 to +335.1 ps at SS, hold at least +230.6 ps at FF | `memory-map` on f12 |
 | Liberty views against the block | within 5 ps at SS and FF | within 0.1 ps at 10, 20 and 46.08 fF | `abstract-compare` on f12 |
 
-## 1.06 GHz grade
+## 1.06 GHz grade (release 1.1)
 
 Measured on run r4 (`runs/r4_rebuild.rst`), sign-off on commit dd3717d.
 
@@ -124,7 +190,9 @@ the integration notes and the memory map quote `make handoff` on the same databa
   `runs/r3_release.rst` is release 1.0's run, `runs/f1_grade_synthesis.rst`,
   `runs/f9_grade_run.rst` and `runs/f12_grade_run.rst` the 1.2 GHz grade's, and
   `runs/r4_rebuild.rst` the 1.06 GHz grade's run for release 1.1. `runs/layout.png` is r4's
-  layout and `runs/layout_1g2.png` f12's.
+  layout and `runs/layout_1g2.png` f12's. Release 1.2: `runs/o4_eco_1g06.rst` (r5 and o4),
+  `runs/o5_eco_1g2.rst` (f13 and o5), `runs/o1_order_eco.rst` (the first ECO runs o1 to o3);
+  `runs/layout_eco1.png` marks o4's ECO cells and spare groups.
 
 ## Tools
 
@@ -156,9 +224,27 @@ with that record. `make picture` redraws `runs/layout.png`. The ECO stage's repa
 same figures as at 8. `GRADE=1g2` runs any of these targets for the 1.2 GHz grade in
 `build/dmdn_1g2` against `signoff/dmdn_1g2.toml`; `make picture GRADE=1g2` draws
 `runs/layout_1g2.png`. Two detailed routes at 12 threads need about 27 GB each, so the two
-grades' routing and ECO stages do not fit side by side in 48 GB.
+grades' routing and ECO stages do not fit side by side in 48 GB: the stages that route hold an
+exclusive lock (`ROUTE_LOCK`, by default `/tmp/dmdn-route.lock`) and sign-off runs a shared
+one, so `make signoff` and `make signoff GRADE=1g2` can run side by side in one checkout (build
+the kit first, or start one a minute before the other, since both build `build/kit`).
+`ECO=eco1` runs any of these targets on the grade's release 1.2 ECO in `build/dmdn_eco1` or
+`build/dmdn_1g2_eco1`; `make picture ECO=eco1` draws `runs/layout_eco1.png` (and
+`runs/layout_1g2_eco1.png` with `GRADE=1g2`), with the ECO's cells in red and the spare groups
+in violet.
 
 ## Known weaknesses
+
+- The release 1.2 ECO costs setup at SS on the paths from the core reset synchronizer, whose
+  last stage now also drives the tap buffer of the new reset gates: at 1.06 GHz the block's
+  worst path (shrink lane 2's clock-gate enable) fell from +29.5 ps on r5 to +20.3 ps on o4.
+  Taking the ECO's reset from a leaf of the released reset tree off that path would cost
+  less; it was not tried.
+- Rebuilt from an empty folder with every stage stamp equal, the 1.06 GHz grade's database
+  (r5) equals r4's up to the clock-tree stage, whose last legalization ended 0.1 um of HPWL
+  apart; the routed layouts then differ slightly (393,089 against 393,116 um of wire) and so
+  do their figures (WNS +27.9 against +29.3 ps, hold at FF +5.0 against +6.4 ps). The cause
+  was not found. The 1.2 GHz grade's rebuild (f13) equals f12 in every figure read.
 
 - Five mutants survive the bench in f12's sign-off run (27 of 30 and 18 of 20 caught, one in
   each group proved equivalent). The survivors of release 1.0 were each applied by hand and
