@@ -243,3 +243,36 @@ view.
      - The routes of the two grades run one after the other, or behind one lock file. Each
        grade is given about twice r4's wall time.
      - Run records of the release runs with their stage times.
+
+Found on the ECO runs
+---------------------
+
+Cases that the routed ECOs showed (runs o2, o4 and o5; records in ``runs/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Reset load. The ECO's reset gates loaded the core reset synchronizer's last stage,
+       whose released paths to the front set, the clock-gate enables and ``m_pix_valid`` are
+       among the block's worst: on o2 (1.06 GHz) a shrink lane's enable fell from +33.4 to
+       +11.6 ps at SS.
+     - moderate
+     - A BUFx2 beside each synchronizer's last stage takes the ECO's loads (f9f5266). The pin
+       that remains still costs 9.2 ps at 1.06 GHz (o4: +20.3 ps worst) and 13.7 ps at
+       1.2 GHz (o5: +4.7 ps worst). Open: take the reset from a leaf of the released reset
+       tree off those paths.
+     - Sign-off slack of ``dmdn_eco1`` and ``dmdn_1g2_eco1``; per-endpoint comparison of
+       sign-off's ``sta.tsv`` against the released database.
+   * - Read merge. ORDER reaches ``s_axi_rdata[2]`` through an OR gate after the released
+       read logic, which also carries a core_clk to cfg_clk path from the core reset
+       synchronizer. At 1.2 GHz that path falls from +69.5 to +18.0 ps at SS, and the
+       cfg_clk window's early side from 22.9 to 18.0 ps.
+     - serious for a chip that uses more than 18.0 ps of the window
+     - Open. Merge the read bit ahead of the released logic's last gates, or at the read
+       mux's own select. Until then the integration notes give the ECO's window.
+     - ``domain-window`` on o5.

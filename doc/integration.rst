@@ -644,6 +644,60 @@ reroutes only the nets that changed and those that a new cell split. ``make ECO=
 hand-off reports and the project's own checks of release 1.2 come from those folders, and
 ``signoff/dmdn_eco1.toml`` and ``signoff/dmdn_1g2_eco1.toml`` judge the two databases.
 
+Figures after the ECO
+~~~~~~~~~~~~~~~~~~~~~
+
+From ``make handoff ECO=eco1`` (with ``GRADE=1g2`` for the faster grade) and each ECO's
+sign-off run, on the databases of runs o4 (1.06 GHz) and o5 (1.2 GHz), commit f9f5266. All
+are estimates (see Estimates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.06 GHz, o4
+     - 1.2 GHz, o5
+   * - ``core_clk`` insertion without derate, min / mean / max (skew), SS
+     - 187.6 / 252.0 / 289.7 (102.0) ps over 12,911 pins
+     - 208.9 / 253.0 / 295.8 (86.9) ps over 12,911 pins
+   * - same at TT
+     - 144.1 / 198.8 / 233.4 (89.3) ps
+     - 161.1 / 200.0 / 236.9 (75.8) ps
+   * - same at FF
+     - 121.8 / 172.0 / 206.2 (84.4) ps
+     - 136.6 / 173.4 / 211.5 (74.9) ps
+   * - ``cfg_clk`` insertion, SS / TT / FF, max (skew)
+     - 151.3 (22.7) / 115.6 (18.1) / 97.5 (15.8) ps over 287 pins
+     - 145.4 (12.0) / 111.0 (10.6) / 93.7 (10.4) ps over 287 pins
+   * - mean arrival for the port budgets at SS (sign-off), ``core_clk`` / ``cfg_clk``
+     - 245.6 / 138.8 ps (release 1.1, r4: 245.7 ps for ``core_clk``)
+     - 246.8 / 137.2 ps (f13, the released database: 246.6 / 137.3 ps)
+   * - ``cfg_clk`` window against ``core_clk`` at the pins (``domain-window``)
+     - 24.1 ps before to 115.6 ps after
+     - 18.0 ps before to 114.4 ps after (f12 and f13: 22.9 ps before, 114.7 ps after)
+   * - Liberty views against the block, SS and FF, late and early, 10, 20 and 46.08 fF
+     - within 0.0 ps on 568 arcs
+     - within 0.0 ps on 568 arcs
+   * - delay-line read (``memory-map``)
+     - setup +394.9 to +431.8 ps at SS, hold at least +224.6 ps at FF
+     - setup +276.7 to +335.1 ps at SS, hold at least +230.6 ps at FF
+   * - power at SS (sign-off), of which macros / clock / leakage
+     - 118.3 mW: 90.0 / 12.5 / 2.86 mW
+     - 126.8 mW: 94.9 / 13.9 / 2.88 mW
+
+The port budgets, the pins and the LEF are those of release 1.1 (each ECO's LEF is byte for
+byte its grade's released one). The ECO's new cfg_clk to core_clk path, from ``ctrl_q[2]`` to
+the front set, holds +64.6 ps at FF at 1.06 GHz and +79.1 ps at 1.2 GHz, more than the early
+window of either grade.
+
+At 1.06 GHz the window of release 1.1 (23.5 ps before core_clk) still holds; o4 allows 24.1
+ps. **At 1.2 GHz the ECO narrows the window's early side from 22.9 to 18.0 ps**: the limit is
+now a core_clk to cfg_clk setup path at SS, from the core reset synchronizer through the
+released read-data logic and the ECO's OR gate that merges ORDER into ``s_axi_rdata[2]``'s
+next state (+69.5 ps on f13, +18.0 ps on o5). A chip that lets cfg_clk reach the block more
+than 18.0 ps before core_clk must take release 1.1 of the 1.2 GHz grade, or wait for an ECO
+that merges the read bit ahead of the released logic's last gates.
+
 Scan chains
 ~~~~~~~~~~~
 

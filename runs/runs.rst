@@ -306,3 +306,14 @@ breaks the synchronizer rule.
      - 0 judged
      - 10,622
      - :doc:`o5_eco_1g2`
+   * - o5
+     - f9f5266
+     - 1.2 GHz
+     - CTRL.ORDER ECO on f13's database, from the same ``make signoff GRADE=1g2``: 332 cells added, 0 moved, 0 routing violations; sign-off of ``dmdn_1g2_eco1``: SIGNOFF PASS, 29 checks; cfg_clk window's early side 18.0 ps (22.9 ps in release 1.1)
+     - +4.7
+     - 0.0
+     - +5.0 (TT +15.9)
+     - 0
+     - 0 judged
+     - 10,659
+     - :doc:`o5_eco_1g2`

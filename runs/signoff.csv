@@ -35,6 +35,24 @@ dmdn_1g2,setup_slack_ns,0.018373
 dmdn_1g2,synth_cells,58857
 dmdn_1g2,timed_endpoints,55670
 dmdn_1g2,wire_length_um,405883
+dmdn_1g2_eco1,bench_latency_cycles,11072
+dmdn_1g2_eco1,bench_pixels_per_cycle,2
+dmdn_1g2_eco1,bench_shrink_lanes,3
+dmdn_1g2_eco1,cell_area_um2,10658.5
+dmdn_1g2_eco1,core_area_um2,30841.9
+dmdn_1g2_eco1,die_area_um2,34154.5
+dmdn_1g2_eco1,excepted_endpoints,2552
+dmdn_1g2_eco1,exceptions,8
+dmdn_1g2_eco1,hold_slack_ns,0.005014
+dmdn_1g2_eco1,max_delays_ns,10.8333
+dmdn_1g2_eco1,period_ns,0.8333
+dmdn_1g2_eco1,pixel_rate_gpix_s,2.4001
+dmdn_1g2_eco1,pixels_per_lane_pair,1.33333
+dmdn_1g2_eco1,power_mw,126.789
+dmdn_1g2_eco1,setup_slack_ns,0.004716
+dmdn_1g2_eco1,synth_cells,58246
+dmdn_1g2_eco1,timed_endpoints,55684
+dmdn_1g2_eco1,wire_length_um,409402
 dmdn_eco1,bench_latency_cycles,11072
 dmdn_eco1,bench_pixels_per_cycle,2
 dmdn_eco1,bench_shrink_lanes,3

@@ -11,12 +11,16 @@ at 1.2 GHz (`dmdn_1g2`, `make ... GRADE=1g2`).
 
 ![routed layout, 1.06 GHz grade with the release 1.2 ECO: its cells in red, the spare groups in violet](runs/layout_eco1.png)
 
-**Status: release 1.2 in sign-off, commit f9f5266.** Release 1.2 adds CTRL.ORDER (red and
+**Status: release 1.2 signed off on commit f9f5266 (release runs pending, see below).** Release 1.2 adds CTRL.ORDER (red and
 blue swapped in every output pixel) as a functional ECO on each grade's released layout:
 placement, pins and outline of release 1.1 kept, the change proven against its RTL. In one
 checkout of f9f5266, with `build/` a link to a cache folder that started empty,
 `make signoff` and `make signoff GRADE=1g2` ran side by side (routes in turn) and rebuilt
-both released databases and both ECOs. `dmdn` (r5), `dmdn_eco1` (o4) and `dmdn_1g2` (f13) gave SIGNOFF PASS, with the own checks passing on each database; the sign-off of `dmdn_1g2_eco1` (o5) and the release runs (`SIGNOFF_FLAGS=--release`) were still running at this commit, so release 1.2 is not yet signed off. Release 1.1 (dd3717d) and 1.0 (c48fcb0)
+both released databases and both ECOs. All four configurations gave SIGNOFF PASS from those two commands: `dmdn` (run r5),
+`dmdn_eco1` (o4), `dmdn_1g2` (f13) and `dmdn_1g2_eco1` (o5), with the own checks passing on
+every database and `runs/signoff.csv` holding the four records. The release runs (`SIGNOFF_FLAGS=--release`) were still running at this commit. At 1.2 GHz the ECO
+leaves +4.7 ps of setup and narrows the cfg_clk window's early side from 22.9 to 18.0 ps (see
+the targets and Known weaknesses). Release 1.1 (dd3717d) and 1.0 (c48fcb0)
 stay the earlier releases; their figures are quoted below as they were.
 
 RTL freeze is declared at commit 47bfd0a. From there an RTL change needs a reason from a
@@ -75,6 +79,7 @@ sign-off run, the rest from the own checks in the same `make signoff`.
 | ECO: cells moved, removed, added | 0, 0, at most 334 | | 0, 0, 331 (61 functional and hold, 270 spare) | sign-off (frozen, goals) |
 | ECO: nets rerouted | (reported) | | 150 changed and 53 split nets routed again; sign-off counts 428 | ECO stage, sign-off |
 | ORDER path: ctrl_q[2] to the front set, hold at FF | at least 23.5 ps (cfg_clk window) | | +64.6 ps (setup +496.3 ps at SS) | `order-paths` |
+| cfg_clk window against core_clk | (handed off) | 23.5 ps before to 115.6 ps after (r4; not rerun on r5) | 24.1 ps before to 115.6 ps after | `domain-window` |
 | scan | 8 chains within 1% | 1,647 to 1,648 flops | 1,647 to 1,649 flops, all flushed | `sim-scan-shift` |
 | utilization, routed | (reported) | 59.9% | 60.2% | `check-floorplan-final` |
 | pixel latency, rate | at most 12,544 cycles; at least 1.57 Gpixel/s | 11,072 cycles; 2.12 Gpixel/s | 11,072 cycles; 2.12 Gpixel/s | sign-off (bench, goals) |
@@ -84,10 +89,29 @@ sign-off run, the rest from the own checks in the same `make signoff`.
 Runs f13 (the released database, rebuilt) and o5 (its ECO), both from `make signoff
 GRADE=1g2` on commit f9f5266 (`runs/o5_eco_1g2.rst`).
 
-f13 gave SIGNOFF PASS for `dmdn_1g2` (28 passed): WNS +18.4 ps at SS, hold +5.0 ps at FF
-and +15.5 ps at TT, the figures of f12. o5's ECO stage routed clean (332 cells added: 62
-functional and hold, 270 spare; 0 moved) and its own checks passed; its sign-off was still
-running at this commit.
+| target | required | `dmdn_1g2`, f13 | `dmdn_1g2_eco1`, o5 | source |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed (frozen, equiv and rtl among them) | sign-off runs |
+| core_clk setup at SS | 1.2 GHz (833.3 ps), cfg_clk 600 MHz | WNS +18.4 ps, TNS 0 (shift +3,392.6 ps) | WNS +4.7 ps, TNS 0 (shift +3,381.2 ps) | sign-off (slack) |
+| hold at TT and FF | no negative slack | +15.5 ps TT, +5.0 ps FF | +15.9 ps TT, +5.0 ps FF | sign-off (slack) |
+| clock slew at TT | at most 60 ps | 27.2 ps (`check-clock` 26.5 ps) | 27.2 ps (`check-clock` 26.4 ps) | sign-off (clocks), `check-clock` |
+| insertion delay at SS | at most 350 ps | core_clk 310.5 ps, skew 90.9; cfg_clk 152.7 ps, skew 12.9 | core_clk 310.6 ps, skew 91.3; cfg_clk 152.6 ps, skew 12.6 | `check-clock` (5% derate) |
+| SLVT share | at most 25% | 1.61% of cells | 1.61% of cells | `check-clock` |
+| static IR drop | at most 2% per rail | VDD 1.83% (11.5 mV), VSS 1.87% (11.8 mV) | VDD 1.83% (11.5 mV), VSS 1.87% (11.8 mV) | sign-off (ir) |
+| DRC, LVS | clean | 0 judged markers, LVS pass | 0 judged markers, LVS pass | sign-off (drc, lvs) |
+| power at SS | (reported) | 126.8 mW (clock 13.9) | 126.8 mW (clock 13.9) | sign-off (power) |
+| cells | at most 100,000 | 68,870 placed | 69,202 placed | sign-off (size) |
+| ECO: cells moved, removed, added | 0, 0, at most 334 | | 0, 0, 332 (62 functional and hold, 270 spare) | sign-off (frozen, goals) |
+| ECO: nets rerouted | (reported) | | 153 changed and 54 split nets routed again; sign-off counts 477 | ECO stage, sign-off |
+| ORDER path: ctrl_q[2] to the front set, hold at FF | at least 22.9 ps (cfg_clk window) | | +79.1 ps (setup +303.8 ps at SS) | `order-paths` |
+| cfg_clk window against core_clk | (handed off) | 22.9 ps before to 114.7 ps after | **18.0 ps before** to 114.4 ps after | `domain-window` |
+| scan | 8 chains within 1% | 1,647 to 1,648 flops | 1,647 to 1,648 flops, all flushed | `sim-scan-shift` |
+| utilization, routed | (reported) | 60.7% | 60.9% | `check-floorplan-final` |
+| pixel latency, rate | at most 12,544 cycles; at least 1.78 Gpixel/s | 11,072 cycles; 2.40 Gpixel/s | 11,072 cycles; 2.40 Gpixel/s | sign-off (bench, goals) |
+
+At 1.2 GHz the ECO leaves 4.7 ps of setup at SS and narrows the cfg_clk window's early side
+from 22.9 to 18.0 ps (the ECO's read-data merge on a core reset path into
+`s_axi_rdata[2]`); both are under Known weaknesses and in the integration notes.
 
 ## 1.2 GHz grade (release 1.1)
 
@@ -237,9 +261,15 @@ in violet.
 
 - The release 1.2 ECO costs setup at SS on the paths from the core reset synchronizer, whose
   last stage now also drives the tap buffer of the new reset gates: at 1.06 GHz the block's
-  worst path (shrink lane 2's clock-gate enable) fell from +29.5 ps on r5 to +20.3 ps on o4.
-  Taking the ECO's reset from a leaf of the released reset tree off that path would cost
+  worst path (shrink lane 2's clock-gate enable) fell from +29.5 ps on r5 to +20.3 ps on o4,
+  and at 1.2 GHz the worst path (to `m_pix_valid`) from +18.4 ps on f13 to +4.7 ps on o5.
+  Taking the ECO's reset from a leaf of the released reset tree off those paths would cost
   less; it was not tried.
+- At 1.2 GHz the ECO's OR gate that merges ORDER into `s_axi_rdata[2]`'s next state sits at
+  the end of a core_clk to cfg_clk path from the same synchronizer (+69.5 ps on f13, +18.0 ps
+  on o5), so cfg_clk may now reach the block only 18.0 ps before core_clk, against 22.9 ps in
+  release 1.1 (integration notes, Release 1.2: CTRL.ORDER). Merging the read bit ahead of the
+  released read logic's last gates would restore the window; it was not tried.
 - Rebuilt from an empty folder with every stage stamp equal, the 1.06 GHz grade's database
   (r5) equals r4's up to the clock-tree stage, whose last legalization ended 0.1 um of HPWL
   apart; the routed layouts then differ slightly (393,089 against 393,116 um of wire) and so
