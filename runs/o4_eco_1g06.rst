@@ -229,6 +229,16 @@ derate, min / mean / max (skew), over 12,911 core_clk and 287 cfg_clk pins:
     core_clk  ff     all        12911    121.8    172.0    206.2     84.4  u_inv_l1_c1.u_ram.u_ram/clk
     cfg_clk   ff     all          287     81.7     91.0     97.5     15.8  reg_gain_l2[8]_reg/CLK
 
+Release run
+-----------
+
+After both grades' ``make signoff`` had ended, ``make signoff SIGNOFF_FLAGS=--release`` ran in the same
+checkout on the same folders. Make rebuilt nothing, the own checks passed again on both
+databases, and ``signoff run --release`` compared each configuration with its record in
+``runs/signoff.csv`` (written by the runs above): SIGNOFF PASS dmdn, 29 passed, and
+SIGNOFF PASS dmdn_eco1, 30 passed, record 20 of 20 in each (antenna, rebuilt, levels and
+faults did not apply; frozen did not apply to dmdn).
+
 Worst paths
 -----------
 

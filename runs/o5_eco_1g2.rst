@@ -235,6 +235,16 @@ derate, min / mean / max (skew):
     core_clk  ff     all        12911    136.6    173.4    211.5     74.9  u_inv_l1_c1.pipe_last[1]_reg/CLK
     cfg_clk   ff     all          287     83.3     89.2     93.7     10.4  reg_gain_l1[48]_reg/CLK
 
+Release run
+-----------
+
+After both grades' ``make signoff`` had ended, ``make signoff GRADE=1g2 SIGNOFF_FLAGS=--release`` ran in the same
+checkout on the same folders. Make rebuilt nothing, the own checks passed again on both
+databases, and ``signoff run --release`` compared each configuration with its record in
+``runs/signoff.csv`` (written by the runs above): SIGNOFF PASS dmdn_1g2, 29 passed, and
+SIGNOFF PASS dmdn_1g2_eco1, 30 passed, record 20 of 20 in each (antenna, rebuilt, levels and
+faults did not apply; frozen did not apply to dmdn_1g2).
+
 Worst paths
 -----------
 

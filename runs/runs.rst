@@ -276,7 +276,7 @@ breaks the synchronizer rule.
    * - r5
      - f9f5266
      - 1.06 GHz
-     - release 1.1's database rebuilt from an empty folder (stage stamps equal to r4's, layout equal up to the clock tree's last legalization); sign-off: SIGNOFF PASS, 28 checks
+     - release 1.1's database rebuilt from an empty folder (stage stamps equal to r4's, layout equal up to the clock tree's last legalization); sign-off: SIGNOFF PASS, 28 checks; release run (``--release``): SIGNOFF PASS, 29 checks
      - +27.9
      - 0.0
      - +5.0 (TT +14.9)
@@ -287,7 +287,7 @@ breaks the synchronizer rule.
    * - o4
      - f9f5266
      - 1.06 GHz
-     - CTRL.ORDER ECO on r5's database, from the same ``make signoff``: 331 cells added, 0 moved, 0 routing violations; sign-off of ``dmdn_eco1``: SIGNOFF PASS, 29 checks
+     - CTRL.ORDER ECO on r5's database, from the same ``make signoff``: 331 cells added, 0 moved, 0 routing violations; sign-off of ``dmdn_eco1``: SIGNOFF PASS, 29 checks; release run: SIGNOFF PASS, 30 checks
      - +20.3
      - 0.0
      - +4.9 (TT +17.0)
@@ -298,7 +298,7 @@ breaks the synchronizer rule.
    * - f13
      - f9f5266
      - 1.2 GHz
-     - release 1.1's database rebuilt from an empty folder beside r5 (equal to f12 in every figure read); sign-off: SIGNOFF PASS, 28 checks
+     - release 1.1's database rebuilt from an empty folder beside r5 (equal to f12 in every figure read); sign-off: SIGNOFF PASS, 28 checks; release run: SIGNOFF PASS, 29 checks
      - +18.4
      - 0.0
      - +5.0 (TT +15.5)
@@ -309,7 +309,7 @@ breaks the synchronizer rule.
    * - o5
      - f9f5266
      - 1.2 GHz
-     - CTRL.ORDER ECO on f13's database, from the same ``make signoff GRADE=1g2``: 332 cells added, 0 moved, 0 routing violations; sign-off of ``dmdn_1g2_eco1``: SIGNOFF PASS, 29 checks; cfg_clk window's early side 18.0 ps (22.9 ps in release 1.1)
+     - CTRL.ORDER ECO on f13's database, from the same ``make signoff GRADE=1g2``: 332 cells added, 0 moved, 0 routing violations; sign-off of ``dmdn_1g2_eco1``: SIGNOFF PASS, 29 checks; release run: SIGNOFF PASS, 30 checks; cfg_clk window's early side 18.0 ps (22.9 ps in release 1.1)
      - +4.7
      - 0.0
      - +5.0 (TT +15.9)

@@ -11,14 +11,17 @@ at 1.2 GHz (`dmdn_1g2`, `make ... GRADE=1g2`).
 
 ![routed layout, 1.06 GHz grade with the release 1.2 ECO: its cells in red, the spare groups in violet](runs/layout_eco1.png)
 
-**Status: release 1.2 signed off on commit f9f5266 (release runs pending, see below).** Release 1.2 adds CTRL.ORDER (red and
+**Status: release 1.2 signed off, commit f9f5266.** Release 1.2 adds CTRL.ORDER (red and
 blue swapped in every output pixel) as a functional ECO on each grade's released layout:
 placement, pins and outline of release 1.1 kept, the change proven against its RTL. In one
 checkout of f9f5266, with `build/` a link to a cache folder that started empty,
 `make signoff` and `make signoff GRADE=1g2` ran side by side (routes in turn) and rebuilt
 both released databases and both ECOs. All four configurations gave SIGNOFF PASS from those two commands: `dmdn` (run r5),
 `dmdn_eco1` (o4), `dmdn_1g2` (f13) and `dmdn_1g2_eco1` (o5), with the own checks passing on
-every database and `runs/signoff.csv` holding the four records. The release runs (`SIGNOFF_FLAGS=--release`) were still running at this commit. At 1.2 GHz the ECO
+every database and `runs/signoff.csv` holding the four records. Then, in the same checkout, `make signoff SIGNOFF_FLAGS=--release` and `make signoff
+GRADE=1g2 SIGNOFF_FLAGS=--release` compared every configuration with that record and gave
+SIGNOFF PASS four times (29 passed for each released database, 30 for each ECO, record 20 of
+20 each), with the own checks passing again. At 1.2 GHz the ECO
 leaves +4.7 ps of setup and narrows the cfg_clk window's early side from 22.9 to 18.0 ps (see
 the targets and Known weaknesses). Release 1.1 (dd3717d) and 1.0 (c48fcb0)
 stay the earlier releases; their figures are quoted below as they were.
