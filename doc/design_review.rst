@@ -264,11 +264,13 @@ Cases that the routed ECOs showed (runs o2, o4 and o5; records in ``runs/``).
      - moderate
      - A BUFx2 beside each synchronizer's last stage takes the ECO's loads (f9f5266). The pin
        that remains still costs 9.2 ps at 1.06 GHz (o4: +20.3 ps worst) and 13.7 ps at
-       1.2 GHz (o5: +4.7 ps worst). Open: the released reset gate after the synchronizer
-       (``_72076_`` at 1.06 GHz, ``_73625_`` at 1.2 GHz) already gives the block's active-low
-       reset, which is the complement of the ECO's own reset term, so the shadow bits can
-       take AND2(ORDER, a leaf of that reset tree off the binding paths) and the
-       synchronizer keeps its released loads.
+       1.2 GHz (o5: +4.7 ps worst). Open: at 1.06 GHz the released gate after the
+       synchronizer, ``_72076_`` (AO21 of ``test_mode`` and the raw port, or the last stage
+       where ``test_mode`` is 0, as read from r5's netlist), already gives the block's
+       active-low reset, the complement of the ECO's own reset term, so the shadow bits can
+       take AND2(ORDER, a leaf of that reset tree off the binding paths) and the synchronizer
+       keeps its released loads. The 1.2 GHz netlist's gate there (``_73625_``, an OA21) is
+       not yet read.
      - Sign-off slack of ``dmdn_eco1`` and ``dmdn_1g2_eco1``; per-endpoint comparison of
        sign-off's ``sta.tsv`` against the released database.
    * - Read merge. ORDER reaches ``s_axi_rdata[2]`` through an OR gate after the released
@@ -276,8 +278,9 @@ Cases that the routed ECOs showed (runs o2, o4 and o5; records in ``runs/``).
        synchronizer. At 1.2 GHz that path falls from +69.5 to +18.0 ps at SS, and the
        cfg_clk window's early side from 22.9 to 18.0 ps.
      - serious for a chip that uses more than 18.0 ps of the window
-     - Open. Of the 51.5 ps lost, about 8 ps is the tap's load on the synchronizer and 37 ps
-       the OR gate; the reset fix above alone would bring the path back above the 22.9 ps
-       window, and merging the read bit ahead of the released logic's last gates would
-       restore the rest. Until then the integration notes give the ECO's window.
+     - Open. Of the 51.5 ps lost, 37.2 ps is the OR gate and the rest mostly the tap's load
+       on the synchronizer (at 1.06 GHz that load added 6.1 ps on the QN alone). Merging the
+       read bit ahead of the released logic's last gates, with the reset fix above, should
+       bring the path back above the 22.9 ps window. Until then the integration notes give
+       the ECO's window.
      - ``domain-window`` on o5.
