@@ -13,8 +13,10 @@ BASE_BUILD  := build/$(BASE_CONFIG)
 
 # FUNCTIONAL ECOS
 # ECO=eco1 builds the grade's ECO in its own folder, from the grade's
-# released database, on RTL, model and bench patched from eco/.
-ECOS        := eco1
+# released database, on RTL, model and bench patched from eco/. ECO=eco2
+# rewires eco1's database with its spare cells and metal alone, on the same
+# patched copies and eco1's resynthesized netlist.
+ECOS        := eco1 eco2
 ECO         ?=
 ifneq ($(filter-out $(ECOS),$(ECO)),)
 $(error ECO is empty or one of $(ECOS))
@@ -22,20 +24,21 @@ endif
 CONFIG      := $(BASE_CONFIG)$(if $(ECO),_$(ECO))
 BUILD       ?= build/$(CONFIG)
 CHECKS      := $(BUILD)/checks
+ECO_START   := build/$(BASE_CONFIG)_eco1
 export DMDN_GRADE := $(GRADE)
 KIT         := build/kit
 NUM_THREADS ?= 8
 ROUTE_THREADS ?= 12
 ECO_REPAIR ?= 1
 RELEASED_RTL := rtl/dmdn_pkg.sv $(filter-out rtl/dmdn_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-ECO_SRC     := $(BUILD)/src
+ECO_SRC     := $(if $(filter eco2,$(ECO)),$(ECO_START),$(BUILD))/src
 RTL_FILES   := $(if $(ECO),$(addprefix $(ECO_SRC)/,$(RELEASED_RTL)),$(RELEASED_RTL))
 
 # Yosys's ABC hangs with TERM unset or a long TMPDIR.
 export TERM ?= dumb
 export TMPDIR := /tmp
 export FLOW_KIT := $(abspath $(KIT))
-export BUILD BASE_BUILD NUM_THREADS ROUTE_THREADS ECO_REPAIR RTL_FILES
+export BUILD BASE_BUILD ECO_START NUM_THREADS ROUTE_THREADS ECO_REPAIR RTL_FILES ECO_FIXED_BASE
 
 OPENROAD := openroad -no_init -exit
 STAMP    := scripts/flow_stamp.sh
@@ -93,12 +96,12 @@ $(KIT)/.complete: $(KIT).sha
 
 # MEMORY
 # A whole-block detailed route at 12 threads takes about 27 GB, and two do not
-# fit in 48 GB. The stages that route (route, eco, order_eco) hold an
+# fit in 48 GB. The stages that route (route, eco, order_eco, spare_eco) hold an
 # exclusive lock on ROUTE_LOCK, and a sign-off run a shared one, so that both
 # grades can build side by side (make signoff & make signoff GRADE=1g2) and
 # their routes run one after the other. ROUTE_LOCK= turns the lock off.
 ROUTE_LOCK   ?= $(TMPDIR)/dmdn-route.lock
-ROUTE_STAGES := route eco order_eco
+ROUTE_STAGES := route eco order_eco spare_eco
 # Sign-off runs also take ROUTE_LOCK.record in turn, since each rewrites
 # runs/signoff.csv. A stage's run time counts from when it holds the lock.
 LOCK_ROUTE   := $(if $(ROUTE_LOCK),exec 9>$(ROUTE_LOCK); flock -x 9;)
@@ -158,6 +161,23 @@ $(BUILD)/eco.odb: $(BUILD)/stamps/eco.sha $(BUILD)/route.spef
 finish gds: $(BUILD)/final.gds
 $(BUILD)/final.odb: $(BUILD)/stamps/finish.sha $(BUILD)/eco.odb
 	$(call run_openroad,finish)
+else ifeq ($(ECO),eco2)
+# The metal-only ECO starts from the grade's eco1 database, which a run with
+# ECO=eco1 builds or finds up to date, and shares its patched sources and
+# resynthesized netlist. The digests of eco1's recorded databases are inputs,
+# since the stage compares its start with them.
+ECO_DIGEST := runs/digest_$(if $(filter 1g06,$(GRADE)),o4,o5).txt
+$(BUILD)/stamps/spare_eco.sha: FORCE
+	@$(STAMP) $@ flow/spare_eco.tcl scripts/db_digest.tcl $(ECO_DIGEST) $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)" "grade $(GRADE)" "route threads $(ROUTE_THREADS)"
+
+$(ECO_START)/final.odb $(ECO_START)/views/$(DESIGN).spef $(ECO_START)/synth.v $(ECO_SRC)/.complete &: FORCE
+	@$(MAKE) --no-print-directory ECO=eco1 BUILD=$(ECO_START) finish spef synth
+
+src: $(ECO_SRC)/.complete
+eco: $(BUILD)/final.odb
+finish gds: $(BUILD)/final.gds
+$(BUILD)/final.odb: $(BUILD)/stamps/spare_eco.sha $(ECO_START)/final.odb $(ECO_START)/views/$(DESIGN).spef
+	$(call run_openroad,spare_eco)
 else
 # The ECO starts from the grade's released database, which a run without
 # ECO builds or finds up to date. Its date changes only when it is rebuilt.
@@ -283,13 +303,20 @@ ci:
 # its figures with that record instead, so it cannot write it.
 # Without ECO the grade's released database is signed off first and then each
 # of its ECOs, every one in its own folder.
+# The metal-only ECO's targets stand as checks that can fail: the cfg_clk
+# window and hold on every rewired leg.
 SIGNOFF_FLAGS ?= --record
-signoff: views $(if $(ECO),$(ECO_SRC)/.complete $(BUILD)/synth.v)
+SYNTH_NETLIST := $(if $(filter eco2,$(ECO)),$(ECO_START),$(BUILD))/synth.v
+signoff: views $(if $(ECO),$(ECO_SRC)/.complete $(SYNTH_NETLIST))
 	@status=0; \
 	$(MAKE) check-clock || status=1; \
 	$(MAKE) sim-scan-shift || status=1; \
 	$(MAKE) sim-four-state || status=1; \
 	$(MAKE) check-floorplan-final || status=1; \
+	if [ "$(ECO)" = eco2 ]; then \
+	  $(MAKE) domain-window || status=1; \
+	  $(MAKE) order-paths || status=1; \
+	fi; \
 	$(LOCK_SIGNOFF) signoff run signoff/$(CONFIG).toml $(SIGNOFF_FLAGS) || status=1; \
 	if [ -z "$(ECO)" ]; then \
 	  for eco in $(ECOS); do $(MAKE) signoff ECO=$$eco BUILD=build/$(CONFIG)_$$eco || status=1; done; \
@@ -342,15 +369,19 @@ insertion-delay: $(VIEWS)/$(DESIGN).spef
 	cat $(BUILD)/reports/insertion_delay_ss.txt $(BUILD)/reports/insertion_delay_tt.txt \
 	  $(BUILD)/reports/insertion_delay_ff.txt > $(BUILD)/reports/insertion_delay.txt
 
-# The window for cfg_clk's phase against core_clk at the pins.
+# The window for cfg_clk's phase against core_clk at the pins. For the
+# metal-only ECO its early side may not fall below release 1.1's.
+WINDOW_FLOOR := $(if $(filter eco2,$(ECO)),$(if $(filter 1g06,$(GRADE)),23.5,22.9),0)
 domain-window: $(VIEWS)/$(DESIGN).spef
-	$(HANDOFF) CHECK_REPORT=$(BUILD)/reports/domain_window.txt \
+	$(HANDOFF) CHECK_REPORT=$(BUILD)/reports/domain_window.txt CHECK_WINDOW_FLOOR=$(WINDOW_FLOOR) \
 	  $(OPENROAD) -threads 4 scripts/domain_window.tcl
 
-# The ECO's ORDER path, leg by leg.
+# The ECO's ORDER path, leg by leg, and for the metal-only ECO each leg that
+# it rewired, with 15 ps of hold at FF.
+ORDER_LEGS := $(if $(filter eco2,$(ECO)),$(BUILD)/reports/spare_eco_legs.txt)
 order-paths: $(VIEWS)/$(DESIGN).spef
-	$(HANDOFF) CHECK_REPORT=$(BUILD)/reports/order_paths.txt \
-	  $(OPENROAD) -threads 4 scripts/order_paths.tcl
+	$(HANDOFF) CHECK_REPORT=$(BUILD)/reports/order_paths.txt CHECK_LEGS=$(ORDER_LEGS) \
+	  CHECK_HOLD_FLOOR=$(if $(ORDER_LEGS),15,0) $(OPENROAD) -threads 4 scripts/order_paths.tcl
 
 # Every hand-off report; each runs even when another fails.
 handoff:

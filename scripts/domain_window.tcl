@@ -76,4 +76,16 @@ puts [join $lines "\n"]
 if {$early < 0 || $late < 0} {
   fail "a path between the domains already misses with aligned pins"
 }
+
+# A floor on the early side holds an ECO to the window handed off earlier.
+set floor 0.0
+if {[info exists ::env(CHECK_WINDOW_FLOOR)] && $::env(CHECK_WINDOW_FLOOR) ne ""} {
+  set floor $::env(CHECK_WINDOW_FLOOR)
+  if {![string is double -strict $floor]} {
+    fail "CHECK_WINDOW_FLOOR is $floor, not a number"
+  }
+}
+if {$early < $floor} {
+  fail [format "the early side is %.1f ps, below the floor of %.1f ps" $early $floor]
+}
 puts "domain_window: written to $::env(CHECK_REPORT)"

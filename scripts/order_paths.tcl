@@ -47,6 +47,54 @@ foreach {from to} $legs {
   lappend lines [format "%-24s %-24s %10.1f %10.1f" {*}$row]
 }
 
+# REWIRED LEGS
+# A metal-only ECO lists each rewired path as startpoint pin, a pin it passes
+# (- for none) and endpoint pin; each must keep the hold floor at FF.
+set floor 0.0
+if {[info exists ::env(CHECK_HOLD_FLOOR)] && $::env(CHECK_HOLD_FLOOR) ne ""} {
+  set floor $::env(CHECK_HOLD_FLOOR)
+  if {![string is double -strict $floor]} {
+    fail "CHECK_HOLD_FLOOR is $floor, not a number"
+  }
+}
+set rewired {}
+if {[info exists ::env(CHECK_LEGS)] && $::env(CHECK_LEGS) ne ""} {
+  if {![file exists $::env(CHECK_LEGS)]} {
+    fail "no file $::env(CHECK_LEGS)"
+  }
+  set legs_file [open $::env(CHECK_LEGS)]
+  set rewired [split [string trim [read $legs_file]] "\n"]
+  close $legs_file
+  if {[llength $rewired] == 0} {
+    fail "$::env(CHECK_LEGS) lists no leg"
+  }
+  lappend lines "" [format "%-34s %-22s %-24s %10s %10s" from through to "setup SS" "hold FF"]
+}
+set worst_rewired 1e9
+foreach leg $rewired {
+  if {[llength $leg] != 3} {
+    fail "unread leg: $leg"
+  }
+  lassign $leg from through to
+  set row [list $from $through $to]
+  foreach delay {max min} corner {ss ff} {
+    set options [list -from [get_pins $from] -to [get_pins $to] -path_delay $delay -corner $corner]
+    if {$through ne "-"} {
+      lappend options -through [get_pins $through]
+    }
+    set paths [find_timing_paths {*}$options]
+    if {[llength $paths] == 0} {
+      fail "no $delay path on the leg $leg"
+    }
+    set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
+    lappend row $slack
+    if {$delay eq "min"} {
+      set worst_rewired [expr {min($worst_rewired, $slack)}]
+    }
+  }
+  lappend lines [format "%-34s %-22s %-24s %10.1f %10.1f" {*}$row]
+}
+
 set file [open $::env(CHECK_REPORT) w]
 puts $file [join $lines "\n"]
 foreach {from to} [lrange $legs 0 1] {
@@ -58,5 +106,8 @@ close $file
 puts [join $lines "\n"]
 if {$worst_hold < 0} {
   fail "hold misses on the ORDER path"
+}
+if {[llength $rewired] && $worst_rewired < $floor} {
+  fail [format "hold on a rewired leg is %.1f ps, below the floor of %.1f ps" $worst_rewired $floor]
 }
 puts "order_paths: PASS"
