@@ -284,3 +284,87 @@ Cases that the routed ECOs showed (runs o2, o4 and o5; records in ``runs/``).
        bring the path back above the 22.9 ps window. Until then the integration notes give
        the ECO's window.
      - ``domain-window`` on o5.
+
+Release 1.3: the metal-only ECO
+-------------------------------
+
+The plan for release 1.3 repairs the costs of release 1.2's ECO with the spare cells that
+release 1.2 placed and metal alone. Its review and the trial runs m1 and m2 (records in
+``runs/``) found these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Base. A stage that stops when its start differs from a digest of the recorded eco1
+       database leaves no eco2 database after a rebuild that drifts, as r5 drifted from r4.
+       Two flops in adjacent rows (``even_hold[13]_reg`` and ``odd_hold[13]_reg`` of
+       ``u_fwd_l2``'s third lane) came out mirrored the other way at the clock tree's last
+       legalization (HPWL 337,948.3 against 337,948.2 um), with every stage input, the
+       placement database and every figure before the mirroring step equal. Run alone on the
+       same database, that step gave r5's result in a fresh session and r4's after the
+       session had read and freed a database, so its outcome follows the process's memory.
+     - serious
+     - ``flow/spare_eco.tcl`` compares its start with ``runs/digest_o4.txt`` or
+       ``runs/digest_o5.txt`` (``scripts/db_digest.tcl``), writes the result to its report
+       and goes on. ``make ... ECO_FIXED_BASE=1`` stops it on a difference instead. The
+       released stage scripts stay as they are, so a rebuild may again differ by a few
+       mirrored cells.
+     - The stage report and the run records.
+   * - Targets without a check. o5 passed sign-off with +4.7 ps and an 18.0 ps window, since
+       the slack check needs only 0 and ``domain-window`` failed only below 0.
+     - serious
+     - A goal on ``setup_slack_ns`` in each eco2 configuration (0.0249 ns at 1.06 GHz, 0.013 ns
+       at 1.2 GHz). ``domain-window`` takes a floor, release 1.1's early side (23.5 and
+       22.9 ps), and failed with it on o5's database (18.0 ps). ``order-paths`` times every
+       leg that the stage lists as rewired, with 15 ps of hold at FF. ``make signoff`` runs
+       both for eco2.
+     - Sign-off goals; the own checks in ``make signoff``.
+   * - The 1.2 GHz path to ``m_pix_valid``. The plan put 6.8 ps of o5's loss on released nets
+       that eco1's router moved. Their wires (``net1413`` after ``_98882_``, ``net2858``
+       after ``place2858``) are the same in f13 and o5, point for point. The load they gained
+       (2.15 to 2.46 fF, 11.24 to 12.61 fF) is coupling to two of eco1's own nets beside them:
+       ``order_eco_net_38`` adds 2.2 fF to ``net2858`` and ``order_eco_net_46`` 0.2 fF to
+       ``net1413``. Freeing the synchronizer's pin alone gave +13.4 ps (m2).
+     - serious
+     - The stage finds eco1's nets that run on the next track beside a net of the 20 worst
+       paths from the synchronizer for a micron or more, routes them again, and keeps the
+       path net's segments clear by one track while the router runs. Released path nets that
+       eco1 lengthened by more than a micron are routed again as well (none at either grade).
+     - The eco2 setup goal; the path before and after in the record.
+   * - Held wiring. With every other net lent to the detailed router as special wiring, so
+       that it moves nothing else, the router held its new wires to spacing but not to
+       corner spacing against that wiring: m1 and m2 failed sign-off's routing and DRC checks
+       on 6 and 4 corner-to-corner markers (20 nm on M2 and M3) between a new wire and a
+       held one.
+     - serious
+     - After each route the router's own checker reads the tiles that the new wires cross,
+       with every net back in place. A marker between a routed net and another net becomes a
+       keep-clear box over the marker, and the stage routes again, up to four rounds.
+     - Sign-off routing and DRC on eco2.
+   * - Router crash. With the held nets special, the detailed router crashed while writing
+       pin access points back to the database.
+     - moderate
+     - The stage routes with ``-no_pin_access``, on the access points that eco1's route
+       stored in its database.
+     - The stage log.
+   * - Scan mode. The plan said the shadow bits would follow the reset tree's ``test_mode``
+       bypass after the change. The ECO's own reset term already is
+       ``!(test_mode ? raw : stage2)``, which is the complement of the released tree, so no
+       mode changes. The spare groups hold no buffer.
+     - minor
+     - No scan-mode claim. The stage proves the leaf's function from the Liberty functions of
+       the released gates over all eight values of ``test_mode``, the raw port and the last
+       stage, and an inverter of the nearest spare group gives the active-high term. Hold on
+       the rewired legs comes from the tree's own buffers.
+     - Equiv and rtl on eco2, with ``test_mode`` a free port; ``order-paths``.
+   * - Nets rerouted. A bound on ``nets_rerouted`` at the count of nets the stage changes
+       fails, since sign-off counts every net whose wires moved.
+     - moderate
+     - The bound is sign-off's count on the trial runs with a margin for a rebuild, named as
+       sign-off's count, and the record gives the stage's own count beside it.
+     - The eco2 goals; the records.

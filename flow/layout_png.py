@@ -34,9 +34,13 @@ cell_layer = layout.layer(201, 0, "CELLS")
 macro_layer = layout.layer(202, 0, "MACROS")
 top.shapes(die_layer).insert(top.bbox())
 # Cells of a functional ECO (order_eco_*) and spare cells (spare_*) are
-# marked 1.5 um larger than they are, so that they show at this scale.
+# marked 1.5 um larger than they are, so that they show at this scale. Spare
+# cells that a metal-only ECO has put to use (USED_SPARES, names separated by
+# blanks) are marked 3 um larger, in their own colour.
+used_spares = set(os.environ.get("USED_SPARES", "").split())
 eco_boxes = []
 spare_boxes = []
+used_boxes = []
 for instance in top.each_inst():
     box = instance.bbox()
     name = str(instance.property(1) or "")
@@ -46,6 +50,8 @@ for instance in top.each_inst():
         top.shapes(cell_layer).insert(box)
     if name.startswith("order_eco_") or name in ("reg_order_reg", "u_seq.front_order_reg", "back_order_reg"):
         eco_boxes.append(box.enlarged(1500, 1500))
+    elif name in used_spares:
+        used_boxes.append(box.enlarged(3000, 3000))
     elif name.startswith("spare_"):
         spare_boxes.append(box.enlarged(1500, 1500))
 if eco_boxes:
@@ -56,6 +62,12 @@ if spare_boxes:
     spare_layer = layout.layer(204, 0, "SPARE")
     for box in spare_boxes:
         top.shapes(spare_layer).insert(box)
+if len(used_boxes) != len(used_spares):
+    raise SystemExit(f"layout_png: {len(used_boxes)} of the {len(used_spares)} used spare cells found")
+if used_boxes:
+    used_layer = layout.layer(205, 0, "USED")
+    for box in used_boxes:
+        top.shapes(used_layer).insert(box)
 
 # STYLES
 # Later entries are drawn over earlier ones: macro and cell areas, signal
@@ -76,6 +88,8 @@ if spare_boxes:
     styles.append(("SPARE", 0, "#7030a0", "#7030a0", 1, 0))
 if eco_boxes:
     styles.append(("ECO", 0, "#e00000", "#e00000", 1, 0))
+if used_boxes:
+    styles.append(("USED", 0, "#00a651", "#00a651", 1, 0))
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")

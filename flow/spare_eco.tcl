@@ -189,6 +189,7 @@ dict for {name victim_names} $coupled {
   note "eco1 net $name runs beside [join [lsort -unique $victim_names] {, }]"
 }
 set keep_clear [lsort -unique $keep_clear]
+odb::dbDatabase_destroy $released_db
 
 global_route -start_incremental
 
@@ -651,88 +652,32 @@ foreach net [$block getNets] {
 note "nets to route: [llength $route_nets] ([join [lsort $route_nets] {, }])"
 global_route -end_incremental
 
-# HELD WIRING
-# The detailed router also rips up and moves wires of nets it was not asked
-# to route. Every other net's wiring is therefore lent to it as special
-# wiring, which it must route around and cannot move, and the net's own wire
-# is set aside and put back after routing. Its global-route guides go, since
-# the router rejects guides on a special net.
-proc route_held {names boxes tag} {
-  set route_lookup [dict create]
-  foreach name $names {
-    dict set route_lookup $name 1
+# ROUTING ROUNDS
+# Each round routes the nets in a session of its own (flow/spare_eco_route.tcl)
+# with every other wire held, and the detailed router's checker then reads the
+# result in another (flow/spare_eco_check.tcl). The router keeps its new wires
+# to plain spacing against held wiring but not to corner or end-of-line
+# spacing, so the other net of a checker marker is left free in the next
+# round: it keeps its wire, the router sees it under every rule and may move
+# it.
+proc run_session {script log variables} {
+  foreach {name value} $variables {
+    set ::env($name) $value
   }
-  set held [dict create]
-  foreach net [$::block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $route_lookup [$net getName]]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set swire [odb::dbSWire_create $net ROUTED]
-    $::path_iterator begin $wire
-    while {[$::path_iterator getNextPath $::path]} {
-      while {[$::path_iterator getNextShape $::path_shape]} {
-        set shape [$::path_shape cget -shape]
-        if {[$shape isVia]} {
-          set point [$::path_shape cget -point]
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
-        } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-      }
-    }
-    $wire detach
-    $net clearGuides
-    $net setSpecial
-    dict set held [$net getName] $wire
-  }
-  set obstructions {}
-  foreach box $boxes {
-    lappend obstructions [odb::dbObstruction_create $::block {*}$box]
-  }
-  note "$tag: [dict size $held] nets held as special wiring, [llength $obstructions] keep-clear boxes"
-
-  set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 12}]
-  set_thread_count $route_threads
-  detailed_route -output_drc $::reports/spare_eco_drc_$tag.rpt -droute_end_iter 64 -verbose 1 -no_pin_access
-  set_thread_count $::threads
-  set violations 0
-  if {[file exists $::reports/spare_eco_drc_$tag.rpt]} {
-    set violations [regexp -all {violation type} [exec cat $::reports/spare_eco_drc_$tag.rpt]]
-  }
-
-  foreach obstruction $obstructions {
-    odb::dbObstruction_destroy $obstruction
-  }
-  dict for {name wire} $held {
-    set net [$::block findNet $name]
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    $wire attach $net
-  }
-  note "$tag: router violations $violations"
-  if {$violations} {
-    stop_flow "$violations routing violations, see $::reports/spare_eco_drc_$tag.rpt"
-  }
-  foreach name $names {
-    if {[[$::block findNet $name] getWire] eq "NULL"} {
-      stop_flow "$name was left unrouted"
-    }
+  if {[catch {exec openroad -no_init -exit $script > $log 2>&1} message]} {
+    stop_flow "$script failed: $message (see $log)"
   }
 }
 
-# The router does not hold its new wires to every rule against special
-# wiring, corner spacing among them. Its checker therefore reads the routed
-# area with every net in place, and a marker between a routed net and another
-# net puts a keep-clear box over the marker for the next round. The checker's
-# memory grows with its area, so it reads 20 um tiles, those that the routed
-# nets' wires touch.
-proc route_markers {names tag} {
+proc write_lines {file lines} {
+  set channel [open $file w]
+  puts $channel [join $lines "\n"]
+  close $channel
+}
+
+# Tiles of 20 um that the routed nets' wires touch, since the checker's
+# memory grows with its area.
+proc route_markers {names free tag} {
   set tile [expr {20 * $::dbu}]
   set margin $::dbu
   set tiles [dict create]
@@ -746,16 +691,24 @@ proc route_markers {names tag} {
       }
     }
   }
-  set markers [dict create]
-  set single {}
-  set index 0
+  set boxes {}
   foreach key [lsort [dict keys $tiles]] {
     lassign $key x y
-    set report $::reports/spare_eco_check_${tag}_$index.rpt
-    incr index
+    lappend boxes [list [expr {$x * $tile - $margin}] [expr {$y * $tile - $margin}] \
+                     [expr {($x + 1) * $tile + $margin}] [expr {($y + 1) * $tile + $margin}]]
+  }
+  set prefix $::reports/spare_eco_check_$tag
+  foreach report [glob -nocomplain ${prefix}_*.rpt] {
     file delete $report
-    drt::check_drc -box [list [expr {$x * $tile - $margin}] [expr {$y * $tile - $margin}] \
-                           [expr {($x + 1) * $tile + $margin}] [expr {($y + 1) * $tile + $margin}]] -output_file $report
+  }
+  write_lines $prefix.tiles $boxes
+  run_session flow/spare_eco_check.tcl $::build/logs/spare_eco_check_$tag.log \
+    [list CHECK_DB $::build/spare_eco_$tag.odb CHECK_TILES $prefix.tiles CHECK_PREFIX $prefix]
+
+  set markers [dict create]
+  set single {}
+  for {set index 0} {$index < [llength $boxes]} {incr index} {
+    set report ${prefix}_$index.rpt
     if {![file exists $report]} {
       stop_flow "the router's checker wrote no $report"
     }
@@ -765,17 +718,18 @@ proc route_markers {names tag} {
       if {[regexp {^violation type: (.*)$} $line -> type]} {
         set sources {}
       } elseif {[regexp {^\s*srcs: (.*)$} $line -> list]} {
-        set sources [regsub -all {net:} $list {}]
+        set sources [lsort -unique [regsub -all {net:} $list {}]]
       } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> mx1 my1 mx2 my2 layer]} {
         set ours 0
         foreach name $sources {
-          if {$name in $names} {
+          set escaped [string map {[ \\[ ] \\]} $name]
+          if {$name in $names || $name in $free || $escaped in $names || $escaped in $free} {
             set ours 1
           }
         }
         if {!$ours} continue
-        set marker [list $type $layer $mx1 $my1 $mx2 $my2 [lsort -unique $sources]]
-        if {[llength [lsort -unique $sources]] > 1} {
+        set marker [list $type $layer $mx1 $my1 $mx2 $my2 $sources]
+        if {[llength $sources] > 1} {
           dict set markers $marker 1
         } else {
           lappend single $marker
@@ -786,33 +740,71 @@ proc route_markers {names tag} {
   foreach marker [lsort -unique $single] {
     note "  $tag: checker marker on one net only, left to sign-off: $marker"
   }
-  note "$tag: checker read [dict size $tiles] tiles"
+  note "$tag: checker read [llength $boxes] tiles"
   return [dict keys $markers]
 }
 
-set boxes $keep_clear
+# The routed wires come back into this session by name from each round's
+# database, for the tiles of the next check.
+proc load_round {file} {
+  set round_db [odb::dbDatabase_create]
+  odb::read_db $round_db $file
+  return $round_db
+}
+
+file mkdir $build/logs
+set boxes {}
+foreach box $keep_clear {
+  lassign $box layer x1 y1 x2 y2
+  lappend boxes [list [$layer getName] $x1 $y1 $x2 $y2]
+}
+write_lines $reports/spare_eco_route_nets.txt $route_nets
+write_db $build/spare_eco_edit.odb
+set input $build/spare_eco_edit.odb
+set rounds 0
+set free_nets {}
+write_lines $reports/spare_eco_boxes.txt $boxes
 foreach round {1 2 3 4} {
-  if {$round > 1} {
-    global_route -start_incremental
-    foreach name $route_nets {
-      odb::dbWire_destroy [[$block findNet $name] getWire]
-    }
-    global_route -end_incremental
+  set tag round_$round
+  write_lines $reports/spare_eco_free_$tag.txt $free_nets
+  run_session flow/spare_eco_route.tcl $build/logs/spare_eco_route_$tag.log \
+    [list ROUTE_MODE route ROUTE_IN $input ROUTE_OUT $build/spare_eco_$tag.odb ROUTE_TAG $tag \
+       ROUTE_NETS $reports/spare_eco_route_nets.txt ROUTE_BOXES $reports/spare_eco_boxes.txt \
+       ROUTE_FREE $reports/spare_eco_free_$tag.txt ROUTE_AGAIN [expr {$round > 1}]]
+  note "$tag: routed with [llength $boxes] keep-clear boxes and [llength $free_nets] free nets, 0 router violations"
+  set round_db [load_round $build/spare_eco_$tag.odb]
+  set saved_block $block
+  set block [[$round_db getChip] getBlock]
+  set markers [route_markers $route_nets $free_nets $tag]
+  set block $saved_block
+  odb::dbDatabase_destroy $round_db
+  set rounds $round
+  note "$tag: [llength $markers] checker markers on the routed nets"
+  if {$input ne "$build/spare_eco_edit.odb"} {
+    file delete $input
   }
-  route_held $route_nets $boxes round_$round
-  set markers [route_markers $route_nets round_$round]
-  note "round $round: [llength $markers] checker markers on the routed nets"
+  set input $build/spare_eco_$tag.odb
   if {[llength $markers] == 0} break
   if {$round == 4} {
-    stop_flow "checker markers left on the routed nets after $round rounds, see $reports/spare_eco_check_round_$round.rpt"
+    stop_flow "checker markers left on the routed nets after $round rounds, see $reports/spare_eco_check_${tag}_*.rpt"
   }
-  set clearance [expr {$dbu / 100}]
   foreach marker $markers {
     lassign $marker type layer_name mx1 my1 mx2 my2 sources
     note "  $type on $layer_name at [format {%.3f %.3f} $mx1 $my1] um: [join $sources {, }]"
-    lappend boxes [list [$tech findLayer $layer_name] [expr {round($mx1 * $dbu) - $clearance}] [expr {round($my1 * $dbu) - $clearance}] \
-                     [expr {round($mx2 * $dbu) + $clearance}] [expr {round($my2 * $dbu) + $clearance}]]
+    foreach name $sources {
+      # The checker prints names without the database's escapes.
+      if {[$block findNet $name] eq "NULL"} {
+        set name [string map {[ \\[ ] \\]} $name]
+      }
+      if {[$block findNet $name] eq "NULL"} {
+        stop_flow "the checker names a net $name that the database lacks"
+      }
+      if {$name ni $route_nets} {
+        lappend free_nets $name
+      }
+    }
   }
+  set free_nets [lsort -unique $free_nets]
 }
 
 # FIGURES
@@ -820,21 +812,11 @@ if {[llength [$block getInsts]] != $cell_count} {
   stop_flow "the cell count changed"
 }
 note "cells added 0, removed 0, moved 0; spare cells used: [join $spare_used {, }]"
-note "nets routed by the stage: [llength $route_nets]"
+note "nets routed by the stage: [llength $route_nets] in $rounds rounds, and [llength $free_nets] left free for the router to move: [join $free_nets {, }]"
 check_placement
-check_supplies
 close $log
 
 # WRITE
-write_db $build/final.odb.tmp
-file rename -force $build/final.odb.tmp $build/final.odb
-write_def $build/final.def
-set physical_only {}
-foreach lib [$db getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP} || [regexp {^(DECAP|FILLER|TAPCELL)} [$master getName]]} {
-      lappend physical_only [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical_only $build/final.v
+run_session flow/spare_eco_route.tcl $build/logs/spare_eco_write.log \
+  [list ROUTE_MODE write ROUTE_IN $input ROUTE_TAG write]
+file delete $input $build/spare_eco_edit.odb

@@ -31,7 +31,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# NETS_REROUTED_BOUND
+# Sign-off counts every net whose wires moved. Trial run m3 (before the
+# checker's rounds) counted 16; the rounds may free about ten neighbours of a
+# marker for the router to move, and a rebuild may differ by a few more.
+[[goal]]
+figure = "nets_rerouted"
+max = 31
 
 # Setup slack at SS that the rewiring must give back.
 [[goal]]
