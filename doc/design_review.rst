@@ -270,7 +270,8 @@ Cases that the routed ECOs showed (runs o2, o4 and o5; records in ``runs/``).
        active-low reset, the complement of the ECO's own reset term, so the shadow bits can
        take AND2(ORDER, a leaf of that reset tree off the binding paths) and the synchronizer
        keeps its released loads. The 1.2 GHz netlist's gate there (``_73625_``, an OA21) is
-       not yet read.
+       not yet read. Release 1.3 (eco2) takes the reset from a leaf of each grade's tree, found
+       by its function, so the last stage drives its release 1.1 pins again (next table).
      - Sign-off slack of ``dmdn_eco1`` and ``dmdn_1g2_eco1``; per-endpoint comparison of
        sign-off's ``sta.tsv`` against the released database.
    * - Read merge. ORDER reaches ``s_axi_rdata[2]`` through an OR gate after the released
@@ -282,14 +283,15 @@ Cases that the routed ECOs showed (runs o2, o4 and o5; records in ``runs/``).
        on the synchronizer (at 1.06 GHz that load added 6.1 ps on the QN alone). Merging the
        read bit ahead of the released logic's last gates, with the reset fix above, should
        bring the path back above the 22.9 ps window. Until then the integration notes give
-       the ECO's window.
+       the ECO's window. Release 1.3 (eco2) merges the read bit through a spare AO22 ahead
+       of the released logic's last gates (next table).
      - ``domain-window`` on o5.
 
 Release 1.3: the metal-only ECO
 -------------------------------
 
 The plan for release 1.3 repairs the costs of release 1.2's ECO with the spare cells that
-release 1.2 placed and metal alone. Its review and the trial runs m1 and m2 (records in
+release 1.2 placed and metal alone. Its review and the trial runs m1 to m4 (records in
 ``runs/``) found these cases.
 
 .. list-table::
@@ -338,14 +340,16 @@ release 1.2 placed and metal alone. Its review and the trial runs m1 and m2 (rec
      - The eco2 setup goal; the path before and after in the record.
    * - Held wiring. With every other net lent to the detailed router as special wiring, so
        that it moves nothing else, the router held its new wires to spacing but not to
-       corner spacing against that wiring: m1 and m2 failed sign-off's routing and DRC checks
-       on 6 and 4 corner-to-corner markers (20 nm on M2 and M3) between a new wire and a
-       held one.
+       corner or end-of-line spacing against that wiring: m1 and m2 failed sign-off's
+       routing and DRC checks on 6 and 4 corner-to-corner markers (20 nm on M2 and M3)
+       between a new wire and a held one, and m3 and m4 on 12 and 6. The router's checker, run in
+       the stage's own session, still saw the nets as the router had and found none.
      - serious
-     - After each route the router's own checker reads the tiles that the new wires cross,
-       with every net back in place. A marker between a routed net and another net becomes a
-       keep-clear box over the marker, and the stage routes again, up to four rounds.
-     - Sign-off routing and DRC on eco2.
+     - Each round routes in a session of its own and the router's checker then reads the
+       tiles that the new wires cross in another, with every net in place. The other net of
+       each marker is left free in the next round: it keeps its wire, is not held, and the
+       router sees it under every rule and may move it. Up to four rounds.
+     - Sign-off routing and DRC on eco2; the stage report lists every round.
    * - Router crash. With the held nets special, the detailed router crashed while writing
        pin access points back to the database.
      - moderate

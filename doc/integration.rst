@@ -867,6 +867,63 @@ folder. The cells of group ``g`` are named ``spare_<g>_*``: ``spare_<g>_tie``,
      - 237.43, 112.86
      - 237.14, 112.70
 
+Release 1.3: the metal-only ECO
+-------------------------------
+
+Release 1.3 repairs the two costs of release 1.2's ECO with the spare cells that release 1.2
+placed and with metal alone. No cell is added, moved, resized or removed, fill included, and
+the function, the pins, the LEF and the chains are release 1.2's. ``make ECO=eco2`` (with
+``GRADE=1g2`` for the faster grade) builds it in ``build/dmdn_eco2`` or
+``build/dmdn_1g2_eco2`` from the grade's eco1 database, and ``signoff/dmdn_eco2.toml`` and
+``signoff/dmdn_1g2_eco2.toml`` judge it.
+
+- The core reset synchronizer's last stage drives exactly its release 1.1 pins again. The
+  ECO's shadow bits take the block's reset from a leaf of the released reset tree, which the
+  stage finds by its function, through an inverter of the nearest spare group. The leaf
+  already carries the ``test_mode`` bypass, so no mode changes.
+- ORDER joins ``s_axi_rdata[2]`` through a spare AO22 on the term of the released read logic
+  that reads GAIN_L2 bit 2, ahead of the logic's last gates, so the core_clk to cfg_clk paths
+  into ``s_axi_rdata[2]`` end in released gates as in release 1.1. The ECO's OR gate and the
+  reset tap buffer stay in place with their inputs tied low.
+- Nets that release 1.2 added beside the synchronizer's worst paths were routed again away
+  from them, and so were a few neighbours of the new wires.
+
+Figures
+~~~~~~~
+
+Release 1.3 is not signed off yet. The trial runs m3 (1.06 GHz) and m4 (1.2 GHz), whose
+sign-off passed every check but routing and DRC, give ``cfg_clk`` windows of 24.1 ps before
+to 115.7 ps after ``core_clk`` and 23.3 ps before to 114.4 ps after, against release 1.1's
+23.5 and 22.9 ps early sides, with the early side at 1.2 GHz now bound by a cfg_clk to
+core_clk hold path (``clear_mask[1]`` to ``status_error[1]``). Setup at SS was +26.6 and
++18.1 ps. The hand-off figures of the signed-off databases (insertion, port arrivals, power,
+the Liberty views against the block) will replace this paragraph; until then, integrate with
+release 1.2's figures above or release 1.1's window.
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+Each grade used three cells of one group. Every other spare cell of the table above is left,
+267 in each grade. The ECO's idle cells can serve a later change as well: the reset tap
+buffer (``order_eco_3``), its NOR2 and AOI21 (``order_eco_4`` and ``order_eco_5``, the
+AOI21's output open) and the OR2 (``order_eco_24``, inputs tied low and output open).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - 1.06 GHz
+     - 1.2 GHz
+   * - inverter of the core reset leaf
+     - ``spare_8_inv_4`` (leaf ``net2811``)
+     - ``spare_6_inv_4`` (leaf ``net4352``)
+   * - AO22 of the read merge
+     - ``spare_8_ao22_7``
+     - ``spare_6_ao22_7``
+   * - inverter of the read bit
+     - ``spare_8_inv_5``
+     - ``spare_6_inv_5``
+
 Views and make targets
 ----------------------
 
@@ -913,7 +970,8 @@ Every view is built from the final database by ``make`` in a checkout of the rel
      - in the ECO's folder (``build/dmdn_eco1``, or ``build/dmdn_1g2_eco1`` with
        ``GRADE=1g2``), with setup at SS and hold at FF of each leg of the ORDER path
 
-Release 1.2's views come from the same targets with ``ECO=eco1``, in the ECO's folder.
+Release 1.2's views come from the same targets with ``ECO=eco1``, and release 1.3's with
+``ECO=eco2``, each in the ECO's folder.
 
 ``make lef``, ``make netlist``, ``make spef`` and ``make sdc`` come from one session and are
 built together.

@@ -658,8 +658,8 @@ global_route -end_incremental
 # result in another (flow/spare_eco_check.tcl). The router keeps its new wires
 # to plain spacing against held wiring but not to corner or end-of-line
 # spacing, so the other net of a checker marker is left free in the next
-# round: it keeps its wire, the router sees it under every rule and may move
-# it.
+# round: it keeps its wire, is not held, and the router sees it under every
+# rule and may move it.
 proc run_session {script log variables} {
   foreach {name value} $variables {
     set ::env($name) $value
@@ -677,7 +677,7 @@ proc write_lines {file lines} {
 
 # Tiles of 20 um that the routed nets' wires touch, since the checker's
 # memory grows with its area.
-proc route_markers {names free tag} {
+proc route_markers {names tag} {
   set tile [expr {20 * $::dbu}]
   set margin $::dbu
   set tiles [dict create]
@@ -723,7 +723,7 @@ proc route_markers {names free tag} {
         set ours 0
         foreach name $sources {
           set escaped [string map {[ \\[ ] \\]} $name]
-          if {$name in $names || $name in $free || $escaped in $names || $escaped in $free} {
+          if {$name in $names || $escaped in $names} {
             set ours 1
           }
         }
@@ -758,24 +758,24 @@ foreach box $keep_clear {
   lassign $box layer x1 y1 x2 y2
   lappend boxes [list [$layer getName] $x1 $y1 $x2 $y2]
 }
-write_lines $reports/spare_eco_route_nets.txt $route_nets
 write_db $build/spare_eco_edit.odb
 set input $build/spare_eco_edit.odb
 set rounds 0
-set free_nets {}
+set neighbours {}
 write_lines $reports/spare_eco_boxes.txt $boxes
 foreach round {1 2 3 4} {
   set tag round_$round
-  write_lines $reports/spare_eco_free_$tag.txt $free_nets
+  write_lines $reports/spare_eco_route_nets.txt $route_nets
+  write_lines $reports/spare_eco_free_$tag.txt $neighbours
   run_session flow/spare_eco_route.tcl $build/logs/spare_eco_route_$tag.log \
     [list ROUTE_MODE route ROUTE_IN $input ROUTE_OUT $build/spare_eco_$tag.odb ROUTE_TAG $tag \
-       ROUTE_NETS $reports/spare_eco_route_nets.txt ROUTE_BOXES $reports/spare_eco_boxes.txt \
-       ROUTE_FREE $reports/spare_eco_free_$tag.txt ROUTE_AGAIN [expr {$round > 1}]]
-  note "$tag: routed with [llength $boxes] keep-clear boxes and [llength $free_nets] free nets, 0 router violations"
+       ROUTE_NETS $reports/spare_eco_route_nets.txt ROUTE_FREE $reports/spare_eco_free_$tag.txt \
+       ROUTE_BOXES $reports/spare_eco_boxes.txt ROUTE_AGAIN [expr {$round > 1}]]
+  note "$tag: [llength $route_nets] nets routed and [llength $neighbours] free, [llength $boxes] keep-clear boxes, 0 router violations"
   set round_db [load_round $build/spare_eco_$tag.odb]
   set saved_block $block
   set block [[$round_db getChip] getBlock]
-  set markers [route_markers $route_nets $free_nets $tag]
+  set markers [route_markers [concat $route_nets $neighbours] $tag]
   set block $saved_block
   odb::dbDatabase_destroy $round_db
   set rounds $round
@@ -799,12 +799,11 @@ foreach round {1 2 3 4} {
       if {[$block findNet $name] eq "NULL"} {
         stop_flow "the checker names a net $name that the database lacks"
       }
-      if {$name ni $route_nets} {
-        lappend free_nets $name
+      if {$name ni $route_nets && $name ni $neighbours} {
+        lappend neighbours $name
       }
     }
   }
-  set free_nets [lsort -unique $free_nets]
 }
 
 # FIGURES
@@ -812,7 +811,7 @@ if {[llength [$block getInsts]] != $cell_count} {
   stop_flow "the cell count changed"
 }
 note "cells added 0, removed 0, moved 0; spare cells used: [join $spare_used {, }]"
-note "nets routed by the stage: [llength $route_nets] in $rounds rounds, and [llength $free_nets] left free for the router to move: [join $free_nets {, }]"
+note "nets routed by the stage: [llength $route_nets] in $rounds rounds; [llength $neighbours] neighbours of checker markers left free for the router: [join $neighbours {, }]"
 check_placement
 close $log
 

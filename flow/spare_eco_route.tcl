@@ -38,44 +38,31 @@ if {$::env(ROUTE_MODE) eq "write"} {
   exit
 }
 
-# ROUTE_NETS are routed, and ROUTE_FREE, the neighbours of a checker marker,
-# keep their wires but are not held, so that the router sees them under
-# every rule and may move them.
+# ROUTE_NETS are routed. ROUTE_FREE, the other nets of the checker's markers,
+# keep their wires but are not held, so that the router sees them under every
+# rule and may move them.
 set names [read_lines $::env(ROUTE_NETS)]
-set free {}
-if {[info exists ::env(ROUTE_FREE)] && [file exists $::env(ROUTE_FREE)]} {
-  set free [read_lines $::env(ROUTE_FREE)]
-}
+set free [lsearch -all -inline -not -exact [read_lines $::env(ROUTE_FREE)] {}]
 set route_lookup [dict create]
 foreach name [concat $names $free] {
-  if {$name eq ""} continue
   if {[$block findNet $name] eq "NULL"} {
     stop_flow "no net $name"
   }
   dict set route_lookup $name 1
 }
 
-# A later round routes the same nets again, with global routes made anew.
-# A free net gets new guides too: one of its pins is taken off and put back,
-# which marks it for the global router, and its wire stays.
+# A later round routes its nets again on a fresh global route of the whole
+# block, since a net held in an earlier round lost its guides there. The
+# adjustment is the released route stage's.
 if {$::env(ROUTE_AGAIN) eq "1"} {
-  global_route -start_incremental
   foreach name $names {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  foreach name $free {
-    set net [$block findNet $name]
-    set iterm [lindex [$net getITerms] 0]
-    set held_touch [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $net setDoNotTouch $held_touch
-  }
-  global_route -end_incremental
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -allow_congestion
 }
 
 # HELD WIRING
@@ -152,7 +139,7 @@ puts "SPARE ECO ROUTE: $tag: router violations $violations"
 if {$violations} {
   stop_flow "$violations routing violations, see $reports/spare_eco_drc_$tag.rpt"
 }
-foreach name $names {
+foreach name [concat $names $free] {
   if {[[$block findNet $name] getWire] eq "NULL"} {
     stop_flow "$name was left unrouted"
   }

@@ -317,3 +317,58 @@ breaks the synchronizer rule.
      - 0 judged
      - 10,659
      - :doc:`o5_eco_1g2`
+   * - m1
+     - 8f73864
+     - 1.06 GHz
+     - metal-only ECO on o4's database, one held route: sign-off FAIL on routing and drc (6 corner-spacing markers), every other check passing; 0 cells added, 10 nets rerouted
+     - +26.6
+     - 0.0
+     - +4.9
+     - 0
+     - 2 judged
+     - 10,528
+     - :doc:`m1_metal_eco_1g06`
+   * - m2
+     - 8f73864
+     - 1.2 GHz
+     - as m1 on o5's database: sign-off FAIL on routing and drc (4 markers)
+     - +13.4
+     - 0.0
+     - +5.0
+     - 0
+     - 1 judged
+     - 10,659
+     - :doc:`m2_metal_eco_1g2`
+   * - m3
+     - 8f73864
+     - 1.06 GHz
+     - coupling rule added: sign-off FAIL on routing and drc (12 markers); window 24.1 ps early
+     - +26.6
+     - 0.0
+     - +4.9
+     - 0
+     - 3 judged
+     - 10,528
+     - :doc:`m1_metal_eco_1g06`
+   * - m4
+     - 8f73864
+     - 1.2 GHz
+     - coupling rule added: sign-off FAIL on routing and drc (6 markers); window 23.3 ps early
+     - +18.1
+     - 0.0
+     - +5.0
+     - 0
+     - 3 judged
+     - 10,659
+     - :doc:`m2_metal_eco_1g2`
+   * - m6
+     - 1e0f2ae
+     - 1.2 GHz
+     - rounds with the router's checker: drc clean, sign-off FAIL on routing, lvs and parasitics (6 opens on freed nets, so its slack rests on partial parasitics)
+     - +17.0
+     - 0.0
+     - +5.0
+     - 0
+     - 0 judged
+     - 10,659
+     - :doc:`m2_metal_eco_1g2`

@@ -11,7 +11,10 @@ at 1.2 GHz (`dmdn_1g2`, `make ... GRADE=1g2`).
 
 ![routed layout, 1.06 GHz grade with the release 1.2 ECO: its cells in red, the spare groups in violet](runs/layout_eco1.png)
 
-**Status: release 1.2 signed off, commit f9f5266.** Release 1.2 adds CTRL.ORDER (red and
+**Status: release 1.2 signed off, commit f9f5266. Release 1.3 (the metal-only ECO `eco2`) is
+not signed off yet:** its stage is committed and its trials signed off every check but
+routing and DRC (see Release 1.3 below); its final runs, the from-empty runs of all six
+configurations and the release runs are still to come. Release 1.2 adds CTRL.ORDER (red and
 blue swapped in every output pixel) as a functional ECO on each grade's released layout:
 placement, pins and outline of release 1.1 kept, the change proven against its RTL. In one
 checkout of f9f5266, with `build/` a link to a cache folder that started empty,
@@ -31,6 +34,39 @@ report, a review or a failing test, named in its commit. The 1.2 GHz grade broug
 serve both grades: the pixel handshake no longer crosses the die in one cycle, and the input
 row count steps a cycle after the row's last beat (design review, 1.2 GHz grade). Timing,
 insertion delay, power and drop rest on the typical-only SRAM views and are estimates.
+
+## Release 1.3
+
+Release 1.3 repairs release 1.2's ECO with the spare cells that release 1.2 placed and metal
+only, in both grades from one script: no cell added, moved, resized or removed, fill
+included (sign-off's `frozen` check with `base_layers` kept). The core reset synchronizer's
+last stage drives its release 1.1 pins again, since the ECO's shadow bits now take the
+block's reset from a leaf of the released reset tree through a spare inverter, and ORDER
+joins `s_axi_rdata[2]` through a spare AO22 ahead of the released read logic's last gates.
+Two of release 1.2's own nets, which ran beside the path to `m_pix_valid` at 1.2 GHz, are
+routed away from it; that coupling, not moved wiring, was most of the rest of the loss
+(design review, Release 1.3).
+
+    make signoff ECO=eco2            # dmdn_eco2 from the grade's eco1 database
+    make signoff ECO=eco2 GRADE=1g2  # dmdn_1g2_eco2
+    make handoff ECO=eco2            # hand-off reports, domain-window with its floor
+
+`flow/spare_eco.tcl` compares its start with the digest of o4 or o5 (`runs/digest_o4.txt`,
+`runs/digest_o5.txt`, written by `scripts/db_digest.tcl`) and goes on after a difference;
+`ECO_FIXED_BASE=1` stops it instead. It routes only the changed nets, with every other wire
+held, in rounds of their own session, and the detailed router's checker reads each round.
+Each eco2 configuration holds a goal on sign-off's setup slack (+24.9 ps at 1.06 GHz,
++13.0 ps at 1.2 GHz) and on `nets_rerouted`, and `make signoff` runs `domain-window` with a
+floor at release 1.1's early side (23.5 and 22.9 ps; it failed as it should on o5's 18.0 ps)
+and `order-paths` on every rewired leg with 15 ps of hold at FF.
+
+Trials so far (records `runs/m1_metal_eco_1g06.rst`, `runs/m2_metal_eco_1g2.rst`): every
+sign-off check but routing and DRC passed, frozen, equiv and rtl among them, with setup
++26.6 ps at 1.06 GHz (m3) and +18.1 ps at 1.2 GHz (m4), the cfg_clk window's early side at
+24.1 and 23.3 ps and every rewired leg at least +77.7 ps of hold at FF. Routing and DRC
+failed on corner and end-of-line spacing between the new wires and held ones, which the
+detailed router does not keep against held wiring; the committed stage routes again around
+each marker that the router's checker finds.
 
 ## Release 1.2
 
@@ -219,7 +255,9 @@ the integration notes and the memory map quote `make handoff` on the same databa
   `runs/r4_rebuild.rst` the 1.06 GHz grade's run for release 1.1. `runs/layout.png` is r4's
   layout and `runs/layout_1g2.png` f12's. Release 1.2: `runs/o4_eco_1g06.rst` (r5 and o4),
   `runs/o5_eco_1g2.rst` (f13 and o5), `runs/o1_order_eco.rst` (the first ECO runs o1 to o3);
-  `runs/layout_eco1.png` marks o4's ECO cells and spare groups.
+  `runs/layout_eco1.png` marks o4's ECO cells and spare groups. Release 1.3:
+  `runs/m1_metal_eco_1g06.rst` and `runs/m2_metal_eco_1g2.rst`, the digests
+  `runs/digest_o4.txt` and `runs/digest_o5.txt`.
 
 ## Tools
 
@@ -258,26 +296,30 @@ the kit first, or start one a minute before the other, since both build `build/k
 `ECO=eco1` runs any of these targets on the grade's release 1.2 ECO in `build/dmdn_eco1` or
 `build/dmdn_1g2_eco1`; `make picture ECO=eco1` draws `runs/layout_eco1.png` (and
 `runs/layout_1g2_eco1.png` with `GRADE=1g2`), with the ECO's cells in red and the spare groups
-in violet.
+in violet. `ECO=eco2` runs them on release 1.3's metal-only ECO in `build/dmdn_eco2` or
+`build/dmdn_1g2_eco2`, built from the grade's eco1 database; its picture marks the spare
+cells used in green.
 
 ## Known weaknesses
 
 - The release 1.2 ECO costs setup at SS on the paths from the core reset synchronizer, whose
-  last stage now also drives the tap buffer of the new reset gates: at 1.06 GHz the block's
+  last stage also drives the tap buffer of the new reset gates: at 1.06 GHz the block's
   worst path (shrink lane 2's clock-gate enable) fell from +29.5 ps on r5 to +20.3 ps on o4,
   and at 1.2 GHz the worst path (to `m_pix_valid`) from +18.4 ps on f13 to +4.7 ps on o5.
-  Taking the ECO's reset from a leaf of the released reset tree off those paths would cost
-  less; it was not tried.
-- At 1.2 GHz the ECO's OR gate that merges ORDER into `s_axi_rdata[2]`'s next state sits at
-  the end of a core_clk to cfg_clk path from the same synchronizer (+69.5 ps on f13, +18.0 ps
-  on o5), so cfg_clk may now reach the block only 18.0 ps before core_clk, against 22.9 ps in
-  release 1.1 (integration notes, Release 1.2: CTRL.ORDER). Merging the read bit ahead of the
-  released read logic's last gates would restore the window; it was not tried.
+  At 1.2 GHz the ECO's OR gate into `s_axi_rdata[2]` also narrows the cfg_clk window's early
+  side from 22.9 to 18.0 ps. Release 1.3 repairs both; it is not signed off yet.
 - Rebuilt from an empty folder with every stage stamp equal, the 1.06 GHz grade's database
-  (r5) equals r4's up to the clock-tree stage, whose last legalization ended 0.1 um of HPWL
-  apart; the routed layouts then differ slightly (393,089 against 393,116 um of wire) and so
-  do their figures (WNS +27.9 against +29.3 ps, hold at FF +5.0 against +6.4 ps). The cause
-  was not found. The 1.2 GHz grade's rebuild (f13) equals f12 in every figure read.
+  (r5) equals r4's up to the clock-tree stage, whose last step mirrored two adjacent flops of
+  `u_fwd_l2` the other way (HPWL 337,948.2 against 337,948.3 um); the routed layouts then
+  differ slightly (393,089 against 393,116 um of wire) and so do their figures (WNS +27.9
+  against +29.3 ps, hold at FF +5.0 against +6.4 ps). Run alone on the same database, the
+  mirroring step gave r5's result in a fresh session and r4's after the session had read and
+  freed another database, so its outcome follows the process's memory. The released scripts
+  stay as they are, so a rebuild may again differ by a few mirrored cells. The 1.2 GHz
+  grade's rebuild (f13) equals f12 in every figure read.
+- The detailed router keeps new wires to plain spacing against wiring held as special nets
+  but not to corner or end-of-line spacing, so the metal-only ECO's rounds depend on the
+  router's checker, run in a session of its own, to find those cases.
 
 - Five mutants survive the bench in f12's sign-off run (27 of 30 and 18 of 20 caught, one in
   each group proved equivalent). The survivors of release 1.0 were each applied by hand and
