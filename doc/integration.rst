@@ -888,17 +888,53 @@ the function, the pins, the LEF and the chains are release 1.2's. ``make ECO=eco
 - Nets that release 1.2 added beside the synchronizer's worst paths were routed again away
   from them, and so were a few neighbours of the new wires.
 
-Figures
-~~~~~~~
+Figures after the metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 is not signed off yet. The trial runs m3 (1.06 GHz) and m4 (1.2 GHz), whose
-sign-off passed every check but routing and DRC, give ``cfg_clk`` windows of 24.1 ps before
-to 115.7 ps after ``core_clk`` and 23.3 ps before to 114.4 ps after, against release 1.1's
-23.5 and 22.9 ps early sides, with the early side at 1.2 GHz now bound by a cfg_clk to
-core_clk hold path (``clear_mask[1]`` to ``status_error[1]``). Setup at SS was +26.6 and
-+18.1 ps. The hand-off figures of the signed-off databases (insertion, port arrivals, power,
-the Liberty views against the block) will replace this paragraph; until then, integrate with
-release 1.2's figures above or release 1.1's window.
+From ``make handoff ECO=eco2`` (with ``GRADE=1g2`` for the faster grade) and each eco2
+sign-off run, on the databases of runs m7 (1.06 GHz) and m8 (1.2 GHz), commit f752b86's stage
+on release 1.2's eco1 databases. Release 1.3 is not signed off from an empty folder yet. All
+are estimates (see Estimates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.06 GHz, m7
+     - 1.2 GHz, m8
+   * - ``cfg_clk`` window against ``core_clk`` at the pins (``domain-window``)
+     - 24.1 ps before to 115.7 ps after (release 1.1: 23.5 ps before)
+     - 23.4 ps before to 114.4 ps after (release 1.1: 22.9 ps before)
+   * - what bounds the early side
+     - cfg_clk to core_clk hold, ``reg_gain_l1[24]`` to ``u_seq.front_gain_l1[24]``
+     - cfg_clk to core_clk hold, ``clear_mask[1]`` to ``status_error[1]``; the core_clk to
+       cfg_clk setup path into the read data is +28.6 ps
+   * - ``core_clk`` insertion without derate, min / mean / max (skew), SS
+     - 187.6 / 252.0 / 289.7 (102.0) ps over 12,911 pins
+     - 208.9 / 253.0 / 295.8 (86.9) ps over 12,911 pins
+   * - same at TT
+     - 144.1 / 198.9 / 233.4 (89.3) ps
+     - 161.1 / 200.0 / 236.9 (75.8) ps
+   * - same at FF
+     - 121.8 / 172.0 / 206.2 (84.4) ps
+     - 136.6 / 173.4 / 211.5 (74.9) ps
+   * - ``cfg_clk`` insertion, SS / TT / FF, max (skew)
+     - 151.3 (22.7) / 115.6 (18.1) / 97.5 (15.8) ps over 287 pins
+     - 145.4 (12.0) / 111.0 (10.6) / 93.7 (10.4) ps over 287 pins
+   * - Liberty views against the block, SS and FF, late and early, 10, 20 and 46.08 fF
+     - within 0.0 ps
+     - within 0.0 ps
+   * - delay-line read (``memory-map``)
+     - setup +394.9 to +431.8 ps at SS, hold at least +224.6 ps at FF
+     - as o5
+   * - power at SS (sign-off)
+     - 118.3 mW, clock 12.5 mW, leakage 2.86 mW
+     - 126.8 mW, clock 13.9 mW, leakage 2.88 mW
+
+The pins, the port budgets and the LEF are release 1.1's (each eco2 LEF is byte for byte its
+grade's released one), and so are the insertion figures up to 0.1 ps: the ECO moved no clock
+buffer, and the clock leaf nets that its router was free to move (two at 1.06 GHz, one at
+1.2 GHz) changed none of these figures. A chip balanced on release 1.1's window can take release 1.3 in either grade.
 
 Spare cells used
 ~~~~~~~~~~~~~~~~

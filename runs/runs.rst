@@ -372,3 +372,25 @@ breaks the synchronizer rule.
      - 0 judged
      - 10,659
      - :doc:`m2_metal_eco_1g2`
+   * - m7
+     - f752b86
+     - 1.06 GHz
+     - metal-only ECO on o4's database, three routing rounds: SIGNOFF PASS, 29 checks (frozen with base_layers, equiv, rtl, routing, drc, goals); 0 cells added, moved, removed or resized; sign-off counts 23 rerouted nets; window 24.1 ps early
+     - +26.5
+     - 0.0
+     - +4.9 (TT +17.0)
+     - 0
+     - 0 judged
+     - 10,528
+     - :doc:`m1_metal_eco_1g06`
+   * - m8
+     - f752b86
+     - 1.2 GHz
+     - metal-only ECO on o5's database, four routing rounds: SIGNOFF PASS, 29 checks; 0 cells added, moved, removed or resized; 17 rerouted nets; window 23.4 ps early
+     - +18.2
+     - 0.0
+     - +5.0 (TT +15.9)
+     - 0
+     - 0 judged
+     - 10,659
+     - :doc:`m2_metal_eco_1g2`

@@ -53,6 +53,24 @@ dmdn_1g2_eco1,setup_slack_ns,0.004716
 dmdn_1g2_eco1,synth_cells,58246
 dmdn_1g2_eco1,timed_endpoints,55684
 dmdn_1g2_eco1,wire_length_um,409402
+dmdn_1g2_eco2,bench_latency_cycles,11072
+dmdn_1g2_eco2,bench_pixels_per_cycle,2
+dmdn_1g2_eco2,bench_shrink_lanes,3
+dmdn_1g2_eco2,cell_area_um2,10658.5
+dmdn_1g2_eco2,core_area_um2,30841.9
+dmdn_1g2_eco2,die_area_um2,34154.5
+dmdn_1g2_eco2,excepted_endpoints,2554
+dmdn_1g2_eco2,exceptions,8
+dmdn_1g2_eco2,hold_slack_ns,0.005014
+dmdn_1g2_eco2,max_delays_ns,10.8333
+dmdn_1g2_eco2,period_ns,0.8333
+dmdn_1g2_eco2,pixel_rate_gpix_s,2.4001
+dmdn_1g2_eco2,pixels_per_lane_pair,1.33333
+dmdn_1g2_eco2,power_mw,126.79
+dmdn_1g2_eco2,setup_slack_ns,0.018158
+dmdn_1g2_eco2,synth_cells,58246
+dmdn_1g2_eco2,timed_endpoints,55685
+dmdn_1g2_eco2,wire_length_um,409489
 dmdn_eco1,bench_latency_cycles,11072
 dmdn_eco1,bench_pixels_per_cycle,2
 dmdn_eco1,bench_shrink_lanes,3
@@ -71,3 +89,21 @@ dmdn_eco1,setup_slack_ns,0.020261
 dmdn_eco1,synth_cells,57825
 dmdn_eco1,timed_endpoints,55686
 dmdn_eco1,wire_length_um,396422
+dmdn_eco2,bench_latency_cycles,11072
+dmdn_eco2,bench_pixels_per_cycle,2
+dmdn_eco2,bench_shrink_lanes,3
+dmdn_eco2,cell_area_um2,10527.5
+dmdn_eco2,core_area_um2,30841.9
+dmdn_eco2,die_area_um2,34154.5
+dmdn_eco2,excepted_endpoints,2558
+dmdn_eco2,exceptions,8
+dmdn_eco2,hold_slack_ns,0.004876
+dmdn_eco2,max_delays_ns,10.9434
+dmdn_eco2,period_ns,0.9434
+dmdn_eco2,pixel_rate_gpix_s,2.11999
+dmdn_eco2,pixels_per_lane_pair,1.33333
+dmdn_eco2,power_mw,118.282
+dmdn_eco2,setup_slack_ns,0.026488
+dmdn_eco2,synth_cells,57825
+dmdn_eco2,timed_endpoints,55687
+dmdn_eco2,wire_length_um,396485

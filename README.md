@@ -11,23 +11,15 @@ at 1.2 GHz (`dmdn_1g2`, `make ... GRADE=1g2`).
 
 ![routed layout, 1.06 GHz grade with the release 1.2 ECO: its cells in red, the spare groups in violet](runs/layout_eco1.png)
 
-**Status: release 1.2 signed off, commit f9f5266. Release 1.3 (the metal-only ECO `eco2`) is
-not signed off yet:** its stage is committed and its trials signed off every check but
-routing and DRC (see Release 1.3 below); its final runs, the from-empty runs of all six
-configurations and the release runs are still to come. Release 1.2 adds CTRL.ORDER (red and
-blue swapped in every output pixel) as a functional ECO on each grade's released layout:
-placement, pins and outline of release 1.1 kept, the change proven against its RTL. In one
-checkout of f9f5266, with `build/` a link to a cache folder that started empty,
-`make signoff` and `make signoff GRADE=1g2` ran side by side (routes in turn) and rebuilt
-both released databases and both ECOs. All four configurations gave SIGNOFF PASS from those two commands: `dmdn` (run r5),
-`dmdn_eco1` (o4), `dmdn_1g2` (f13) and `dmdn_1g2_eco1` (o5), with the own checks passing on
-every database and `runs/signoff.csv` holding the four records. Then, in the same checkout, `make signoff SIGNOFF_FLAGS=--release` and `make signoff
-GRADE=1g2 SIGNOFF_FLAGS=--release` compared every configuration with that record and gave
-SIGNOFF PASS four times (29 passed for each released database, 30 for each ECO, record 20 of
-20 each), with the own checks passing again. At 1.2 GHz the ECO
-leaves +4.7 ps of setup and narrows the cfg_clk window's early side from 22.9 to 18.0 ps (see
-the targets and Known weaknesses). Release 1.1 (dd3717d) and 1.0 (c48fcb0)
-stay the earlier releases; their figures are quoted below as they were.
+**Status: release 1.2 signed off, commit f9f5266. Release 1.3's metal-only ECO (`eco2`) gave
+SIGNOFF PASS in both grades, `dmdn_eco2` (run m7) and `dmdn_1g2_eco2` (m8), from commit
+f752b86's stage on release 1.2's eco1 databases (runs o4 and o5 of f9f5266), with the own
+checks and hand-off reports passing; release 1.3 is not signed off yet,** since the from-empty
+runs of all six configurations from one commit and the release runs against their record have
+not been made. Release 1.2 at 1.2 GHz leaves +4.7 ps of setup and narrows the cfg_clk
+window's early side from 22.9 to 18.0 ps; eco2 gives back +18.2 ps and 23.4 ps (see the
+targets). Release 1.1 (dd3717d) and 1.0 (c48fcb0) stay the earlier releases; their figures
+are quoted below as they were.
 
 RTL freeze is declared at commit 47bfd0a. From there an RTL change needs a reason from a
 report, a review or a failing test, named in its commit. The 1.2 GHz grade brought two, which
@@ -60,13 +52,13 @@ Each eco2 configuration holds a goal on sign-off's setup slack (+24.9 ps at 1.06
 floor at release 1.1's early side (23.5 and 22.9 ps; it failed as it should on o5's 18.0 ps)
 and `order-paths` on every rewired leg with 15 ps of hold at FF.
 
-Trials so far (records `runs/m1_metal_eco_1g06.rst`, `runs/m2_metal_eco_1g2.rst`): every
-sign-off check but routing and DRC passed, frozen, equiv and rtl among them, with setup
-+26.6 ps at 1.06 GHz (m3) and +18.1 ps at 1.2 GHz (m4), the cfg_clk window's early side at
-24.1 and 23.3 ps and every rewired leg at least +77.7 ps of hold at FF. Routing and DRC
-failed on corner and end-of-line spacing between the new wires and held ones, which the
-detailed router does not keep against held wiring; the committed stage routes again around
-each marker that the router's checker finds.
+Records: `runs/m1_metal_eco_1g06.rst` (trials m1, m3, m5 and the run m7) and
+`runs/m2_metal_eco_1g2.rst` (m2, m4, m6 and m8). The first trials signed off every check but
+routing and DRC, which failed on corner and end-of-line spacing between new wires and held
+ones; the committed stage routes again until the router's checker, in a session of its own,
+finds no marker on the routed nets (three rounds at 1.06 GHz, four at 1.2 GHz). The eco2
+columns of the two tables below come from m7 and m8; `runs/layout_eco2.png` and
+`runs/layout_1g2_eco2.png` mark the three spare cells used in each grade in green.
 
 ## Release 1.2
 
@@ -103,54 +95,54 @@ Runs r5 (the released database, rebuilt) and o4 (its ECO), both from `make signo
 commit f9f5266 (`runs/o4_eco_1g06.rst`). Sign-off figures come from each configuration's own
 sign-off run, the rest from the own checks in the same `make signoff`.
 
-| target | required | `dmdn`, r5 | `dmdn_eco1`, o4 | source |
-|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed (frozen, equiv and rtl among them) | sign-off runs |
-| core_clk setup at SS | 1.06 GHz (943.4 ps) | WNS +27.9 ps, TNS 0 (shift +3,362.7 ps) | WNS +20.3 ps, TNS 0 (shift +3,356.6 ps) | sign-off (slack) |
-| hold at TT and FF | no negative slack | +14.9 ps TT, +5.0 ps FF | +17.0 ps TT, +4.9 ps FF | sign-off (slack) |
-| clock slew at TT | at most 60 ps | 29.9 ps (`check-clock` 29.1 ps) | 29.9 ps (`check-clock` 29.1 ps) | sign-off (clocks), `check-clock` |
-| insertion delay at SS | at most 350 ps | core_clk 303.1 ps, skew 106.0; cfg_clk 158.8 ps, skew 24.0 | core_clk 304.1 ps, skew 107.1; cfg_clk 158.8 ps, skew 23.9 | `check-clock` (5% derate) |
-| SLVT share | at most 25% | 1.61% of cells | 1.60% of cells | `check-clock` |
-| static IR drop | at most 2% per rail | VDD 1.51% (9.5 mV), VSS 1.68% (10.6 mV) | VDD 1.51% (9.5 mV), VSS 1.68% (10.6 mV) | sign-off (ir) |
-| DRC, LVS | clean | 0 judged markers, LVS pass | 0 judged markers, LVS pass | sign-off (drc, lvs) |
-| power at SS | (reported) | 118.3 mW (clock 12.5) | 118.3 mW (clock 12.5) | sign-off (power) |
-| cells | at most 100,000 | 67,884 placed | 68,215 placed | sign-off (size) |
-| ECO: cells moved, removed, added | 0, 0, at most 334 | | 0, 0, 331 (61 functional and hold, 270 spare) | sign-off (frozen, goals) |
-| ECO: nets rerouted | (reported) | | 150 changed and 53 split nets routed again; sign-off counts 428 | ECO stage, sign-off |
-| ORDER path: ctrl_q[2] to the front set, hold at FF | at least 23.5 ps (cfg_clk window) | | +64.6 ps (setup +496.3 ps at SS) | `order-paths` |
-| cfg_clk window against core_clk | (handed off) | 23.5 ps before to 115.6 ps after (r4; not rerun on r5) | 24.1 ps before to 115.6 ps after | `domain-window` |
-| scan | 8 chains within 1% | 1,647 to 1,648 flops | 1,647 to 1,649 flops, all flushed | `sim-scan-shift` |
-| utilization, routed | (reported) | 59.9% | 60.2% | `check-floorplan-final` |
-| pixel latency, rate | at most 12,544 cycles; at least 1.57 Gpixel/s | 11,072 cycles; 2.12 Gpixel/s | 11,072 cycles; 2.12 Gpixel/s | sign-off (bench, goals) |
+| target | required | `dmdn`, r5 | `dmdn_eco1`, o4 | `dmdn_eco2`, m7 (f752b86) | source |
+|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed (frozen, equiv and rtl among them) | SIGNOFF PASS, 29 passed (frozen with base_layers, equiv, rtl, goals) | sign-off runs |
+| core_clk setup at SS | 1.06 GHz (943.4 ps) | WNS +27.9 ps, TNS 0 (shift +3,362.7 ps) | WNS +20.3 ps, TNS 0 (shift +3,356.6 ps) | WNS +26.5 ps (target +24.9), TNS 0 (shift +3,361.3 ps) | sign-off (slack) |
+| hold at TT and FF | no negative slack | +14.9 ps TT, +5.0 ps FF | +17.0 ps TT, +4.9 ps FF | +17.0 ps TT, +4.9 ps FF | sign-off (slack) |
+| clock slew at TT | at most 60 ps | 29.9 ps (`check-clock` 29.1 ps) | 29.9 ps (`check-clock` 29.1 ps) | 29.9 ps (`check-clock` 29.1 ps) | sign-off (clocks), `check-clock` |
+| insertion delay at SS | at most 350 ps | core_clk 303.1 ps, skew 106.0; cfg_clk 158.8 ps, skew 24.0 | core_clk 304.1 ps, skew 107.1; cfg_clk 158.8 ps, skew 23.9 | core_clk 304.1 ps, skew 107.1; cfg_clk 158.8 ps, skew 23.9 | `check-clock` (5% derate) |
+| SLVT share | at most 25% | 1.61% of cells | 1.60% of cells | 1.60% of cells | `check-clock` |
+| static IR drop | at most 2% per rail | VDD 1.51% (9.5 mV), VSS 1.68% (10.6 mV) | VDD 1.51% (9.5 mV), VSS 1.68% (10.6 mV) | VDD 1.51% (9.5 mV), VSS 1.68% (10.6 mV) | sign-off (ir) |
+| DRC, LVS | clean | 0 judged markers, LVS pass | 0 judged markers, LVS pass | 0 judged markers, LVS pass | sign-off (drc, lvs) |
+| power at SS | (reported) | 118.3 mW (clock 12.5) | 118.3 mW (clock 12.5) | 118.3 mW (clock 12.5) | sign-off (power) |
+| cells | at most 100,000 | 67,884 placed | 68,215 placed | 68,215 placed | sign-off (size) |
+| ECO: cells moved, removed, added | 0, 0, at most 334 | | 0, 0, 331 (61 functional and hold, 270 spare) | 0, 0, 0 against o4, none resized; spare cells spare_8_inv_4, spare_8_ao22_7, spare_8_inv_5 used | sign-off (frozen, goals) |
+| ECO: nets rerouted | (reported) | | 150 changed and 53 split nets routed again; sign-off counts 428 | 15 routed and 14 neighbours left free by the stage; sign-off counts 23 (bound 31) | ECO stage, sign-off |
+| ORDER path: ctrl_q[2] to the front set, hold at FF | at least 23.5 ps (cfg_clk window) | | +64.6 ps (setup +496.3 ps at SS) | +64.7 ps (setup +495.1 ps); every rewired leg at least +83.0 ps | `order-paths` |
+| cfg_clk window against core_clk | (handed off) | 23.5 ps before to 115.6 ps after (r4; not rerun on r5) | 24.1 ps before to 115.6 ps after | 24.1 ps before to 115.7 ps after (floor 23.5) | `domain-window` |
+| scan | 8 chains within 1% | 1,647 to 1,648 flops | 1,647 to 1,649 flops, all flushed | 1,647 to 1,649 flops, all flushed | `sim-scan-shift` |
+| utilization, routed | (reported) | 59.9% | 60.2% | 60.2% | `check-floorplan-final` |
+| pixel latency, rate | at most 12,544 cycles; at least 1.57 Gpixel/s | 11,072 cycles; 2.12 Gpixel/s | 11,072 cycles; 2.12 Gpixel/s | 11,072 cycles; 2.12 Gpixel/s | sign-off (bench, goals) |
 
 ### 1.2 GHz grade, release 1.2
 
 Runs f13 (the released database, rebuilt) and o5 (its ECO), both from `make signoff
 GRADE=1g2` on commit f9f5266 (`runs/o5_eco_1g2.rst`).
 
-| target | required | `dmdn_1g2`, f13 | `dmdn_1g2_eco1`, o5 | source |
-|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed (frozen, equiv and rtl among them) | sign-off runs |
-| core_clk setup at SS | 1.2 GHz (833.3 ps), cfg_clk 600 MHz | WNS +18.4 ps, TNS 0 (shift +3,392.6 ps) | WNS +4.7 ps, TNS 0 (shift +3,381.2 ps) | sign-off (slack) |
-| hold at TT and FF | no negative slack | +15.5 ps TT, +5.0 ps FF | +15.9 ps TT, +5.0 ps FF | sign-off (slack) |
-| clock slew at TT | at most 60 ps | 27.2 ps (`check-clock` 26.5 ps) | 27.2 ps (`check-clock` 26.4 ps) | sign-off (clocks), `check-clock` |
-| insertion delay at SS | at most 350 ps | core_clk 310.5 ps, skew 90.9; cfg_clk 152.7 ps, skew 12.9 | core_clk 310.6 ps, skew 91.3; cfg_clk 152.6 ps, skew 12.6 | `check-clock` (5% derate) |
-| SLVT share | at most 25% | 1.61% of cells | 1.61% of cells | `check-clock` |
-| static IR drop | at most 2% per rail | VDD 1.83% (11.5 mV), VSS 1.87% (11.8 mV) | VDD 1.83% (11.5 mV), VSS 1.87% (11.8 mV) | sign-off (ir) |
-| DRC, LVS | clean | 0 judged markers, LVS pass | 0 judged markers, LVS pass | sign-off (drc, lvs) |
-| power at SS | (reported) | 126.8 mW (clock 13.9) | 126.8 mW (clock 13.9) | sign-off (power) |
-| cells | at most 100,000 | 68,870 placed | 69,202 placed | sign-off (size) |
-| ECO: cells moved, removed, added | 0, 0, at most 334 | | 0, 0, 332 (62 functional and hold, 270 spare) | sign-off (frozen, goals) |
-| ECO: nets rerouted | (reported) | | 153 changed and 54 split nets routed again; sign-off counts 477 | ECO stage, sign-off |
-| ORDER path: ctrl_q[2] to the front set, hold at FF | at least 22.9 ps (cfg_clk window) | | +79.1 ps (setup +303.8 ps at SS) | `order-paths` |
-| cfg_clk window against core_clk | (handed off) | 22.9 ps before to 114.7 ps after | **18.0 ps before** to 114.4 ps after | `domain-window` |
-| scan | 8 chains within 1% | 1,647 to 1,648 flops | 1,647 to 1,648 flops, all flushed | `sim-scan-shift` |
-| utilization, routed | (reported) | 60.7% | 60.9% | `check-floorplan-final` |
-| pixel latency, rate | at most 12,544 cycles; at least 1.78 Gpixel/s | 11,072 cycles; 2.40 Gpixel/s | 11,072 cycles; 2.40 Gpixel/s | sign-off (bench, goals) |
+| target | required | `dmdn_1g2`, f13 | `dmdn_1g2_eco1`, o5 | `dmdn_1g2_eco2`, m8 (f752b86) | source |
+|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed (frozen, equiv and rtl among them) | SIGNOFF PASS, 29 passed (frozen with base_layers, equiv, rtl, goals) | sign-off runs |
+| core_clk setup at SS | 1.2 GHz (833.3 ps), cfg_clk 600 MHz | WNS +18.4 ps, TNS 0 (shift +3,392.6 ps) | WNS +4.7 ps, TNS 0 (shift +3,381.2 ps) | WNS +18.2 ps (target +13.0), TNS 0 (shift +3,385.8 ps) | sign-off (slack) |
+| hold at TT and FF | no negative slack | +15.5 ps TT, +5.0 ps FF | +15.9 ps TT, +5.0 ps FF | +15.9 ps TT, +5.0 ps FF | sign-off (slack) |
+| clock slew at TT | at most 60 ps | 27.2 ps (`check-clock` 26.5 ps) | 27.2 ps (`check-clock` 26.4 ps) | 27.2 ps (`check-clock` 26.4 ps) | sign-off (clocks), `check-clock` |
+| insertion delay at SS | at most 350 ps | core_clk 310.5 ps, skew 90.9; cfg_clk 152.7 ps, skew 12.9 | core_clk 310.6 ps, skew 91.3; cfg_clk 152.6 ps, skew 12.6 | core_clk 310.6 ps, skew 91.3; cfg_clk 152.6 ps, skew 12.6 | `check-clock` (5% derate) |
+| SLVT share | at most 25% | 1.61% of cells | 1.61% of cells | 1.61% of cells | `check-clock` |
+| static IR drop | at most 2% per rail | VDD 1.83% (11.5 mV), VSS 1.87% (11.8 mV) | VDD 1.83% (11.5 mV), VSS 1.87% (11.8 mV) | VDD 1.83% (11.5 mV), VSS 1.87% (11.8 mV) | sign-off (ir) |
+| DRC, LVS | clean | 0 judged markers, LVS pass | 0 judged markers, LVS pass | 0 judged markers, LVS pass | sign-off (drc, lvs) |
+| power at SS | (reported) | 126.8 mW (clock 13.9) | 126.8 mW (clock 13.9) | 126.8 mW (clock 13.9) | sign-off (power) |
+| cells | at most 100,000 | 68,870 placed | 69,202 placed | 69,202 placed | sign-off (size) |
+| ECO: cells moved, removed, added | 0, 0, at most 334 | | 0, 0, 332 (62 functional and hold, 270 spare) | 0, 0, 0 against o5, none resized; spare cells spare_6_inv_4, spare_6_ao22_7, spare_6_inv_5 used | sign-off (frozen, goals) |
+| ECO: nets rerouted | (reported) | | 153 changed and 54 split nets routed again; sign-off counts 477 | 13 routed and 9 neighbours left free by the stage; sign-off counts 17 (bound 29) | ECO stage, sign-off |
+| ORDER path: ctrl_q[2] to the front set, hold at FF | at least 22.9 ps (cfg_clk window) | | +79.1 ps (setup +303.8 ps at SS) | +78.3 ps (setup +304.2 ps); every rewired leg at least +77.7 ps | `order-paths` |
+| cfg_clk window against core_clk | (handed off) | 22.9 ps before to 114.7 ps after | **18.0 ps before** to 114.4 ps after | 23.4 ps before to 114.4 ps after (floor 22.9) | `domain-window` |
+| scan | 8 chains within 1% | 1,647 to 1,648 flops | 1,647 to 1,648 flops, all flushed | 1,647 to 1,648 flops, all flushed | `sim-scan-shift` |
+| utilization, routed | (reported) | 60.7% | 60.9% | 60.9% | `check-floorplan-final` |
+| pixel latency, rate | at most 12,544 cycles; at least 1.78 Gpixel/s | 11,072 cycles; 2.40 Gpixel/s | 11,072 cycles; 2.40 Gpixel/s | 11,072 cycles; 2.40 Gpixel/s | sign-off (bench, goals) |
 
-At 1.2 GHz the ECO leaves 4.7 ps of setup at SS and narrows the cfg_clk window's early side
-from 22.9 to 18.0 ps (the ECO's read-data merge on a core reset path into
-`s_axi_rdata[2]`); both are under Known weaknesses and in the integration notes.
+At 1.2 GHz release 1.2's ECO leaves 4.7 ps of setup at SS and narrows the cfg_clk window's
+early side from 22.9 to 18.0 ps (the ECO's read-data merge on a core reset path into
+`s_axi_rdata[2]`); release 1.3's eco2 gives back +18.2 ps and 23.4 ps.
 
 ## 1.2 GHz grade (release 1.1)
 
@@ -307,7 +299,9 @@ cells used in green.
   worst path (shrink lane 2's clock-gate enable) fell from +29.5 ps on r5 to +20.3 ps on o4,
   and at 1.2 GHz the worst path (to `m_pix_valid`) from +18.4 ps on f13 to +4.7 ps on o5.
   At 1.2 GHz the ECO's OR gate into `s_axi_rdata[2]` also narrows the cfg_clk window's early
-  side from 22.9 to 18.0 ps. Release 1.3 repairs both; it is not signed off yet.
+  side from 22.9 to 18.0 ps. Release 1.3's eco2 repairs both (+26.5 and +18.2 ps, 24.1 and
+  23.4 ps), but is not signed off from an empty folder yet. Its 1.06 GHz worst path is still
+  1.4 ps under r5's.
 - Rebuilt from an empty folder with every stage stamp equal, the 1.06 GHz grade's database
   (r5) equals r4's up to the clock-tree stage, whose last step mirrored two adjacent flops of
   `u_fwd_l2` the other way (HPWL 337,948.2 against 337,948.3 um); the routed layouts then
