@@ -9,7 +9,7 @@ one flat level, `dmdn`, in ASAP7, built from one RTL and one flow in two speed g
 same outline and pins: core_clk at 1.06 GHz (sign-off configuration `dmdn`, the default) and
 at 1.2 GHz (`dmdn_1g2`, `make ... GRADE=1g2`).
 
-![routed layout, 1.06 GHz grade with the release 1.2 ECO: its cells in red, the spare groups in violet](runs/layout_eco1.png)
+![routed layout, 1.06 GHz grade with the release 1.3 ECO: release 1.2's ECO cells in red, the spare groups in violet, the spare cells put to use in green](runs/layout_eco2.png)
 
 **Status: release 1.2 signed off, commit f9f5266. Release 1.3's metal-only ECO (`eco2`) gave
 SIGNOFF PASS in both grades, `dmdn_eco2` (run m7) and `dmdn_1g2_eco2` (m8), from commit
@@ -45,8 +45,9 @@ routed away from it; that coupling, not moved wiring, was most of the rest of th
 
 `flow/spare_eco.tcl` compares its start with the digest of o4 or o5 (`runs/digest_o4.txt`,
 `runs/digest_o5.txt`, written by `scripts/db_digest.tcl`) and goes on after a difference;
-`ECO_FIXED_BASE=1` stops it instead. It routes only the changed nets, with every other wire
-held, in rounds of their own session, and the detailed router's checker reads each round.
+`ECO_FIXED_BASE=1` stops it instead. It routes only the changed nets, holding every other wire
+but those of a few neighbours that the router may move, in rounds of their own session, and
+the detailed router's checker reads each round.
 Each eco2 configuration holds a goal on sign-off's setup slack (+24.9 ps at 1.06 GHz,
 +13.0 ps at 1.2 GHz) and on `nets_rerouted`, and `make signoff` runs `domain-window` with a
 floor at release 1.1's early side (23.5 and 22.9 ps; it failed as it should on o5's 18.0 ps)
