@@ -369,6 +369,14 @@ Sign-off's worst hold path at FF:
                                             0.0049   slack (MET)
 
 
+Release check
+-------------
+
+Then, in the same checkout and on the same database, ``make signoff ECO=eco2
+SIGNOFF_FLAGS=--release`` rebuilt nothing (no stage, view or GDS ran), passed every own check
+again and gave SIGNOFF PASS dmdn_eco2, 30 passed, with the record check at 20 of 20 figures
+within 2% of ``runs/signoff.csv``.
+
 Still open
 ----------
 

@@ -361,6 +361,14 @@ Sign-off's worst hold path at FF:
                                             0.0050   slack (MET)
 
 
+Release check
+-------------
+
+Then, in the same checkout and on the same database, ``make signoff ECO=eco2 GRADE=1g2
+SIGNOFF_FLAGS=--release`` rebuilt nothing (no stage, view or GDS ran), passed every own check
+again and gave SIGNOFF PASS dmdn_1g2_eco2, 30 passed, with the record check at 20 of 20 figures
+within 2% of ``runs/signoff.csv``.
+
 Still open
 ----------
 

@@ -14,9 +14,10 @@ at 1.2 GHz (`dmdn_1g2`, `make ... GRADE=1g2`).
 **Status: release 1.2 signed off, commit f9f5266. Release 1.3's metal-only ECO (`eco2`) gave
 SIGNOFF PASS in both grades, `dmdn_eco2` (run m7) and `dmdn_1g2_eco2` (m8), from commit
 f752b86's stage on release 1.2's eco1 databases (runs o4 and o5 of f9f5266), with the own
-checks and hand-off reports passing; release 1.3 is not signed off yet,** since the from-empty
-runs of all six configurations from one commit and the release runs against their record have
-not been made. Release 1.2 at 1.2 GHz leaves +4.7 ps of setup and narrows the cfg_clk
+checks and hand-off reports passing, and `SIGNOFF_FLAGS=--release` on the same databases
+passed against that record (30 checks each); release 1.3 is not signed off yet,** since the
+from-empty runs of all six configurations from one commit, and the release runs after them,
+have not been made. Release 1.2 at 1.2 GHz leaves +4.7 ps of setup and narrows the cfg_clk
 window's early side from 22.9 to 18.0 ps; eco2 gives back +18.2 ps and 23.4 ps (see the
 targets). Release 1.1 (dd3717d) and 1.0 (c48fcb0) stay the earlier releases; their figures
 are quoted below as they were.
