@@ -195,3 +195,23 @@ with 65 faults at SS late, worst ``m_pix_data[21]`` rise, 460.0 ps in the model 
 clock-to-output slope made 1.5 times steeper about 10 fF passed at 10 fF and failed at 20 fF
 (``abstract_compare: FAIL 228 fault(s)``, worst ``m_pix_valid`` rise, 558.1 ps against
 550.5 ps), and make exited with an error.
+
+Metal-only ECO checks
+---------------------
+
+``scripts/domain_window.tcl`` with the floor that ``make`` passes for eco2, run by hand on
+release 1.2's o5 database (``make domain-window GRADE=1g2 ECO=eco1 WINDOW_FLOOR=22.9``):
+``domain_window: FAIL the early side is 18.0 ps, below the floor of 22.9 ps``, make exited
+with an error. On m7 and m8 it passed (24.1 and 23.4 ps).
+
+``scripts/order_paths.tcl`` on m8's database with a legs file whose line names two pins
+instead of three: ``order_paths: FAIL unread leg: reg_order_reg/CLK spare_6_inv_5/A``,
+exit 1. With the stage's own legs file and ``CHECK_HOLD_FLOOR=100``: ``order_paths: FAIL hold
+on a rewired leg is 77.7 ps, below the floor of 100.0 ps``, exit 1.
+
+``scripts/db_digest.tcl`` compared o5's final database with ``runs/digest_o4.txt``: every
+category's hash and all 452 row bands differed, the report listed the first rows and live
+records of them, and the script ended ``db_digest: FAIL, no match``, exit 1. It also exited 1
+on a missing variable, a missing database or digest, a digest line it could not parse (``row
+12 x 7 zz``) and a digest without a header line. Two digests of o4 written in turn were byte
+for byte equal.
