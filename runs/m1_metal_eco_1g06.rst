@@ -381,6 +381,10 @@ Still open
 ----------
 
 - The from-empty run of every configuration and the release runs, from one commit.
-- The 1.06 GHz clock-gate enable path is still 1.4 ps under r5's sign-off WNS (+26.5 against
-  +27.9 ps; +26.6 against +29.5 ps in the hand-off session). The last stage's QN load is
-  back to r5's, and the rest was not read.
+- The block's worst path at 1.06 GHz is now shrink lane 2's clock-gate enable at +26.5 ps;
+  in r5 the same path had +29.5 ps and r5's worst was another endpoint at +27.9 ps. Read
+  from the two sign-off reports, the 3.0 ps go to the rerouted QN net of the last stage
+  (1.80 to 1.90 fF, QN 64.8 to 65.5 ps, and the NOR2 after it 28.0 to 28.5 ps on the slower
+  slew), 0.6 ps of later clock arrival at the stage, and tenths of a picosecond of coupling
+  on ``_72076_``'s and ``place2815``'s nets. Restoring r5's own wire of ``_14403_`` in place
+  of a fresh route would give back part of it; it was not tried.

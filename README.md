@@ -302,8 +302,9 @@ cells used in green.
   and at 1.2 GHz the worst path (to `m_pix_valid`) from +18.4 ps on f13 to +4.7 ps on o5.
   At 1.2 GHz the ECO's OR gate into `s_axi_rdata[2]` also narrows the cfg_clk window's early
   side from 22.9 to 18.0 ps. Release 1.3's eco2 repairs both (+26.5 and +18.2 ps, 24.1 and
-  23.4 ps), but is not signed off from an empty folder yet. Its 1.06 GHz worst path is still
-  1.4 ps under r5's.
+  23.4 ps), but is not signed off from an empty folder yet. Its 1.06 GHz worst path (+26.5
+  ps) is 1.4 ps under r5's worst and 3.0 ps under the same path in r5, mostly from the fresh
+  route of the last stage's QN net (`runs/m1_metal_eco_1g06.rst`).
 - Rebuilt from an empty folder with every stage stamp equal, the 1.06 GHz grade's database
   (r5) equals r4's up to the clock-tree stage, whose last step mirrored two adjacent flops of
   `u_fwd_l2` the other way (HPWL 337,948.2 against 337,948.3 um); the routed layouts then
