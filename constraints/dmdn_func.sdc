@@ -95,6 +95,13 @@ set_input_delay {*}$cfg_edge 0 [get_ports cfg_rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 # Asynchronous reset pins: no hold relation to either clock.
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+# cfg_rst_n also clears s_axi_bvalid and s_axi_rvalid at once, since an AXI
+# slave holds both low for all of reset. The master shares the reset and
+# ignores the two while it is low, so the fall has no clock relation: it is
+# bounded to one core period on the die, from pin to pin. The tool counts the
+# outputs' 940 ps output delay against the bound, so the bound adds it back.
+set_max_delay [expr {$core_period + 940}] -ignore_clock_latency \
+  -from [get_ports cfg_rst_n] -to [get_ports {s_axi_bvalid s_axi_rvalid}]
 
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay

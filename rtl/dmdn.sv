@@ -76,6 +76,7 @@ module dmdn
 
   // REGISTERS
   logic [1:0]             reg_cfa_phase;
+  logic                   reg_order;
   logic [8:0]             reg_rows_div8;
   logic [NOISE_W-1:0]     reg_noise_read;
   logic [NOISE_W-1:0]     reg_noise_shot;
@@ -91,6 +92,7 @@ module dmdn
   dmdn_axil_regs u_regs (
     .clk           (cfg_clk),
     .rst           (cfg_rst),
+    .raw_rst_n     (cfg_rst_n),
     .scan_en       (scan_en),
     .core_rst      (core_rst),
     .s_axi_awvalid (s_axi_awvalid),
@@ -111,6 +113,7 @@ module dmdn
     .s_axi_rdata   (s_axi_rdata),
     .s_axi_rresp   (s_axi_rresp),
     .cfa_phase     (reg_cfa_phase),
+    .order         (reg_order),
     .rows_div8     (reg_rows_div8),
     .noise_read    (reg_noise_read),
     .noise_shot    (reg_noise_shot),
@@ -177,6 +180,7 @@ module dmdn
   logic [NOISE_W-1:0]     back_noise_read;
   logic [NOISE_W-1:0]     back_noise_shot;
   logic [8:0][GAIN_W-1:0] back_gain_l1;
+  logic                   back_order;
 
   logic        ob_valid;
   logic [71:0] ob_data;
@@ -194,6 +198,7 @@ module dmdn
     .scan_en          (scan_en),
     .advance          (advance),
     .reg_cfa_phase    (reg_cfa_phase),
+    .reg_order        (reg_order),
     .reg_rows_div8    (reg_rows_div8),
     .reg_noise_read   (reg_noise_read),
     .reg_noise_shot   (reg_noise_shot),
@@ -236,6 +241,7 @@ module dmdn
     .back_noise_read  (back_noise_read),
     .back_noise_shot  (back_noise_shot),
     .back_gain_l1     (back_gain_l1),
+    .back_order       (back_order),
     .in_frame         (status_in_frame),
     .out_frame        (status_out_frame),
     .frames_done      (status_frames_done),
@@ -609,6 +615,7 @@ module dmdn
     .iq_y     (iq_value[0]),
     .iq_c1    (iq_value[1]),
     .iq_c2    (iq_value[2]),
+    .order    (back_order),
     .ob_valid (ob_valid),
     .ob_data  (ob_data),
     .ob_sof   (ob_sof),

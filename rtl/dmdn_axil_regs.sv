@@ -4,6 +4,7 @@ module dmdn_axil_regs
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   raw_rst_n,   // cfg_rst_n at the pin, asynchronous
   input  logic                   scan_en,
   input  logic                   core_rst,
 
@@ -28,6 +29,7 @@ module dmdn_axil_regs
 
   // REGISTERS
   output logic [1:0]             cfa_phase,
+  output logic                   order,
   output logic [8:0]             rows_div8,
   output logic [NOISE_W-1:0]     noise_read,
   output logic [NOISE_W-1:0]     noise_shot,
@@ -80,7 +82,7 @@ module dmdn_axil_regs
 
   // REGISTER FILE
   logic [23:0] gain_q [6];
-  logic [1:0]  ctrl_q;
+  logic [2:0]  ctrl_q;
   logic [8:0]  height_q;
   logic [31:0] noise_q;
   logic [31:0] write_bits;     // write data merged under the byte strobes
@@ -92,12 +94,15 @@ module dmdn_axil_regs
   logic [5:0]  write_gain;
 
   // HANDSHAKE
-  // Ready and valid outputs fall in the cycle the synchronized reset rises.
+  // The ready outputs fall in the cycle the synchronized reset rises. The two
+  // response valids also fall with the reset pin itself, since an AXI slave
+  // drives BVALID and RVALID low for all of reset; the master shares the
+  // reset, so this fall reaches only logic that is in reset too.
   assign s_axi_awready = awready_q & !rst;
   assign s_axi_wready  = wready_q & !rst;
-  assign s_axi_bvalid  = bvalid_q & !rst;
+  assign s_axi_bvalid  = bvalid_q & !rst & raw_rst_n;
   assign s_axi_arready = arready_q & !rst;
-  assign s_axi_rvalid  = rvalid_q & !rst;
+  assign s_axi_rvalid  = rvalid_q & !rst & raw_rst_n;
   assign s_axi_bresp   = 2'b00;
   assign s_axi_rresp   = 2'b00;
 
@@ -175,7 +180,7 @@ module dmdn_axil_regs
   always_comb begin
     case (read_addr)
       REG_ID:         read_value = ID_VALUE;
-      REG_CTRL:       read_value = {30'd0, ctrl_q};
+      REG_CTRL:       read_value = {29'd0, ctrl_q};
       REG_HEIGHT:     read_value = {23'd0, height_q};
       REG_NOISE:      read_value = noise_q;
       REG_GAIN_L1_Y:  read_value = {8'd0, gain_q[0]};
@@ -193,7 +198,7 @@ module dmdn_axil_regs
   // BYTE STROBES
   always_comb begin
     case (write_addr)
-      REG_CTRL:       old_bits = {30'd0, ctrl_q};
+      REG_CTRL:       old_bits = {29'd0, ctrl_q};
       REG_HEIGHT:     old_bits = {23'd0, height_q};
       REG_NOISE:      old_bits = noise_q;
       REG_GAIN_L1_Y:  old_bits = {8'd0, gain_q[0]};
@@ -234,7 +239,7 @@ module dmdn_axil_regs
     if (rst) begin
       ctrl_q <= '0;
     end else begin
-      ctrl_q <= write_bits[1:0];
+      ctrl_q <= write_bits[2:0];
     end
   end
 
@@ -320,7 +325,8 @@ module dmdn_axil_regs
   end
 
   // REGISTER OUTPUTS
-  assign cfa_phase  = ctrl_q;
+  assign cfa_phase  = ctrl_q[1:0];
+  assign order      = ctrl_q[2];
   assign rows_div8  = height_q;
   assign noise_read = noise_q[15:0];
   assign noise_shot = noise_q[31:16];

@@ -15,6 +15,7 @@ module dmdn_rgb
   input  logic [COEF_W-1:0]     iq_y,
   input  logic [COEF_W-1:0]     iq_c1,
   input  logic [COEF_W-1:0]     iq_c2,
+  input  logic                  order,       // back set: 1 puts blue in the top field
 
   // OUTPUT STREAM
   output logic                  ob_valid,
@@ -171,7 +172,11 @@ module dmdn_rgb
   always_ff @(posedge engine_clk) begin
     if (rgb_valid) begin
       logic [35:0] pixel;
-      pixel = {clamp12(rgb_red), clamp12(rgb_green), clamp12(rgb_blue)};
+      if (order) begin
+        pixel = {clamp12(rgb_blue), clamp12(rgb_green), clamp12(rgb_red)};
+      end else begin
+        pixel = {clamp12(rgb_red), clamp12(rgb_green), clamp12(rgb_blue)};
+      end
       ob_data <= {pixel, pixel};
       ob_sof  <= rgb_sof;
       ob_eol  <= rgb_eol;

@@ -9,6 +9,7 @@ module dmdn_sequencer
 
   // REGISTERS
   input  logic [1:0]             reg_cfa_phase,
+  input  logic                   reg_order,
   input  logic [8:0]             reg_rows_div8,
   input  logic [NOISE_W-1:0]     reg_noise_read,
   input  logic [NOISE_W-1:0]     reg_noise_shot,
@@ -61,6 +62,7 @@ module dmdn_sequencer
   output logic [NOISE_W-1:0]     back_noise_read,
   output logic [NOISE_W-1:0]     back_noise_shot,
   output logic [8:0][GAIN_W-1:0] back_gain_l1,
+  output logic                   back_order,
 
   // STATUS
   output logic                   in_frame,
@@ -109,6 +111,7 @@ module dmdn_sequencer
   // FRONT SET
   logic [8:0]             front_rows_div8;
   logic [1:0]             front_cfa_phase;
+  logic                   front_order;
   logic [1:0]             front_bank_base;
   logic [1:0]             next_bank_base;
   logic [8:0][GAIN_W-1:0] front_gain_l1;
@@ -124,6 +127,8 @@ module dmdn_sequencer
   logic [2:0]        events;
   logic              prime_seen;       // priming pass started, one cycle late
   logic              done_seen;        // last output beat taken, one cycle late
+  logic [1:0]        out_count;        // frames from priming start to last output beat
+  logic [1:0]        out_count_next;
 
   dmdn_clock_gate u_gate (
     .clk         (clk),
@@ -285,6 +290,7 @@ module dmdn_sequencer
     if (rst) begin
       front_rows_div8  <= '0;
       front_cfa_phase  <= '0;
+      front_order      <= 1'b0;
       front_bank_base  <= '0;
       next_bank_base   <= '0;
       front_noise_read <= '0;
@@ -294,6 +300,7 @@ module dmdn_sequencer
     end else begin
       front_rows_div8  <= load_rows_div8;
       front_cfa_phase  <= reg_cfa_phase;
+      front_order      <= reg_order;
       front_bank_base  <= next_bank_base;
       next_bank_base   <= next_bank_base + {load_rows_div8[0], 1'b0};
       front_noise_read <= reg_noise_read;
@@ -322,12 +329,14 @@ module dmdn_sequencer
       back_noise_read <= '0;
       back_noise_shot <= '0;
       back_gain_l1    <= '0;
+      back_order      <= 1'b0;
     end else begin
       back_rows_div8  <= front_rows_div8;
       back_bank_base  <= front_bank_base;
       back_noise_read <= front_noise_read;
       back_noise_shot <= front_noise_shot;
       back_gain_l1    <= front_gain_l1;
+      back_order      <= front_order;
     end
   end
 
@@ -370,16 +379,18 @@ module dmdn_sequencer
     end
   end
 
+  // A frame's priming pass can start while the previous frame's last beat still
+  // waits at the port, so two frames can overlap and OUT_FRAME follows a count.
+  assign out_count_next = out_count + {1'b0, prime_seen} - {1'b0, done_seen};
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      out_count   <= '0;
       out_frame   <= 1'b0;
       frames_done <= '0;
     end else begin
-      if (prime_seen) begin
-        out_frame <= 1'b1;
-      end else if (done_seen) begin
-        out_frame <= 1'b0;
-      end
+      out_count <= out_count_next;
+      out_frame <= out_count_next != 2'd0;
       if (done_seen) begin
         frames_done <= frames_done + 1'b1;
       end
@@ -396,6 +407,13 @@ module dmdn_sequencer
       end
       assert (!(prime_start && (it_active || ot_active))) else $error("dmdn_sequencer: priming pass meets the previous frame");
       assert (ft_active || ft_slot == '0) else $error("dmdn_sequencer: forward slot away from 0 while idle");
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(done_seen && !prime_seen && out_count == 2'd0)) else $error("dmdn_sequencer: last output beat with no frame out");
+      assert (!(prime_seen && !done_seen && out_count == 2'd2)) else $error("dmdn_sequencer: a third frame in the output");
     end
   end
 
