@@ -11,34 +11,21 @@ endif
 BASE_CONFIG := $(if $(filter 1g06,$(GRADE)),$(DESIGN),$(DESIGN)_$(GRADE))
 BASE_BUILD  := build/$(BASE_CONFIG)
 
-# FUNCTIONAL ECOS
-# ECO=eco1 builds the grade's ECO in its own folder, from the grade's
-# released database, on RTL, model and bench patched from eco/. ECO=eco2
-# rewires eco1's database with its spare cells and metal alone, on the same
-# patched copies and eco1's resynthesized netlist.
-ECOS        := eco1 eco2
-ECO         ?=
-ifneq ($(filter-out $(ECOS),$(ECO)),)
-$(error ECO is empty or one of $(ECOS))
-endif
-CONFIG      := $(BASE_CONFIG)$(if $(ECO),_$(ECO))
+CONFIG      := $(BASE_CONFIG)
 BUILD       ?= build/$(CONFIG)
 CHECKS      := $(BUILD)/checks
-ECO_START   := build/$(BASE_CONFIG)_eco1
 export DMDN_GRADE := $(GRADE)
 KIT         := build/kit
 NUM_THREADS ?= 8
 ROUTE_THREADS ?= 12
 ECO_REPAIR ?= 1
-RELEASED_RTL := rtl/dmdn_pkg.sv $(filter-out rtl/dmdn_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-ECO_SRC     := $(if $(filter eco2,$(ECO)),$(ECO_START),$(BUILD))/src
-RTL_FILES   := $(if $(ECO),$(addprefix $(ECO_SRC)/,$(RELEASED_RTL)),$(RELEASED_RTL))
+RTL_FILES   := rtl/dmdn_pkg.sv $(filter-out rtl/dmdn_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # Yosys's ABC hangs with TERM unset or a long TMPDIR.
 export TERM ?= dumb
 export TMPDIR := /tmp
 export FLOW_KIT := $(abspath $(KIT))
-export BUILD BASE_BUILD ECO_START NUM_THREADS ROUTE_THREADS ECO_REPAIR RTL_FILES ECO_FIXED_BASE
+export BUILD NUM_THREADS ROUTE_THREADS ECO_REPAIR RTL_FILES
 
 OPENROAD := openroad -no_init -exit
 STAMP    := scripts/flow_stamp.sh
@@ -96,12 +83,12 @@ $(KIT)/.complete: $(KIT).sha
 
 # MEMORY
 # A whole-block detailed route at 12 threads takes about 27 GB, and two do not
-# fit in 48 GB. The stages that route (route, eco, order_eco, spare_eco) hold an
+# fit in 48 GB. The stages that route (route and eco) hold an
 # exclusive lock on ROUTE_LOCK, and a sign-off run a shared one, so that both
 # grades can build side by side (make signoff & make signoff GRADE=1g2) and
 # their routes run one after the other. ROUTE_LOCK= turns the lock off.
 ROUTE_LOCK   ?= $(TMPDIR)/dmdn-route.lock
-ROUTE_STAGES := route eco order_eco spare_eco
+ROUTE_STAGES := route eco
 # Sign-off runs also take ROUTE_LOCK.record in turn, since each rewrites
 # runs/signoff.csv. A stage's run time counts from when it holds the lock.
 LOCK_ROUTE   := $(if $(ROUTE_LOCK),exec 9>$(ROUTE_LOCK); flock -x 9;)
@@ -124,7 +111,6 @@ $(BUILD)/synth.v: $(BUILD)/stamps/synth.sha $(KIT)/.complete
 	yosys -q -l $(LOGS)/synth.log -c flow/synth.tcl > /dev/null 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }; \
 	echo "synth: $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/runtimes.txt
 
-ifeq ($(ECO),)
 floorplan: $(BUILD)/floorplan.odb
 $(BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan.sha $(BUILD)/synth.v
 	$(call run_openroad,floorplan)
@@ -161,51 +147,6 @@ $(BUILD)/eco.odb: $(BUILD)/stamps/eco.sha $(BUILD)/route.spef
 finish gds: $(BUILD)/final.gds
 $(BUILD)/final.odb: $(BUILD)/stamps/finish.sha $(BUILD)/eco.odb
 	$(call run_openroad,finish)
-else ifeq ($(ECO),eco2)
-# The metal-only ECO starts from the grade's eco1 database, which a run with
-# ECO=eco1 builds or finds up to date, and shares its patched sources and
-# resynthesized netlist. The digests of eco1's recorded databases are inputs,
-# since the stage compares its start with them.
-ECO_DIGEST := runs/digest_$(if $(filter 1g06,$(GRADE)),o4,o5).txt
-$(BUILD)/stamps/spare_eco.sha: FORCE
-	@$(STAMP) $@ flow/spare_eco.tcl flow/spare_eco_route.tcl flow/spare_eco_check.tcl scripts/db_digest.tcl $(ECO_DIGEST) $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)" "grade $(GRADE)" "route threads $(ROUTE_THREADS)"
-
-$(ECO_START)/final.odb $(ECO_START)/views/$(DESIGN).spef $(ECO_START)/synth.v $(ECO_SRC)/.complete &: FORCE
-	@$(MAKE) --no-print-directory ECO=eco1 BUILD=$(ECO_START) finish spef synth
-
-src: $(ECO_SRC)/.complete
-eco: $(BUILD)/final.odb
-finish gds: $(BUILD)/final.gds
-$(BUILD)/final.odb: $(BUILD)/stamps/spare_eco.sha $(ECO_START)/final.odb $(ECO_START)/views/$(DESIGN).spef
-	$(call run_openroad,spare_eco)
-else
-# The ECO starts from the grade's released database, which a run without
-# ECO builds or finds up to date. Its date changes only when it is rebuilt.
-ECO_PATCHES := eco/order_rtl.patch eco/order_model.patch eco/order_bench.patch
-$(BUILD)/stamps/src.sha: FORCE
-	@$(STAMP) $@ $(ECO_PATCHES) $(RELEASED_RTL) model/dmdn_model.sv tb/dmdn_tb.sv
-$(ECO_SRC)/.complete: $(BUILD)/stamps/src.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl model tb $(ECO_SRC)/
-	cd $(ECO_SRC) && for p in $(ECO_PATCHES); do patch -s -p1 < $(CURDIR)/$$p || exit 1; done
-	touch $@
-$(BUILD)/stamps/synth.sha: $(ECO_SRC)/.complete
-$(BUILD)/stamps/order_eco.sha: FORCE
-	@$(STAMP) $@ flow/order_eco.tcl flow/reroute.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)" "grade $(GRADE)" "route threads $(ROUTE_THREADS)"
-
-$(BASE_BUILD)/final.odb $(BASE_BUILD)/views/$(DESIGN).spef &: FORCE
-	@$(MAKE) --no-print-directory ECO= BUILD=$(BASE_BUILD) RTL_FILES='$(RELEASED_RTL)' finish spef
-
-src: $(ECO_SRC)/.complete
-# The ECO stage edits, places and routes in one session, since the router's
-# incremental mode starts before the first edit. It checkpoints the placed
-# edit in order_edit.odb.
-eco: $(BUILD)/final.odb
-finish gds: $(BUILD)/final.gds
-$(BUILD)/final.odb: $(BUILD)/stamps/order_eco.sha $(BASE_BUILD)/final.odb $(BASE_BUILD)/views/$(DESIGN).spef
-	$(call run_openroad,order_eco)
-endif
 
 $(BUILD)/final.gds: $(BUILD)/final.odb
 	klayout -zz -rd design=$(DESIGN) -rd def=$(BUILD)/final.def -rd kit=$(FLOW_KIT) \
@@ -271,8 +212,8 @@ check-clock-cts: cts
 	CHECK_DB=$(BUILD)/cts.odb $(OPENROAD) -threads 4 scripts/check_clock.tcl
 check-clock: $(VIEWS)/$(DESIGN).spef
 	CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(VIEWS)/$(DESIGN).spef $(OPENROAD) -threads 4 scripts/check_clock.tcl
-sim-four-state: $(if $(ECO),$(ECO_SRC)/.complete)
-	SIM_OUT=$(CHECKS)/four_state SIM_RTL=$(if $(ECO),$(ECO_SRC)/rtl,rtl) scripts/sim_four_state.sh
+sim-four-state:
+	SIM_OUT=$(CHECKS)/four_state scripts/sim_four_state.sh
 sim-scan-shift-scan: scan
 	python3 scripts/sim_scan_shift.py --netlist $(BUILD)/scan.v --out $(CHECKS)/scan_shift_scan
 sim-scan-shift: $(BUILD)/final.odb
@@ -282,18 +223,11 @@ check-selftest:
 
 # LAYOUT PICTURE
 # runs/layout.png (runs/layout_1g2.png for the 1.2 GHz grade) is generated by
-# flow/layout_png.py from the grade's latest database. For eco2 the spare
-# cells that the stage used are marked.
-PICTURE := runs/layout$(if $(filter 1g06,$(GRADE)),,_$(GRADE))$(if $(ECO),_$(ECO)).png
+# flow/layout_png.py from the grade's latest database.
+PICTURE := runs/layout$(if $(filter 1g06,$(GRADE)),,_$(GRADE)).png
 picture: $(BUILD)/final.odb
 	ODB=$< DEF=$(BUILD)/picture.def $(OPENROAD) flow/write_def.tcl > $(LOGS)/picture.log 2>&1
-ifeq ($(ECO),eco2)
-	used=$$(sed -n 's/.*spare cells used: //p' $(BUILD)/reports/spare_eco.txt | tr -d ,); \
-	test -n "$$used" || { echo "picture: no spare cells used in $(BUILD)/reports/spare_eco.txt"; exit 1; }; \
-	DEF=$(BUILD)/picture.def PNG=$(PICTURE) USED_SPARES="$$used" klayout -zz -r flow/layout_png.py >> $(LOGS)/picture.log 2>&1
-else
 	DEF=$(BUILD)/picture.def PNG=$(PICTURE) klayout -zz -r flow/layout_png.py >> $(LOGS)/picture.log 2>&1
-endif
 
 # CI AND SIGN-OFF
 ci:
@@ -308,26 +242,14 @@ ci:
 # any did. By default the sign-off run writes its figures to runs/signoff.csv.
 # A release run (SIGNOFF_FLAGS=--release) may leave nothing open and compares
 # its figures with that record instead, so it cannot write it.
-# Without ECO the grade's released database is signed off first and then each
-# of its ECOs, every one in its own folder.
-# The metal-only ECO's targets stand as checks that can fail: the cfg_clk
-# window and hold on every rewired leg.
 SIGNOFF_FLAGS ?= --record
-SYNTH_NETLIST := $(if $(filter eco2,$(ECO)),$(ECO_START),$(BUILD))/synth.v
-signoff: views $(if $(ECO),$(ECO_SRC)/.complete $(SYNTH_NETLIST))
+signoff: views
 	@status=0; \
 	$(MAKE) check-clock || status=1; \
 	$(MAKE) sim-scan-shift || status=1; \
 	$(MAKE) sim-four-state || status=1; \
 	$(MAKE) check-floorplan-final || status=1; \
-	if [ "$(ECO)" = eco2 ]; then \
-	  $(MAKE) domain-window || status=1; \
-	  $(MAKE) order-paths || status=1; \
-	fi; \
 	$(LOCK_SIGNOFF) signoff run signoff/$(CONFIG).toml $(SIGNOFF_FLAGS) || status=1; \
-	if [ -z "$(ECO)" ]; then \
-	  for eco in $(ECOS); do $(MAKE) signoff ECO=$$eco BUILD=build/$(CONFIG)_$$eco || status=1; done; \
-	fi; \
 	exit $$status
 
 clean:
@@ -351,7 +273,7 @@ $(VIEWS)/$(DESIGN)_shift.sdc: $(BUILD)/stamps/shift_view.sha $(BUILD)/final.odb
 ABSTRACT_TOLERANCE ?= 5
 ABSTRACT_LOADS ?= 10 20 46.08
 HANDOFF := CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(VIEWS)/$(DESIGN).spef
-.PHONY: memory-map abstract-compare insertion-delay domain-window handoff check-floorplan-final order-paths
+.PHONY: memory-map abstract-compare insertion-delay domain-window handoff check-floorplan-final
 
 memory-map: $(VIEWS)/$(DESIGN).spef
 	$(HANDOFF) CHECK_REPORT=$(BUILD)/reports/memory_map.txt \
@@ -376,19 +298,10 @@ insertion-delay: $(VIEWS)/$(DESIGN).spef
 	cat $(BUILD)/reports/insertion_delay_ss.txt $(BUILD)/reports/insertion_delay_tt.txt \
 	  $(BUILD)/reports/insertion_delay_ff.txt > $(BUILD)/reports/insertion_delay.txt
 
-# The window for cfg_clk's phase against core_clk at the pins. For the
-# metal-only ECO its early side may not fall below release 1.1's.
-WINDOW_FLOOR := $(if $(filter eco2,$(ECO)),$(if $(filter 1g06,$(GRADE)),23.5,22.9),0)
+# The window for cfg_clk's phase against core_clk at the pins.
 domain-window: $(VIEWS)/$(DESIGN).spef
-	$(HANDOFF) CHECK_REPORT=$(BUILD)/reports/domain_window.txt CHECK_WINDOW_FLOOR=$(WINDOW_FLOOR) \
+	$(HANDOFF) CHECK_REPORT=$(BUILD)/reports/domain_window.txt CHECK_WINDOW_FLOOR=0 \
 	  $(OPENROAD) -threads 4 scripts/domain_window.tcl
-
-# The ECO's ORDER path, leg by leg, and for the metal-only ECO each leg that
-# it rewired, with 15 ps of hold at FF.
-ORDER_LEGS := $(if $(filter eco2,$(ECO)),$(BUILD)/reports/spare_eco_legs.txt)
-order-paths: $(VIEWS)/$(DESIGN).spef
-	$(HANDOFF) CHECK_REPORT=$(BUILD)/reports/order_paths.txt CHECK_LEGS=$(ORDER_LEGS) \
-	  CHECK_HOLD_FLOOR=$(if $(ORDER_LEGS),15,0) $(OPENROAD) -threads 4 scripts/order_paths.tcl
 
 # Every hand-off report; each runs even when another fails.
 handoff:
@@ -397,6 +310,5 @@ handoff:
 	$(MAKE) domain-window || status=1; \
 	$(MAKE) insertion-delay || status=1; \
 	$(MAKE) abstract-compare || status=1; \
-	if [ -n "$(ECO)" ]; then $(MAKE) order-paths || status=1; fi; \
 	exit $$status
 

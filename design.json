@@ -30,7 +30,9 @@
       "+test=reset_both",
       "+test=regs",
       "+test=cfa",
-      "+test=extreme"
+      "+test=extreme",
+      "+test=status_overlap",
+      "+test=order"
     ]
   },
   "spec": "doc/spec.rst",

@@ -105,14 +105,17 @@ Ports
      - AXI4-Lite read: 8-bit address, 32-bit data
 
 A transfer takes place in a cycle in which valid and ready are both high. Every ready and
-valid output comes from a register, and none depends on an input in the same cycle.
+valid output comes from a register, and none depends on an input in the same cycle, except
+that ``s_axi_bvalid`` and ``s_axi_rvalid`` are also gated by ``cfg_rst_n`` at its pin (see
+`Resets`_).
 
 Pixel streams
 -------------
 
 The input is a stripe 1,024 samples wide, two samples a beat, 512 beats a row. A frame is
 HEIGHT rows sent row after row. The block may hold ``s_pix_ready`` low at any time, and the
-sender may pause at any time. The output carries the two rows of a row pair together, column
+sender may pause at any time. The sender may also withdraw a beat that has not been taken,
+since only a transfer counts. The output carries the two rows of a row pair together, column
 by column, 1,024 beats a row pair, in raster order of the row pairs.
 
 .. list-table::
@@ -122,15 +125,14 @@ by column, 1,024 beats a row pair, in raster order of the row pairs.
      - value
    * - output pixels a cycle, sustained
      - 2
-   * - latency L, first beat of input row 2h to first output beat of row pair h
+   * - latency L, from the port's handshake of the first beat of input row 2h to the
+       handshake of the first output beat of row pair h
      - 10,560 cycles, with no stall
    * - worst pixel latency, pixel (2h, 1023)
      - 11,072 cycles
    * - minimum vertical blanking, idle cycles between the last beat of a frame and the next
        start of frame
      - 3,584 cycles
-   * - first output beat after the start of frame
-     - 10,560 cycles
 
 A stall at either side holds the whole pipeline. With stalls, the latency of a beat is L plus
 the cycles in which the pipeline did not advance while the beat was inside it, plus any cycles
@@ -141,7 +143,7 @@ Output pixels
 ~~~~~~~~~~~~~
 
 Each pixel of ``m_pix_data`` holds three components of 12 bits, in the order that CTRL.ORDER
-selects. ORDER is new in release 1.2. Release 1.1 has no ORDER and always sends {R, G, B}.
+selects.
 
 .. list-table::
    :header-rows: 1
@@ -176,8 +178,7 @@ selects. ORDER is new in release 1.2. Release 1.1 has no ORDER and always sends 
      - R
 
 ORDER moves the components and nothing else. Latency, throughput and every handshake are the
-same for both values, and with ORDER = 0 every port behaves in functional mode as in release
-1.1, cycle for cycle. Every beat of an output frame, from ``m_pix_sof`` to its last
+same for both values. Every beat of an output frame, from ``m_pix_sof`` to its last
 beat, has the ORDER that the frame took at its start (see `Parameters and frames`_).
 
 Malformed input
@@ -206,7 +207,8 @@ Registers
 
 Addresses are byte addresses. Every register is 32 bits wide, and bits not listed read 0
 and ignore writes. A write honours ``s_axi_wstrb`` byte by byte. An address outside the
-table reads 0 and ignores writes. Every response is OKAY.
+table reads 0 and ignores writes, and an address whose bits 1:0 are not 0 (0x05, for
+example) is outside the table. Every response is OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -224,8 +226,7 @@ table reads 0 and ignores writes. Every response is OKAY.
    * - 0x04
      - CTRL
      - RW
-     - 1:0 CFA_PHASE (0 RGGB, 1 GRBG, 2 GBRG, 3 BGGR), 2 ORDER (0 {R, G, B}, 1 {B, G, R},
-       release 1.2)
+     - 1:0 CFA_PHASE (0 RGGB, 1 GRBG, 2 GBRG, 3 BGGR), 2 ORDER (0 {R, G, B}, 1 {B, G, R})
      - 0
    * - 0x08
      - HEIGHT
@@ -278,15 +279,25 @@ table reads 0 and ignores writes. Every response is OKAY.
      - 0 ROW_LENGTH, 1 SOF_EARLY, 2 SOF_MISSING
      - 0
 
-- IN_FRAME is 1 from the first beat of a frame to the end of its forward flush.
-- OUT_FRAME is 1 from the start of a frame's priming pass to its last output beat.
+- IN_FRAME is 1 from the cycle after the frame's first beat leaves the input buffer (tick 0)
+  to the end of its forward flush. A first beat that waits in the input buffer while the
+  output stalls does not count yet.
+- OUT_FRAME is 1 from the start of a frame's priming pass to its last output beat, and rises
+  1,088 cycles before the frame's first output beat when nothing stalls. A priming pass can
+  start while the previous frame's last beat still waits at the port (``m_pix_ready`` low),
+  and OUT_FRAME then stays 1 from the earlier frame's priming pass to the later frame's last
+  beat.
 - FRAMES_DONE counts output frames whose last beat has left, and wraps at 65,536.
-- STATUS and ERROR are held in core flops. The other registers are cfg flops.
-- ID is the same in releases 1.1 and 1.2. Software finds ORDER by writing CTRL with bit 2 set
-  and reading CTRL back. Release 1.2 returns bit 2 as 1, and release 1.1 returns 0, because it
-  ignores writes to that bit. The test write acts on the next start of frame like any other
-  write, so ORDER must be written back, with the intended CFA_PHASE, before the next frame's
-  first beat is offered.
+
+STATUS and ERROR are held in core flops, and the other registers are cfg flops. FRAMES_DONE
+counts a frame, and OUT_FRAME falls, from the second ``core_clk`` cycle after the handshake of
+the frame's last beat. A read returns STATUS and ERROR as they stand in the second
+``core_clk`` cycle of the ``cfg_clk`` cycle of its address handshake.
+
+ID does not show whether CTRL has ORDER. Release 1.1 ignores writes to bit 2 and reads it as
+0, so software can find ORDER by writing CTRL with bit 2 set and reading CTRL back. The test
+write acts on the next start of frame like any other write, so ORDER must be written back,
+with the intended CFA_PHASE, before the next frame's first beat is offered.
 
 Parameters and frames
 ~~~~~~~~~~~~~~~~~~~~~
@@ -294,7 +305,6 @@ Parameters and frames
 CTRL, HEIGHT, NOISE and the gains are copied into the frame's front shadow set at the
 ``core_clk`` edge that ends the cycle in which the port accepts the frame's first beat. A
 write therefore never changes a frame in progress. It acts from the next start of frame.
-CTRL.ORDER (release 1.2) follows the same rule as CFA_PHASE.
 
 A write changes its register at the ``cfg_clk`` edge that ends the ``cfg_clk`` cycle of its
 later handshake (see `Order of requests`_). ``s_axi_bvalid`` rises at the same edge. Each
@@ -346,8 +356,13 @@ Order of requests
 - A read samples the register in the cycle of its address handshake, and its data is valid
   in the next cycle. A read and a write to one register whose handshakes fall in one cycle:
   the read returns the value from before the write.
-- ERROR: a core event and a clear of the same bit in one core cycle leave the bit set. Only
-  the bits written as 1 are cleared.
+- A read of STATUS or ERROR, or a write to them, whose handshake falls while the core is in
+  reset waits. The read samples, and a write to ERROR acts, at the first ``cfg_clk`` edge at
+  which the core is out of reset, and the response follows in the next cycle.
+- ERROR: a clear acts in the first ``core_clk`` cycle in which ``s_axi_bvalid`` is high. An
+  error event belongs to the cycle in which its beat leaves the input buffer, which is the
+  cycle after the port accepts it when nothing stalls. A core event and a clear of the same
+  bit in one core cycle leave the bit set. Only the bits written as 1 are cleared.
 
 Resets
 ~~~~~~
@@ -372,7 +387,11 @@ Resets
      - as cfg reset
      - everything cleared
 
-The outputs fall on the clock edge at which the synchronized reset asserts, two cycles of the
-domain's clock after the pin falls, and rise in the first cycle after it is released, which
-is two cycles after the pin rises. A transfer offered in that first cycle is taken. After a
-core reset, the first beat taken must carry ``s_pix_sof``.
+Every ready and valid output falls on the clock edge at which the synchronized reset
+asserts, two cycles of the domain's clock after the pin falls, except ``s_axi_bvalid`` and
+``s_axi_rvalid``. Each of those two is a flop gated by the ``cfg_rst_n`` pin, so it falls with
+the pin itself, because a slave must drive both low during reset (AMBA AXI and ACE Protocol
+Specification, Clock and reset, Reset). The ready outputs rise in the first cycle after the
+synchronized reset is released, which is two cycles after the pin rises. A transfer offered
+in that first cycle is taken. After a core reset, the first beat taken must carry
+``s_pix_sof``.

@@ -9,12 +9,10 @@ levels of LeGall 5/3 lifting split them into subbands, three shrink lanes soft-t
 details against a noise model, and inverse lifting rebuilds the image.
 
 The block is one flat level, ``dmdn``, closed in ASAP7 at 1.06 GHz, with a second speed grade
-at 1.2 GHz built from the same RTL on the same outline. Release 1.2 adds one control bit,
-CTRL.ORDER, which can swap red and blue in the output pixel. It is made as a functional ECO on
-the released layout of each grade (see `Release 1.2 ECO`_). Its ports and registers
-are in the interface notes (:doc:`interface`). This document fixes the arithmetic bit for
-bit, the memories and their port schedules, the timing of every row, the frame rules, the
-clocks and resets, and the floorplan. The reference model in ``model/`` follows it exactly.
+at 1.2 GHz built from the same RTL on the same outline. Its ports and registers are in the
+interface notes (:doc:`interface`). This document fixes the arithmetic bit for bit, the
+memories and their port schedules, the timing of every row, the frame rules, the clocks and
+resets, and the floorplan. The reference model in ``model/`` follows it exactly.
 
 Data flow
 ---------
@@ -273,10 +271,9 @@ With t = Y' + 2048 and the pixel's interpolated C1 and C2:
 Both pixels of a column of the quad (rows 2h and 2h+1) take the same value.
 
 The RGB stage registers the sums for R, G and B, clamps them and packs each pixel as
-{R, G, B}, with R in the top 12 bits. In release 1.2 the stage also takes ORDER from the back
-shadow set (``back_order``). With ORDER = 1 it packs {B, G, R}. The select between the clamped
-red and blue sums sits in front of the output beat register, so it adds no cycle, and with
-ORDER = 0 the output is the same as in release 1.1, bit for bit and cycle for cycle.
+{R, G, B}, with R in the top 12 bits, or as {B, G, R} when CTRL.ORDER, taken from the back
+shadow set (``back_order``), is 1. The select between the clamped red and blue sums sits in
+front of the output beat register, so it adds no cycle.
 
 Widths
 ~~~~~~
@@ -396,9 +393,10 @@ the last one), and level-2 row k leaves forward level 2 during Haar row 4k+6 (ro
 last one).
 
 The output side runs L = 10,560 ticks behind. Output beat k (0 to 1,023) of output Haar row r
-leaves the block in tick L + 1,024r + k. It carries pixels (2r, k) and (2r+1, k). Inverse
-level 1 reads level-1 row j in output Haar row 2j-1, and row 0 in a priming pass during the
-1,024 ticks before output Haar row 0.
+leaves the block in tick L - 1 + 1,024r + k, that is L + 1,024r + k cycles after the port
+accepted the frame's first beat when nothing stalls. It carries pixels (2r, k) and
+(2r+1, k). Inverse level 1 reads level-1 row j in output Haar row 2j-1, and row 0 in a
+priming pass during the 1,024 ticks before output Haar row 0.
 
 Latency
 ~~~~~~~
@@ -579,20 +577,19 @@ Frames
 Parameters travel with the frame in two shadow sets, held in core flops:
 
 - The front set loads from the registers in the cycle in which the port accepts the first
-  beat of a frame, one cycle ahead of tick 0. It serves the quad transform (CFA phase), the forward schedule (frame height), the level-2
-  shrink (noise model and level-2 gains) and the bank base.
+  beat of a frame, one cycle ahead of tick 0. It serves the quad transform (CFA phase), the
+  forward schedule (frame height), the level-2 shrink (noise model and level-2 gains) and the
+  bank base, and carries ORDER (``front_order``) to the back set.
 - The back set loads from the front set when the frame's priming pass starts. It serves the
-  level-1 shrink (noise model and level-1 gains), the inverse schedule, the bank base and the
-  output framing.
-
-In release 1.2 both sets also hold ORDER (``front_order`` and ``back_order``). The front set
-only carries it to the back set, and the RGB stage reads it from the back set.
+  level-1 shrink (noise model and level-1 gains), the inverse schedule, the bank base, the
+  output framing and the RGB stage (``back_order``).
 
 A register written during a frame therefore acts from the next start of frame. The priming
-pass of a frame starts at least 2.5 Haar rows after the previous frame's last output beat,
-because the minimum blanking holds the two frames apart, and it starts long before the next
-start of frame can reload the front set. Every beat of an output frame therefore leaves with
-the same ORDER, the one that its start of frame took. The exact outcome of a write that meets
+pass of a frame starts only after the previous frame's last output beat has entered the output
+buffer, because the minimum blanking holds the two frames apart, and long before the next
+start of frame can reload the front set. That beat may still wait at the port (``m_pix_ready``
+low), but it was packed before the back set changed. Every beat of an output frame therefore
+leaves with the ORDER that its start of frame took. The exact outcome of a write that meets
 the first beat of a frame is given in the interface notes (Parameters and frames).
 
 Start of frame and malformed input
@@ -621,11 +618,9 @@ twice core_clk's, because two separately rounded periods (833.3 and 1,666.7 ps) 
 the timer no common period for the paths between them. The port budgets are the same in
 picoseconds in both grades, since the neighbours' delays do not shrink with the clock, and
 every latency in cycles is the same.
-Configuration enters core_clk only through the front shadow set. In release 1.2 the path from
-``ctrl_q[2]`` to ``front_order`` is one more of these paths. Its hold slack at FF must be at
-least the grade's worst cfg-to-core hold slack before the ECO (23.5 ps in r4, 22.9 ps in
-f12), so that it does not narrow the window for ``cfg_clk`` that the integration notes give
-(Clocks). Status returns to cfg_clk as plain timed paths from core flops. Core events (errors, frame counts) are held in core
+
+Configuration enters core_clk only through the front shadow set. Status returns to cfg_clk
+as plain timed paths from core flops. Core events (errors, frame counts) are held in core
 flops and read as status. A write that clears ERROR bits toggles a cfg flop, and the core
 acts on the toggle once, so a strobe that lasts two core cycles acts once.
 
@@ -635,11 +630,11 @@ Resets
 ``core_rst_n`` and ``cfg_rst_n`` are active low. Each passes through a two-stage
 synchronizer in its own domain that is not cleared asynchronously, so both assertion and
 release reach the logic on a clock edge and every path from the synchronizer is an ordinary
-timed one. The synchronizer flops are the only unscanned flops, and ``test_mode`` bypasses
-them. The spare flops that release 1.2 adds also stay out of the chains (see
-`Release 1.2 ECO`_). All other flops take a synchronous reset or none. Every clock gate's
-enable is ORed with its domain's in-reset flag, so the reset reaches flops behind a closed
-gate.
+timed one. Only ``s_axi_bvalid`` and ``s_axi_rvalid`` also take ``cfg_rst_n`` from the pin
+(see the interface notes, Resets). The synchronizer flops are the only unscanned flops, and
+``test_mode`` bypasses them. All other flops take a synchronous reset or none. Every clock
+gate's enable is ORed with its domain's in-reset flag, so the reset reaches flops behind a
+closed gate.
 
 Each reset must stay asserted for at least 4 cycles of its own clock (core_clk for
 ``core_rst_n``, cfg_clk for ``cfg_rst_n``). Two cycles pass through the synchronizer, the
@@ -665,8 +660,6 @@ Modes
 
 Full scan uses eight chains of equal length within 1%, stitched by location, with a lockup
 latch wherever a chain changes clock tree. The clock gates' test enables take ``scan_en``.
-The ECO of release 1.2 adds its three flops to the chains without a lockup latch. The chains
-grow, so the claim that ORDER = 0 behaves as release 1.1 holds in ``func`` only.
 
 Clock gates
 ~~~~~~~~~~~
@@ -1160,57 +1153,15 @@ Inverse timeline (``it_``, from the sequencer):
 The output stream (``ob_valid``, ``ob_data``, ``ob_sof``, ``ob_eol``) reaches the output
 buffer exactly ``INV_LEAD`` ticks after the inverse timeline tick of the same row and slot.
 The sequencer starts the inverse timeline so that beat 0 of output Haar row 0 leaves the
-block L ticks after the first beat of the frame entered it.
+block in tick L - 1, L cycles after the port accepted the frame's first beat when nothing
+stalls.
 
-Release 1.2 ECO
----------------
+Releases 1.2 and 1.3
+--------------------
 
-CTRL.ORDER is added to both grades without placing or routing the block again. The released
-RTL, scripts and constraints stay as they are, so ``make`` still rebuilds each grade's
-released database. The ECO's RTL, model and bench changes are patches in ``eco/`` that ``make`` applies
-to a copy in the ECO's build folder, and one flow stage (``flow/order_eco.tcl``, make's
-``order_eco``) edits the released routed database of each grade (r4 for 1.06 GHz, f12 for
-1.2 GHz), checkpoints the placed edit and reroutes the changed nets.
-
-The logic is three flops and a select:
-
-.. list-table::
-   :header-rows: 1
-
-   * - cell
-     - clock
-     - branch
-     - loaded
-   * - ``ctrl_q[2]``
-     - cfg_clk
-     - CTRL's register gate
-     - by a write to CTRL
-   * - ``front_order``
-     - core_clk
-     - front shadow set gate
-     - with the frame's first beat
-   * - ``back_order``
-     - core_clk
-     - back shadow set gate
-     - when the priming pass starts
-   * - red and blue select
-     - core_clk
-     - RGB stage
-     - in front of the output beat register
-
-Every new flop hangs on a gated branch that exists in release 1.1, so the ECO adds no clock
-gate. The edit stage adds each cell by name next to its loads, moves no released cell and
-reroutes only the nets that change. The new flops' reset comes from each domain's
-synchronizer as the released reset does (the last stage, or the raw port in test mode). The
-stage reads each synchronizer's last stage through a new buffer placed beside it: on the
-first routed ECO of the 1.06 GHz grade (run o2), a direct load there cost the released reset
-paths up to 24.5 ps at SS, and a shrink lane's clock-gate enable fell from +33.4 to
-+11.6 ps. It also places groups of spare cells over the logic area
-and the channels for later metal-only changes. Their contents,
-names and ties, and the scan chain of each new flop, are in the integration notes
-(Release 1.2: CTRL.ORDER).
-
-Each ECO has its own sign-off configuration (``signoff/dmdn_eco1.toml`` and
-``signoff/dmdn_1g2_eco1.toml``) with the grade's limits and a ``[frozen]`` table on the
-released database, which allows no moved or removed cell. The released configurations still
-judge the released databases.
+Releases 1.2 and 1.3 delivered ORDER on release 1.1's layouts (r4 at 1.06 GHz, f12 at
+1.2 GHz), first as a functional ECO and then as a metal-only repair of it with spare cells.
+Their RTL, model and bench patches, stage scripts and sign-off configurations are kept in
+``eco/``, outside the build. They apply to the RTL without ORDER and to the paths of
+that time, so they run from a checkout of commit f3ebb30. The integration notes give their
+figures.

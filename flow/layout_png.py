@@ -48,7 +48,7 @@ for instance in top.each_inst():
         top.shapes(macro_layer).insert(box)
     else:
         top.shapes(cell_layer).insert(box)
-    if name.startswith("order_eco_") or name in ("reg_order_reg", "u_seq.front_order_reg", "back_order_reg"):
+    if name.startswith("order_eco_"):
         eco_boxes.append(box.enlarged(1500, 1500))
     elif name in used_spares:
         used_boxes.append(box.enlarged(3000, 3000))

@@ -95,14 +95,17 @@ module dmdn_axil_regs
 
   // HANDSHAKE
   // The ready outputs fall in the cycle the synchronized reset rises. The two
-  // response valids also fall with the reset pin itself, since an AXI slave
-  // drives BVALID and RVALID low for all of reset; the master shares the
-  // reset, so this fall reaches only logic that is in reset too.
+  // response valids fall with the reset pin itself, since an AXI slave drives
+  // BVALID and RVALID low for all of reset, and the master shares the reset.
+  // The synchronized reset clears their flops long before the pin can rise
+  // again, so it is left out of these two gates. Merged there, synthesis
+  // folded the pin into the ready outputs' reset logic, where case analysis
+  // on test_mode no longer blocks it.
   assign s_axi_awready = awready_q & !rst;
   assign s_axi_wready  = wready_q & !rst;
-  assign s_axi_bvalid  = bvalid_q & !rst & raw_rst_n;
+  assign s_axi_bvalid  = bvalid_q & raw_rst_n;
   assign s_axi_arready = arready_q & !rst;
-  assign s_axi_rvalid  = rvalid_q & !rst & raw_rst_n;
+  assign s_axi_rvalid  = rvalid_q & raw_rst_n;
   assign s_axi_bresp   = 2'b00;
   assign s_axi_rresp   = 2'b00;
 

@@ -18,6 +18,9 @@ package dmdn_tb_pkg;
     int               beats_in;
     longint           sof_cycle;
     longint           last_beat_cycle;
+    longint           prime_cycle;             // advance model's priming start, -1 until then
+    longint           flush_end_cycle;
+    longint           out_end_cycle;           // output handshake of the last beat
     longint           row_pair_start [];
     longint           row_pair_pop [];         // cycle in which the pipeline took the beat
     longint           row_pair_pop_stalls [];  // stall cycles before that
@@ -40,6 +43,9 @@ package dmdn_tb_pkg;
       beats_out          = 0;
       checked            = 0;
       complete           = 0;
+      prime_cycle        = -1;
+      flush_end_cycle    = -1;
+      out_end_cycle      = -1;
     endfunction
   endclass
 
@@ -68,6 +74,7 @@ module dmdn_tb;
   localparam int BLANK_ROWS  = 7;
   localparam int ROW_BEATS   = 512;
   localparam int PAIR_BEATS  = 1024;
+  localparam int INVERSE_DEPTH = 128;         // inverse path depth to the output pins, at most
 
   // REGISTER MAP
   localparam logic [7:0] REG_ID         = 8'h00;
@@ -181,12 +188,16 @@ module dmdn_tb;
 
   int           source_gap_percent = 0;
   int           sink_gap_percent   = 0;
+  int           sink_hold_frame    = -1;  // frame whose last output beat starts a hold
+  int           sink_hold_length   = 0;
+  longint       sink_hold_end      = 0;
   source_item_t source_queue [$];
   bit           input_taken    = 1'b0;
   bit           source_abort   = 1'b0;
 
   frame_record  frame_queue [$];
   frame_record  input_frame    = null;
+  frame_record  frame_history [$];
   int           frames_started = 0;
   int           frames_checked = 0;
   longint       last_frame_end = -100000;
@@ -366,6 +377,14 @@ module dmdn_tb;
       return;
     end
 
+    // Priming start and end of the forward flush, by the frame timeline
+    foreach (model_frames[index]) begin
+      frame_record record = model_frames[index].record;
+      longint      offset = model_tick - model_frames[index].start_tick;
+      if (offset == LATENCY - PAIR_BEATS) record.prime_cycle = core_cycle;
+      if (offset == ROW_BEATS * (record.height + BLANK_ROWS)) record.flush_end_cycle = core_cycle;
+    end
+
     // Input buffer head, taken by a frame row or by an idle forward side
     if (need_beat || (!forward_busy && model_in.size() > 0)) begin
       beat = model_in.pop_front();
@@ -444,6 +463,7 @@ module dmdn_tb;
       input_frame = new(frames_started, params, core_cycle, no_stall_mode);
       frames_started++;
       frame_queue.push_back(input_frame);
+      frame_history.push_back(input_frame);
       sof_cycles.push_back(core_cycle);
     end else if (sof) begin
       early_sof_cycles.push_back(core_cycle);
@@ -523,6 +543,7 @@ module dmdn_tb;
     compare_pending(record);
     if (record.beats_out == record.height / 2 * PAIR_BEATS) begin
       if (!record.complete) fail("frame output ended before its input");
+      record.out_end_cycle = core_cycle;
       frames_checked++;
       void'(frame_queue.pop_front());
     end
@@ -662,8 +683,29 @@ module dmdn_tb;
   end
 
   // PIXEL SINK
+  // The monitor counts a beat 10 ps after this block runs, so beats_out still excludes the beat
+  // now at the port.
   always @(negedge core_clk) begin : sink
     m_pix_ready = random_range(0, 99) >= sink_gap_percent;
+    if (sink_hold_frame >= 0 && m_pix_valid && frame_queue.size() > 0 &&
+        frame_queue[0].number == sink_hold_frame &&
+        frame_queue[0].beats_out == frame_queue[0].height / 2 * PAIR_BEATS - 1) begin
+      sink_hold_end   = core_cycle + sink_hold_length;
+      sink_hold_frame = -1;
+    end
+    if (core_cycle < sink_hold_end) m_pix_ready = 1'b0;
+  end
+
+  // AXI RESPONSES IN CFG RESET
+  // A slave drives BVALID and RVALID low for all of reset, which may assert asynchronously
+  // (AMBA AXI and ACE Protocol Specification, Clock and reset). The pin is watched directly,
+  // not through the synchronizer.
+  always @(core_clk or negedge cfg_rst_n) begin : response_watch
+    #(SAMPLE_DELAY);
+    if (checking && cfg_rst_n === 1'b0 && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)) begin
+      fail($sformatf("s_axi_bvalid %b and s_axi_rvalid %b with cfg_rst_n low at %0.3f ns",
+                     s_axi_bvalid, s_axi_rvalid, $realtime));
+    end
   end
 
   // AXI4-LITE MASTER
@@ -1595,6 +1637,174 @@ module dmdn_tb;
     expect_register(REG_STATUS, 32'h0006_0000, "after the ORDER frames");
   endtask
 
+  // STATUS AGAINST THE FRAME EVENTS
+  // A read within STATUS_SLACK cycles of an event is not judged on that field, since the bit
+  // trails the event by a few core flops. The priming start is placed from the output side,
+  // and the inverse timeline may lead it by up to the inverse path depth, so that window
+  // opens earlier.
+  localparam int STATUS_SLACK = 8;
+
+  function automatic bit near_event(longint cycle, longint event_cycle, longint lead, longint lag);
+    return event_cycle >= 0 && cycle >= event_cycle - lead && cycle <= event_cycle + lag;
+  endfunction
+
+  function automatic void judge_status(longint cycle, logic [31:0] value, ref int judged [3]);
+    bit in_frame    = 0;
+    bit out_frame   = 0;
+    int frames_done = 0;
+    bit in_near     = 0;
+    bit out_near    = 0;
+    bit done_near   = 0;
+    foreach (frame_history[index]) begin
+      frame_record record = frame_history[index];
+      if (near_event(cycle, record.sof_cycle, STATUS_SLACK, STATUS_SLACK) ||
+          near_event(cycle, record.flush_end_cycle, STATUS_SLACK, STATUS_SLACK)) in_near = 1;
+      if (near_event(cycle, record.prime_cycle, INVERSE_DEPTH + STATUS_SLACK, STATUS_SLACK) ||
+          near_event(cycle, record.out_end_cycle, STATUS_SLACK, STATUS_SLACK)) out_near = 1;
+      if (near_event(cycle, record.out_end_cycle, STATUS_SLACK, STATUS_SLACK)) done_near = 1;
+
+      if (record.sof_cycle <= cycle && (record.flush_end_cycle < 0 || cycle < record.flush_end_cycle)) in_frame = 1;
+      if (record.prime_cycle >= 0 && record.prime_cycle <= cycle &&
+          (record.out_end_cycle < 0 || cycle < record.out_end_cycle)) out_frame = 1;
+      if (record.out_end_cycle >= 0 && record.out_end_cycle < cycle) frames_done++;
+    end
+
+    if (!in_near) begin
+      judged[0]++;
+      if (value[0] !== in_frame) begin
+        fail($sformatf("STATUS %08h read at cycle %0d: IN_FRAME %0b, expected %0b", value, cycle, value[0], in_frame));
+      end
+    end
+    if (!out_near) begin
+      judged[1]++;
+      if (value[1] !== out_frame) begin
+        fail($sformatf("STATUS %08h read at cycle %0d: OUT_FRAME %0b, expected %0b", value, cycle, value[1], out_frame));
+      end
+    end
+    if (!done_near) begin
+      judged[2]++;
+      if (value[31:16] !== 16'(frames_done)) begin
+        fail($sformatf("STATUS %08h read at cycle %0d: FRAMES_DONE %0d, expected %0d", value, cycle,
+                       value[31:16], frames_done));
+      end
+    end
+  endfunction
+
+  // Frame 1's priming pass starts while frame 0's last beat waits at the output port
+  task automatic run_status_overlap();
+    logic [23:0] gains [6] = '{default: 24'h0};
+    longint      read_cycles [$];
+    logic [31:0] read_values [$];
+    longint      all_reads [$];
+    int          judged [3] = '{0, 0, 0};
+    int          overlap_reads = 0;
+    bit          polling = 1;
+    frame_record first;
+    frame_record second;
+    write_parameters(0, 4, 0, 0, gains);
+    no_stall_mode    = 0;
+    sink_hold_frame  = 0;
+    sink_hold_length = 7000;
+
+    fork
+      begin
+        send_image(0, 32);
+        send_image(0, 32);
+        wait_drain();
+        wait_cycles(400);
+        polling = 0;
+      end
+
+      // Reads 40 to 200 cycles apart, each judged once its events are known
+      while (polling) begin
+        logic [31:0] value;
+        wait_cycles(random_range(40, 200));
+        axi_read(REG_STATUS, value);
+        read_cycles.push_back(ar_cycle_seen);
+        read_values.push_back(value);
+        all_reads.push_back(ar_cycle_seen);
+        while (read_cycles.size() > 0 && read_cycles[0] + INVERSE_DEPTH + STATUS_SLACK < core_cycle) begin
+          judge_status(read_cycles.pop_front(), read_values.pop_front(), judged);
+        end
+      end
+    join
+    while (read_cycles.size() > 0) judge_status(read_cycles.pop_front(), read_values.pop_front(), judged);
+
+    // The case must have overlapped, and reads must have fallen in the overlap
+    first  = frame_history[0];
+    second = frame_history[1];
+    if (sof_cycles[1] - last_beat_cycles[0] != ROW_BEATS * BLANK_ROWS + 1) begin
+      fail($sformatf("start of frame 1 taken %0d cycles after the last beat of frame 0",
+                     sof_cycles[1] - last_beat_cycles[0]));
+    end
+    if (second.prime_cycle < 0 || second.prime_cycle >= first.out_end_cycle) begin
+      fail($sformatf("frame 1 primed at cycle %0d, not before frame 0's last beat left at %0d",
+                     second.prime_cycle, first.out_end_cycle));
+    end
+    foreach (all_reads[index]) begin
+      if (all_reads[index] > first.out_end_cycle + STATUS_SLACK &&
+          all_reads[index] < second.out_end_cycle - STATUS_SLACK) overlap_reads++;
+    end
+    if (overlap_reads < 20) fail($sformatf("only %0d STATUS reads while frame 1 left after frame 0", overlap_reads));
+
+    foreach (frame_history[index]) begin
+      $display("status frame %0d: first beat %0d, priming %0d, flush end %0d, last output beat %0d", index,
+               frame_history[index].sof_cycle, frame_history[index].prime_cycle,
+               frame_history[index].flush_end_cycle, frame_history[index].out_end_cycle);
+    end
+    $display("status reads %0d, %0d of them while frame 1 left after frame 0; judged IN_FRAME %0d, OUT_FRAME %0d, FRAMES_DONE %0d",
+             all_reads.size(), overlap_reads, judged[0], judged[1], judged[2]);
+  endtask
+
+  // A write response and read data wait at the fall of cfg_rst_n, which response_watch judges.
+  // Rounds 0 and 1 drop the pin at the negedge in the second and first core cycle of a cfg
+  // cycle, rounds 2 and 3 100 ps after the posedge that opens the first and second.
+  task automatic run_reset_cfg_valids();
+    logic [31:0] value;
+    longint released;
+    longint release_edge;
+    for (int round = 0; round < 4; round++) begin
+      int length = round < 2 ? 8 : 2 * random_range(5, 10);
+
+      // Responses held back by the master
+      s_axi_bready = 1'b0;
+      s_axi_rready = 1'b0;
+      axi_write(REG_NOISE, next_random());
+      axi_read(REG_CTRL, value);
+      wait_cycles(random_range(1, 6));
+
+      // Fall of the pin
+      align_phase(round % 2);
+      if (round >= 2) begin
+        @(posedge core_clk);
+        #(0.100);
+      end
+      if (s_axi_bvalid !== 1'b1 || s_axi_rvalid !== 1'b1) begin
+        fail($sformatf("round %0d: s_axi_bvalid %b and s_axi_rvalid %b before cfg reset, both should wait",
+                       round, s_axi_bvalid, s_axi_rvalid));
+      end
+      cfg_rst_n = 1'b0;
+      wait_cycles(length);
+      cfg_rst_n = 1'b1;
+      released = core_cycle;
+      release_edge = cfg_release_edge(released);
+      s_axi_bready = 1'b1;
+      s_axi_rready = 1'b1;
+
+      // No response without a request after release
+      while (core_cycle <= release_edge + 4) begin
+        if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
+          fail($sformatf("round %0d: s_axi_bvalid %b and s_axi_rvalid %b after cfg reset with no request",
+                         round, s_axi_bvalid, s_axi_rvalid));
+        end
+        @(negedge core_clk);
+      end
+      expect_mirror("registers after cfg reset");
+      axi_write(REG_NOISE, 32'h0123_4567);
+      expect_register(REG_NOISE, 32'h0123_4567, "NOISE written after cfg reset");
+    end
+  endtask
+
   // IDENTIFIER
   task automatic read_identifier();
     logic [31:0] identifier;
@@ -1638,11 +1848,15 @@ module dmdn_tb;
       "cfa":        run_frames(1);
       "malformed":  run_malformed();
       "reset_core": run_reset_core();
-      "reset_cfg":  run_reset_cfg();
+      "reset_cfg": begin
+        run_reset_cfg();
+        run_reset_cfg_valids();
+      end
       "reset_both": run_reset_both();
       "regs":       run_regs();
       "extreme":    run_extreme();
       "order":      run_order();
+      "status_overlap":   run_status_overlap();
       default:      fail({"unknown test ", test_name});
     endcase
     finish_pass();
