@@ -39,7 +39,7 @@ COMMON := flow/settings.tcl flow/checks.tcl flow/report.tcl
 .PHONY: all kit synth floorplan pdn scan place cts route eco finish gds views \
         lef liberty netlist spef sdc ci-place early clean FORCE ci signoff picture \
         check-floorplan check-clock check-clock-cts sim-four-state sim-scan-shift \
-        sim-scan-shift-scan check-selftest check-grid-drc early-synth
+        sim-scan-shift-scan check-selftest check-grid-drc early-synth bench
 
 all: finish
 
@@ -229,8 +229,22 @@ picture: $(BUILD)/final.odb
 	ODB=$< DEF=$(BUILD)/picture.def $(OPENROAD) flow/write_def.tcl > $(LOGS)/picture.log 2>&1
 	DEF=$(BUILD)/picture.def PNG=$(PICTURE) klayout -zz -r flow/layout_png.py >> $(LOGS)/picture.log 2>&1
 
+# BENCH
+# tb/dmdn_tb.sv stays as released, and the runs that ORDER, OUT_FRAME and the
+# response valids in reset need are a patch applied to a copy, which both
+# grades' design files name.
+BENCH := build/bench/tb/dmdn_tb.sv
+build/bench/stamp.sha: FORCE
+	@$(STAMP) $@ tb/dmdn_tb.sv tb/dmdn_tb.patch
+$(BENCH): build/bench/stamp.sha
+	rm -rf build/bench/tb
+	mkdir -p build/bench/tb
+	cp tb/dmdn_tb.sv build/bench/tb/
+	cd build/bench && patch -s -p1 < $(CURDIR)/tb/dmdn_tb.patch
+bench: $(BENCH)
+
 # CI AND SIGN-OFF
-ci:
+ci: $(BENCH)
 	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) early
 	$(MAKE) check-floorplan
@@ -243,7 +257,7 @@ ci:
 # A release run (SIGNOFF_FLAGS=--release) may leave nothing open and compares
 # its figures with that record instead, so it cannot write it.
 SIGNOFF_FLAGS ?= --record
-signoff: views
+signoff: views $(BENCH)
 	@status=0; \
 	$(MAKE) check-clock || status=1; \
 	$(MAKE) sim-scan-shift || status=1; \

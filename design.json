@@ -15,7 +15,7 @@
   ],
   "bench": {
     "top": "dmdn_tb",
-    "files": ["model/dmdn_model.sv", "tb/dmdn_tb.sv"],
+    "files": ["model/dmdn_model.sv", "build/bench/tb/dmdn_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,

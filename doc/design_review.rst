@@ -372,3 +372,60 @@ release 1.2 placed and metal alone. Its review and the trial runs m1 to m4 (reco
      - The bound is sign-off's count on the trial runs with a margin for a rebuild, named as
        sign-off's count, and the record gives the stage's own count beside it.
      - The eco2 goals; the records.
+
+Release 1.4
+-----------
+
+Release 1.4 takes CTRL.ORDER into the RTL and lays both grades out again, so these cases are
+fixed in the RTL, the constraints and the bench rather than by an ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - OUT_FRAME across a held last beat. With ``m_pix_ready`` low at frame 0's last beat, the
+       pipeline runs on and frame 1's priming pass starts. OUT_FRAME was one flag, set by the
+       priming start and cleared by a last beat, so frame 0's beat, leaving later, cleared it
+       while all of frame 1 left (80 of 80 reads at 0 in the case that found it).
+     - moderate
+     - A count of the frames between priming start and last output beat, at most two, with
+       OUT_FRAME registered as the count being above 0. The sequencer asserts that the count
+       neither wraps nor goes below 0.
+     - ``status_overlap``: HEIGHT 4, frame 1 at the minimum blanking, a 7,000-cycle hold from
+       frame 0's last beat and STATUS read every 40 to 200 cycles against the interface
+       notes. It fails on the release 1.2 RTL ("OUT_FRAME 0, expected 1").
+   * - Response valids in reset. ``s_axi_bvalid`` and ``s_axi_rvalid`` fell at the edge at
+       which the synchronized cfg reset asserts, two cfg_clk edges after ``cfg_rst_n``, where
+       AMBA AXI and ACE Protocol Specification (Clock and reset, Reset) wants them low for all
+       of reset.
+     - moderate
+     - Both are their flop gated by the pin. The master shares the reset, so the fall reaches
+       only logic that is in reset too. A bound of one core period from pin to pin in the
+       functional SDC, with its reason. The synchronized reset stays out of these two gates:
+       merged with it, synthesis folded the pin into the ready outputs' reset logic, where
+       case analysis on ``test_mode`` no longer blocks it (-263 ps from ``cfg_rst_n`` to
+       ``s_axi_awready`` after the clock tree, in a run stopped there).
+     - ``reset_cfg``: four rounds with a write and a read waiting, the pin falling in either
+       core cycle of a cfg cycle, and both valids sampled after every core edge and after
+       the fall. It fails on the release 1.2 RTL. Sign-off's timing of the bound.
+   * - ECO start. The metal-only ECO compared its start with the recorded eco1 database and
+       went on after a difference, and its sign-off froze against a database that make
+       rebuilds, so a drifted rebuild could pass sign-off with metal that does not fit
+       release 1.2's masks.
+     - serious
+     - No ECO configuration stays in the build. Release 1.4 is a new layout of the RTL with
+       ORDER, and the ECO stages and configurations are kept in ``eco/`` and run only from a
+       checkout of f3ebb30.
+     - ``make signoff`` signs off ``dmdn`` and ``dmdn_1g2`` only.
+   * - CI on the delivered RTL. CI ran the bench on the released RTL, while the delivered
+       function was that RTL with the ECO's patches, whose bench ran only under ``make
+       signoff ECO=...``.
+     - moderate
+     - The delivered RTL is ``rtl/`` itself, so ``make ci`` runs lock, design, bench,
+       coverage and mutants, and the four-state run, on it. The ``order`` run joins the bench
+       lists of both grades.
+     - ``make ci``.

@@ -533,6 +533,10 @@ Both resets are active low and asynchronous at the pins. Each passes a two-stage
 synchronizer in its own domain, so assertion and release both reach the logic on a clock
 edge, two cycles of that domain's clock after the pin changes. The wire from each pin to its
 first synchronizer stage is bounded to one core period (943.4 or 833.3 ps) in the SDC.
+``s_axi_bvalid`` and ``s_axi_rvalid`` are the exception: each is its flop gated by the
+``cfg_rst_n`` pin, so both fall with the pin, as an AXI slave must in reset. The SDC bounds
+that path to one core period on the die, from pin to pin, with no clock relation, since the
+master shares the reset.
 
 .. list-table::
    :header-rows: 1
@@ -548,7 +552,7 @@ first synchronizer stage is bounded to one core period (943.4 or 833.3 ps) in th
    * - ``cfg_rst_n``
      - cfg_clk
      - 4 cfg_clk cycles (7.55 ns)
-     - the cfg registers, with AXI ready and valid held low
+     - the cfg registers, with AXI ready and valid held low (both valids from the pin's fall)
 
 The two resets need no order. Either may be asserted alone or with the other, and released
 in either order. ``s_pix_ready`` stays low while either domain is in reset and rises only
@@ -1001,13 +1005,9 @@ Every view is built from the final database by ``make`` in a checkout of the rel
    * - ``make views``
      - all of the above
      -
-   * - ``make handoff ECO=eco1``
-     - the reports above and ``reports/order_paths.txt``
-     - in the ECO's folder (``build/dmdn_eco1``, or ``build/dmdn_1g2_eco1`` with
-       ``GRADE=1g2``), with setup at SS and hold at FF of each leg of the ORDER path
 
-Release 1.2's views come from the same targets with ``ECO=eco1``, and release 1.3's with
-``ECO=eco2``, each in the ECO's folder.
+Release 1.2's and 1.3's views come from the same targets with ``ECO=eco1`` and ``ECO=eco2``
+in a checkout of f3ebb30, each in the ECO's folder.
 
 ``make lef``, ``make netlist``, ``make spef`` and ``make sdc`` come from one session and are
 built together.

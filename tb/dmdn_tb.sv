@@ -18,9 +18,6 @@ package dmdn_tb_pkg;
     int               beats_in;
     longint           sof_cycle;
     longint           last_beat_cycle;
-    longint           prime_cycle;             // advance model's priming start, -1 until then
-    longint           flush_end_cycle;
-    longint           out_end_cycle;           // output handshake of the last beat
     longint           row_pair_start [];
     longint           row_pair_pop [];         // cycle in which the pipeline took the beat
     longint           row_pair_pop_stalls [];  // stall cycles before that
@@ -43,9 +40,6 @@ package dmdn_tb_pkg;
       beats_out          = 0;
       checked            = 0;
       complete           = 0;
-      prime_cycle        = -1;
-      flush_end_cycle    = -1;
-      out_end_cycle      = -1;
     endfunction
   endclass
 
@@ -74,7 +68,6 @@ module dmdn_tb;
   localparam int BLANK_ROWS  = 7;
   localparam int ROW_BEATS   = 512;
   localparam int PAIR_BEATS  = 1024;
-  localparam int INVERSE_DEPTH = 128;         // inverse path depth to the output pins, at most
 
   // REGISTER MAP
   localparam logic [7:0] REG_ID         = 8'h00;
@@ -188,16 +181,12 @@ module dmdn_tb;
 
   int           source_gap_percent = 0;
   int           sink_gap_percent   = 0;
-  int           sink_hold_frame    = -1;  // frame whose last output beat starts a hold
-  int           sink_hold_length   = 0;
-  longint       sink_hold_end      = 0;
   source_item_t source_queue [$];
   bit           input_taken    = 1'b0;
   bit           source_abort   = 1'b0;
 
   frame_record  frame_queue [$];
   frame_record  input_frame    = null;
-  frame_record  frame_history [$];
   int           frames_started = 0;
   int           frames_checked = 0;
   longint       last_frame_end = -100000;
@@ -268,7 +257,7 @@ module dmdn_tb;
   // REGISTER MIRROR
   function automatic logic [31:0] writable_mask(logic [7:0] address);
     case (address)
-      REG_CTRL:   return 32'h0000_0007;
+      REG_CTRL:   return 32'h0000_0003;
       REG_HEIGHT: return 32'h0000_01FF;
       REG_NOISE:  return 32'hFFFF_FFFF;
       8'h10, 8'h14, 8'h18, 8'h1C, 8'h20, 8'h24: return 32'h00FF_FFFF;
@@ -377,14 +366,6 @@ module dmdn_tb;
       return;
     end
 
-    // Priming start and end of the forward flush, by the frame timeline
-    foreach (model_frames[index]) begin
-      frame_record record = model_frames[index].record;
-      longint      offset = model_tick - model_frames[index].start_tick;
-      if (offset == LATENCY - PAIR_BEATS) record.prime_cycle = core_cycle;
-      if (offset == ROW_BEATS * (record.height + BLANK_ROWS)) record.flush_end_cycle = core_cycle;
-    end
-
     // Input buffer head, taken by a frame row or by an idle forward side
     if (need_beat || (!forward_busy && model_in.size() > 0)) begin
       beat = model_in.pop_front();
@@ -463,7 +444,6 @@ module dmdn_tb;
       input_frame = new(frames_started, params, core_cycle, no_stall_mode);
       frames_started++;
       frame_queue.push_back(input_frame);
-      frame_history.push_back(input_frame);
       sof_cycles.push_back(core_cycle);
     end else if (sof) begin
       early_sof_cycles.push_back(core_cycle);
@@ -543,7 +523,6 @@ module dmdn_tb;
     compare_pending(record);
     if (record.beats_out == record.height / 2 * PAIR_BEATS) begin
       if (!record.complete) fail("frame output ended before its input");
-      record.out_end_cycle = core_cycle;
       frames_checked++;
       void'(frame_queue.pop_front());
     end
@@ -683,29 +662,8 @@ module dmdn_tb;
   end
 
   // PIXEL SINK
-  // The monitor counts a beat 10 ps after this block runs, so beats_out still excludes the beat
-  // now at the port.
   always @(negedge core_clk) begin : sink
     m_pix_ready = random_range(0, 99) >= sink_gap_percent;
-    if (sink_hold_frame >= 0 && m_pix_valid && frame_queue.size() > 0 &&
-        frame_queue[0].number == sink_hold_frame &&
-        frame_queue[0].beats_out == frame_queue[0].height / 2 * PAIR_BEATS - 1) begin
-      sink_hold_end   = core_cycle + sink_hold_length;
-      sink_hold_frame = -1;
-    end
-    if (core_cycle < sink_hold_end) m_pix_ready = 1'b0;
-  end
-
-  // AXI RESPONSES IN CFG RESET
-  // A slave drives BVALID and RVALID low for all of reset, which may assert asynchronously
-  // (AMBA AXI and ACE Protocol Specification, Clock and reset). The pin is watched directly,
-  // not through the synchronizer.
-  always @(core_clk or negedge cfg_rst_n) begin : response_watch
-    #(SAMPLE_DELAY);
-    if (checking && cfg_rst_n === 1'b0 && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)) begin
-      fail($sformatf("s_axi_bvalid %b and s_axi_rvalid %b with cfg_rst_n low at %0.3f ns",
-                     s_axi_bvalid, s_axi_rvalid, $realtime));
-    end
   end
 
   // AXI4-LITE MASTER
@@ -1460,7 +1418,7 @@ module dmdn_tb;
         fail("read did not meet the later write handshake");
       end
       if (value !== old_value) fail($sformatf("write acted before its later handshake (order %0d)", order));
-      expect_register(REG_CTRL, ~old_value & writable_mask(REG_CTRL), "after split write");
+      expect_register(REG_CTRL, ~old_value & 32'h3, "after split write");
     end
 
     // STATUS and ERROR wait for core reset, the other registers do not
@@ -1527,284 +1485,6 @@ module dmdn_tb;
     end
   endtask
 
-  // Beats in which red and blue differ, where a swap of the two shows
-  function automatic int beats_with_colour(dmdn_frame_model model);
-    int count = 0;
-    foreach (model.beat[index]) begin
-      if (model.beat[index][71:60] != model.beat[index][47:36]) count++;
-    end
-    return count;
-  endfunction
-
-  task automatic run_order();
-    logic [23:0] gains [6] = '{24'h141210, 24'h100E0C, 24'h100E0C, 24'h0C0A08, 24'h0A0808, 24'h0A0808};
-    int expected_order [6] = '{1, 0, 1, 0, 1, 0};
-    frame_record records [6];
-    longint next_sof;
-    longint released;
-
-    // Feature probe
-    expect_register(REG_CTRL, 32'h0, "CTRL before the ORDER probe");
-    axi_write(REG_CTRL, 32'h4);
-    expect_register(REG_CTRL, 32'h4, "ORDER written alone");
-
-    // Frame 0 from idle on an even cycle, so that cfg writes can meet later starts of frame
-    write_parameters(1, 4, 2000, 600, gains);
-    axi_write(REG_CTRL, 32'h5);
-    align_phase(1);
-    for (int frame = 0; frame < 6; frame++) send_image(0, 32, frame == 0 ? core_cycle + 1 : 0);
-    wait_frame_started(0);
-    records[0] = frame_queue[$];
-    if (sof_cycles[0] % 2 != 0) fail("frame 0 did not start on a cfg edge");
-
-    // Written before frame 0's priming pass, so its back set must still take ORDER 1
-    wait_until(sof_cycles[0] + 3000);
-    axi_write(REG_CTRL, 32'h2);
-    wait_frame_started(1);
-    records[1] = frame_queue[$];
-
-    // Written while frame 1 leaves the RGB stage
-    wait_until(sof_cycles[1] + 12000);
-    axi_write(REG_CTRL, 32'h7);
-    wait_frame_started(2);
-    records[2] = frame_queue[$];
-
-    // One cfg cycle ahead of the first beat reaches the frame
-    next_sof = sof_cycles[2] + ROW_BEATS * (32 + BLANK_ROWS);
-    wait_until(next_sof - 3);
-    axi_write(REG_CTRL, 32'h0);
-    wait_frame_started(3);
-    records[3] = frame_queue[$];
-    if (last_write_cycle != sof_cycles[3] - 2) begin
-      fail($sformatf("CTRL write at cycle %0d, not one cfg cycle before the start of frame at %0d",
-                     last_write_cycle, sof_cycles[3]));
-    end
-
-    // A write with the first beat acts from the next frame
-    wait_until(sof_cycles[3] + 5000);
-    axi_write(REG_CTRL, 32'h5);
-    next_sof = sof_cycles[3] + ROW_BEATS * (32 + BLANK_ROWS);
-    wait_until(next_sof - 1);
-    axi_write(REG_CTRL, 32'h2);
-    wait_frame_started(4);
-    records[4] = frame_queue[$];
-    if (last_write_cycle != sof_cycles[4]) begin
-      fail($sformatf("CTRL write at cycle %0d did not meet the start of frame at %0d",
-                     last_write_cycle, sof_cycles[4]));
-    end
-
-    // A cfg reset before frame 4's priming pass clears CTRL but not the frame's own ORDER
-    wait_until(sof_cycles[4] + 2000);
-    axi_write(REG_CTRL, 32'h6);
-    expect_register(REG_CTRL, 32'h6, "ORDER before cfg reset");
-    wait_until(sof_cycles[4] + 6000);
-    align_phase(0);
-    mark_stalled();
-    no_stall_mode = 0;
-    cfg_rst_n = 1'b0;
-    wait_cycles(8);
-    cfg_rst_n = 1'b1;
-    released = core_cycle;
-    expect_ready_on_release = 1;
-
-    // HEIGHT is back at 1,080 rows, so it is rewritten before frame 5's first beat
-    wait_until(cfg_release_edge(released) + 1);
-    axi_write(REG_HEIGHT, 32'd4);
-    expect_ready_on_release = 0;
-    no_stall_mode = 1;
-    expect_register(REG_CTRL, 32'h0, "ORDER after cfg reset");
-    expect_mirror("registers after cfg reset");
-    wait_frame_started(5);
-    records[5] = frame_queue[$];
-    wait_drain();
-
-    // Each frame's ORDER and its start at the minimum blanking
-    for (int frame = 0; frame < 6; frame++) begin
-      int colour = beats_with_colour(records[frame].model);
-      $display("order frame %0d: ORDER %0d, %0d of %0d beats with red and blue apart", frame,
-               records[frame].model.params.order, colour, records[frame].model.beat.size());
-      if (records[frame].model.params.order != expected_order[frame]) begin
-        fail($sformatf("frame %0d took ORDER %0d, not %0d", frame,
-                       records[frame].model.params.order, expected_order[frame]));
-      end
-      if (colour < records[frame].model.beat.size() / 2) fail($sformatf("frame %0d is too grey to show ORDER", frame));
-      if (frame > 0 && sof_cycles[frame] - last_beat_cycles[frame - 1] != ROW_BEATS * BLANK_ROWS + 1) begin
-        fail($sformatf("start of frame %0d taken %0d cycles after the last beat of frame %0d", frame,
-                       sof_cycles[frame] - last_beat_cycles[frame - 1], frame - 1));
-      end
-    end
-    wait_cycles(20);
-    expect_register(REG_STATUS, 32'h0006_0000, "after the ORDER frames");
-  endtask
-
-  // STATUS AGAINST THE FRAME EVENTS
-  // A read within STATUS_SLACK cycles of an event is not judged on that field, since the bit
-  // trails the event by a few core flops. The priming start is placed from the output side,
-  // and the inverse timeline may lead it by up to the inverse path depth, so that window
-  // opens earlier.
-  localparam int STATUS_SLACK = 8;
-
-  function automatic bit near_event(longint cycle, longint event_cycle, longint lead, longint lag);
-    return event_cycle >= 0 && cycle >= event_cycle - lead && cycle <= event_cycle + lag;
-  endfunction
-
-  function automatic void judge_status(longint cycle, logic [31:0] value, ref int judged [3]);
-    bit in_frame    = 0;
-    bit out_frame   = 0;
-    int frames_done = 0;
-    bit in_near     = 0;
-    bit out_near    = 0;
-    bit done_near   = 0;
-    foreach (frame_history[index]) begin
-      frame_record record = frame_history[index];
-      if (near_event(cycle, record.sof_cycle, STATUS_SLACK, STATUS_SLACK) ||
-          near_event(cycle, record.flush_end_cycle, STATUS_SLACK, STATUS_SLACK)) in_near = 1;
-      if (near_event(cycle, record.prime_cycle, INVERSE_DEPTH + STATUS_SLACK, STATUS_SLACK) ||
-          near_event(cycle, record.out_end_cycle, STATUS_SLACK, STATUS_SLACK)) out_near = 1;
-      if (near_event(cycle, record.out_end_cycle, STATUS_SLACK, STATUS_SLACK)) done_near = 1;
-
-      if (record.sof_cycle <= cycle && (record.flush_end_cycle < 0 || cycle < record.flush_end_cycle)) in_frame = 1;
-      if (record.prime_cycle >= 0 && record.prime_cycle <= cycle &&
-          (record.out_end_cycle < 0 || cycle < record.out_end_cycle)) out_frame = 1;
-      if (record.out_end_cycle >= 0 && record.out_end_cycle < cycle) frames_done++;
-    end
-
-    if (!in_near) begin
-      judged[0]++;
-      if (value[0] !== in_frame) begin
-        fail($sformatf("STATUS %08h read at cycle %0d: IN_FRAME %0b, expected %0b", value, cycle, value[0], in_frame));
-      end
-    end
-    if (!out_near) begin
-      judged[1]++;
-      if (value[1] !== out_frame) begin
-        fail($sformatf("STATUS %08h read at cycle %0d: OUT_FRAME %0b, expected %0b", value, cycle, value[1], out_frame));
-      end
-    end
-    if (!done_near) begin
-      judged[2]++;
-      if (value[31:16] !== 16'(frames_done)) begin
-        fail($sformatf("STATUS %08h read at cycle %0d: FRAMES_DONE %0d, expected %0d", value, cycle,
-                       value[31:16], frames_done));
-      end
-    end
-  endfunction
-
-  // Frame 1's priming pass starts while frame 0's last beat waits at the output port
-  task automatic run_status_overlap();
-    logic [23:0] gains [6] = '{default: 24'h0};
-    longint      read_cycles [$];
-    logic [31:0] read_values [$];
-    longint      all_reads [$];
-    int          judged [3] = '{0, 0, 0};
-    int          overlap_reads = 0;
-    bit          polling = 1;
-    frame_record first;
-    frame_record second;
-    write_parameters(0, 4, 0, 0, gains);
-    no_stall_mode    = 0;
-    sink_hold_frame  = 0;
-    sink_hold_length = 7000;
-
-    fork
-      begin
-        send_image(0, 32);
-        send_image(0, 32);
-        wait_drain();
-        wait_cycles(400);
-        polling = 0;
-      end
-
-      // Reads 40 to 200 cycles apart, each judged once its events are known
-      while (polling) begin
-        logic [31:0] value;
-        wait_cycles(random_range(40, 200));
-        axi_read(REG_STATUS, value);
-        read_cycles.push_back(ar_cycle_seen);
-        read_values.push_back(value);
-        all_reads.push_back(ar_cycle_seen);
-        while (read_cycles.size() > 0 && read_cycles[0] + INVERSE_DEPTH + STATUS_SLACK < core_cycle) begin
-          judge_status(read_cycles.pop_front(), read_values.pop_front(), judged);
-        end
-      end
-    join
-    while (read_cycles.size() > 0) judge_status(read_cycles.pop_front(), read_values.pop_front(), judged);
-
-    // The case must have overlapped, and reads must have fallen in the overlap
-    first  = frame_history[0];
-    second = frame_history[1];
-    if (sof_cycles[1] - last_beat_cycles[0] != ROW_BEATS * BLANK_ROWS + 1) begin
-      fail($sformatf("start of frame 1 taken %0d cycles after the last beat of frame 0",
-                     sof_cycles[1] - last_beat_cycles[0]));
-    end
-    if (second.prime_cycle < 0 || second.prime_cycle >= first.out_end_cycle) begin
-      fail($sformatf("frame 1 primed at cycle %0d, not before frame 0's last beat left at %0d",
-                     second.prime_cycle, first.out_end_cycle));
-    end
-    foreach (all_reads[index]) begin
-      if (all_reads[index] > first.out_end_cycle + STATUS_SLACK &&
-          all_reads[index] < second.out_end_cycle - STATUS_SLACK) overlap_reads++;
-    end
-    if (overlap_reads < 20) fail($sformatf("only %0d STATUS reads while frame 1 left after frame 0", overlap_reads));
-
-    foreach (frame_history[index]) begin
-      $display("status frame %0d: first beat %0d, priming %0d, flush end %0d, last output beat %0d", index,
-               frame_history[index].sof_cycle, frame_history[index].prime_cycle,
-               frame_history[index].flush_end_cycle, frame_history[index].out_end_cycle);
-    end
-    $display("status reads %0d, %0d of them while frame 1 left after frame 0; judged IN_FRAME %0d, OUT_FRAME %0d, FRAMES_DONE %0d",
-             all_reads.size(), overlap_reads, judged[0], judged[1], judged[2]);
-  endtask
-
-  // A write response and read data wait at the fall of cfg_rst_n, which response_watch judges.
-  // Rounds 0 and 1 drop the pin at the negedge in the second and first core cycle of a cfg
-  // cycle, rounds 2 and 3 100 ps after the posedge that opens the first and second.
-  task automatic run_reset_cfg_valids();
-    logic [31:0] value;
-    longint released;
-    longint release_edge;
-    for (int round = 0; round < 4; round++) begin
-      int length = round < 2 ? 8 : 2 * random_range(5, 10);
-
-      // Responses held back by the master
-      s_axi_bready = 1'b0;
-      s_axi_rready = 1'b0;
-      axi_write(REG_NOISE, next_random());
-      axi_read(REG_CTRL, value);
-      wait_cycles(random_range(1, 6));
-
-      // Fall of the pin
-      align_phase(round % 2);
-      if (round >= 2) begin
-        @(posedge core_clk);
-        #(0.100);
-      end
-      if (s_axi_bvalid !== 1'b1 || s_axi_rvalid !== 1'b1) begin
-        fail($sformatf("round %0d: s_axi_bvalid %b and s_axi_rvalid %b before cfg reset, both should wait",
-                       round, s_axi_bvalid, s_axi_rvalid));
-      end
-      cfg_rst_n = 1'b0;
-      wait_cycles(length);
-      cfg_rst_n = 1'b1;
-      released = core_cycle;
-      release_edge = cfg_release_edge(released);
-      s_axi_bready = 1'b1;
-      s_axi_rready = 1'b1;
-
-      // No response without a request after release
-      while (core_cycle <= release_edge + 4) begin
-        if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
-          fail($sformatf("round %0d: s_axi_bvalid %b and s_axi_rvalid %b after cfg reset with no request",
-                         round, s_axi_bvalid, s_axi_rvalid));
-        end
-        @(negedge core_clk);
-      end
-      expect_mirror("registers after cfg reset");
-      axi_write(REG_NOISE, 32'h0123_4567);
-      expect_register(REG_NOISE, 32'h0123_4567, "NOISE written after cfg reset");
-    end
-  endtask
-
   // IDENTIFIER
   task automatic read_identifier();
     logic [31:0] identifier;
@@ -1826,7 +1506,6 @@ module dmdn_tb;
       "cfa":        watchdog_limit = 150000;
       "reset_core": watchdog_limit = 160000;
       "regs":       watchdog_limit = 20000;
-      "order":      watchdog_limit = 170000;
       default:      watchdog_limit = 120000;
     endcase
 
@@ -1848,15 +1527,10 @@ module dmdn_tb;
       "cfa":        run_frames(1);
       "malformed":  run_malformed();
       "reset_core": run_reset_core();
-      "reset_cfg": begin
-        run_reset_cfg();
-        run_reset_cfg_valids();
-      end
+      "reset_cfg":  run_reset_cfg();
       "reset_both": run_reset_both();
       "regs":       run_regs();
       "extreme":    run_extreme();
-      "order":      run_order();
-      "status_overlap":   run_status_overlap();
       default:      fail({"unknown test ", test_name});
     endcase
     finish_pass();
