@@ -57,6 +57,11 @@ foreach bterm [$block getBTerms] {
       -buffer_name port_buffer_ -net_name port_buffer_net_
     puts "place: [$bterm getName] buffered by insert_buffer"
   }
+
+  # insert_buffer gives the loads the port's old net, so the port's net is
+  # read again: marked on the loads' side, it stopped timing repair after
+  # global route (ODB-0373) where a clone or a new buffer had to join it.
+  set net [$bterm getNet]
   place_at_pin [[lindex [$net getITerms] 0] getInst] $bterm
   $net setDoNotTouch 1
 }

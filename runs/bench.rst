@@ -197,3 +197,49 @@ every start on both netlists, equal to that test's RTL line; so the pixels compa
 latencies and mismatches (none) of the table above hold for r3's final netlist too. The
 workload run gave 2 pixels a cycle and a worst latency of 11,072 cycles (figures of the
 release run).
+
+Release 1.4 bench
+-----------------
+
+Release 1.4 runs the bench as released (``tb/dmdn_tb.sv``, which stays as it is) with
+``tb/dmdn_tb.patch`` applied by ``make bench`` to ``build/bench/tb/dmdn_tb.sv``, the file
+that ``design.json`` and ``design_1g2.json`` name. The patch brings release 1.2's ORDER
+changes (``regs`` reads CTRL under a mask of 0x7, the ``order`` run) and two tests:
+
+- ``status_overlap``: HEIGHT 4, gains and noise 0, frame 1 taken at the minimum blanking,
+  ``m_pix_ready`` low for 7,000 cycles from the offer of frame 0's last beat. STATUS is read
+  every 40 to 200 cycles (407 reads) and judged against the interface notes (Registers):
+  IN_FRAME, OUT_FRAME from the priming pass to the last beat, FRAMES_DONE. Reads within 8
+  cycles of an event are not judged on that field, and the priming window opens 128 cycles
+  early, the inverse path depth that the specification bounds (Latency).
+- ``reset_cfg`` gains four rounds in which a write to NOISE and a read of CTRL wait with
+  ``s_axi_bready`` and ``s_axi_rready`` low, and ``cfg_rst_n`` falls in either core cycle of
+  a cfg cycle, held 4 cfg cycles or 10 to 20 core cycles. A watch in every run samples both
+  valids 10 ps after every core_clk edge and after the pin's fall, and fails if either is
+  high while the pin is low.
+
+The bench list holds 12 runs, the most that sign-off takes, so the valid rounds join
+``reset_cfg`` and the list adds ``status_overlap`` and ``order``.
+
+Old and new RTL, with the patched bench built by Verilator 5.046 as sign-off builds it (one
+run each, seed 1). The old RTL is release 1.2's patched RTL (f3ebb30's ``rtl/`` with
+``eco/order_rtl.patch``); the new is ``rtl/`` at 73abb09::
+
+    old status_overlap: BENCH FAIL STATUS 00010001 read at cycle 34030: OUT_FRAME 0, expected 1
+    old reset_cfg:      BENCH FAIL s_axi_bvalid 1 and s_axi_rvalid 0 with cfg_rst_n low at 1376.834 ns
+    old order, regs:    BENCH PASS
+    new status_overlap: BENCH PASS
+    new reset_cfg:      BENCH PASS
+    new order, regs:    BENCH PASS
+
+On the old RTL the valid rounds alone, run as a test of their own before they joined
+``reset_cfg``, failed in all four rounds (5 to 8 samples high, up to the second cfg edge
+after the fall). On the new RTL ``status_overlap`` printed::
+
+    status frame 0: first beat 53, priming 9590, flush end 20022, last output beat 33996
+    status frame 1: first beat 20021, priming 29558, flush end 43406, last output beat 50380
+    status reads 407, 137 of them while frame 1 left after frame 0; judged IN_FRAME 407, OUT_FRAME 404, FRAMES_DONE 407
+
+``make ci`` on 73abb09's tree (``signoff run --only lock,design,bench,coverage,mutants``)
+passed all five groups: bench 16 of 16 items in 38 s, coverage 3 of 3, mutants 2 of 2 with
+the five survivors listed in the README.
