@@ -429,3 +429,10 @@ fixed in the RTL, the constraints and the bench rather than by an ECO.
        coverage and mutants, and the four-state run, on it. The ``order`` run joins the bench
        lists of both grades.
      - ``make ci``.
+   * - Port net after ``insert_buffer``. Placement marked the net object that it had read
+       before ``insert_buffer`` as dont_touch, and ``insert_buffer`` hands that object to the
+       loads, so test_mode's load net was marked and its port net was not. At 1.2 GHz the
+       timing repair after global route stopped on it (``ODB-0373``).
+     - moderate
+     - Placement reads the port's net again after ``insert_buffer`` and marks that one.
+     - The route stage of run f14.

@@ -611,6 +611,55 @@ The lengths are those of r3's final netlist (13,174 scan flops, the same as r1).
 release run ``make sim-scan-shift`` shifted 400 or 401 bits through each of the eight chains
 of the final netlist in Icarus, with no mismatch and no unknown bit.
 
+Release 1.4
+-----------
+
+Release 1.4 lays both grades out again with CTRL.ORDER in the RTL. The outline, pins,
+supplies, port budgets and every latency in cycles stay as in release 1.1, and the views and
+hand-off reports come from the new databases (runs r6 and f14, ``make
+handoff`` with and without ``GRADE=1g2``). ``s_axi_bvalid`` and ``s_axi_rvalid`` now fall
+with ``cfg_rst_n`` (see Resets).
+The layout holds no spare cells. All figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.06 GHz (r6)
+     - 1.2 GHz (f14)
+   * - ``core_clk`` insertion delay, min / mean / max (skew), SS
+     - 220.3 / 257.1 / 302.2 (81.9) ps
+     - 208.4 / 251.7 / 303.0 (94.5) ps
+   * - the same at TT
+     - 169.9 / 202.8 / 240.5 (70.7) ps
+     - 164.8 / 198.4 / 242.8 (78.1) ps
+   * - the same at FF
+     - 143.9 / 175.1 / 209.9 (66.0) ps
+     - 140.1 / 171.5 / 213.4 (73.3) ps
+   * - ``cfg_clk`` insertion delay at SS, TT, FF (skew)
+     - 152.3 (21.5), 116.4 (17.2), 98.3 (15.0) ps
+     - 147.4 (13.1), 112.6 (11.5), 95.0 (11.2) ps
+   * - ``cfg_clk`` at its pin against ``core_clk``
+     - 21.1 ps before to 112.5 ps after
+     - 13.3 ps before to 112.0 ps after
+   * - path setting the early side (hold at FF, cfg_clk to core_clk)
+     - ``clear_mask[2]_reg`` to ``status_error[2]_reg``
+     - ``reg_noise_read[10]_reg`` to ``front_noise_read[10]_reg``
+   * - delay-line read, setup at SS / worst hold at FF
+     - +382.5 to +435.9 / +221.3 ps
+     - +302.4 to +374.8 / +216.4 ps
+   * - Liberty views against the block, SS and FF, late and early
+     - within 0.1 ps at 10, 20 and 46.08 fF
+     - within 0.1 ps at 10, 20 and 46.08 fF
+   * - mean ``core_clk`` arrival for the port budgets, SS (sign-off)
+     - 250.8 ps
+     - 245.8 ps
+
+The insertion delays above are without derate, from ``make insertion-delay``; with the 5%
+derate ``check-clock`` reads 317.3 ps (skew 85.9) at 1.06 GHz and 318.1 ps (skew 99.3) at 1.2 GHz for
+``core_clk``. The early side of the window at 1.2 GHz is 9.6 ps narrower than release 1.1's
+(22.9 ps), so a chip that uses more than 13.3 ps of it must take the figure from here.
+
 Release 1.1, 1.06 GHz grade
 ---------------------------
 

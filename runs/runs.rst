@@ -394,3 +394,58 @@ breaks the synchronizer rule.
      - 0 judged
      - 10,659
      - :doc:`m2_metal_eco_1g2`
+   * - r6a
+     - 8142147
+     - 1.06 GHz
+     - stopped after the clock tree: cfg_rst_n reached the AXI ready outputs through shared reset logic
+     - -263.4
+     - -0.8
+     - +15.0 (tree)
+     - not routed
+     - not routed
+     - 10,478
+     - :doc:`r6_f14_release`
+   * - r6b
+     - cc16ead
+     - 1.06 GHz
+     - routed, stopped in the repair round to rebuild both grades after the placement fix
+     - +58.1
+     - 0.0
+     - +1.7
+     - 0
+     - 0
+     - 10,464
+     - :doc:`r6_f14_release`
+   * - f14b
+     - cc16ead
+     - 1.2 GHz
+     - route stage stopped: ODB-0373 in timing repair after global route (dont_touch on test_mode's load net)
+     - -42.5 (global route, before repair)
+     - 
+     - 
+     - 
+     - not routed
+     - 10,587
+     - :doc:`r6_f14_release`
+   * - r6
+     - 7a4db0a
+     - 1.06 GHz
+     - release 1.4: SIGNOFF PASS, 28 checks, at cdef8f8
+     - +57.0
+     - 0.0
+     - +3.2 (TT +19.2)
+     - 0
+     - 0 judged
+     - 10,464
+     - :doc:`r6_f14_release`
+   * - f14
+     - 7a4db0a
+     - 1.2 GHz
+     - release 1.4: SIGNOFF OPEN, 27 checks passed, ir on VSS 2.04% in pending
+     - +11.9
+     - 0.0
+     - +5.5 (TT +17.1)
+     - 0
+     - 0 judged
+     - 10,581
+     - :doc:`r6_f14_release`

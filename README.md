@@ -9,87 +9,114 @@ one flat level, `dmdn`, in ASAP7, built from one RTL and one flow in two speed g
 same outline and pins: core_clk at 1.06 GHz (sign-off configuration `dmdn`, the default) and
 at 1.2 GHz (`dmdn_1g2`, `make ... GRADE=1g2`).
 
-![routed layout, 1.06 GHz grade with the release 1.3 ECO: release 1.2's ECO cells in red, the spare groups in violet, the spare cells put to use in green](runs/layout_eco2.png)
+![routed layout, 1.06 GHz grade, release 1.4 (run r6)](runs/layout.png)
 
-**Status: release 1.2 signed off, commit f9f5266. Release 1.3's metal-only ECO (`eco2`) gave
-SIGNOFF PASS in both grades, `dmdn_eco2` (run m7) and `dmdn_1g2_eco2` (m8), from commit
-f752b86's stage on release 1.2's eco1 databases (runs o4 and o5 of f9f5266), with the own
-checks and hand-off reports passing, and `SIGNOFF_FLAGS=--release` on the same databases
-passed against that record (30 checks each); release 1.3 is not signed off yet,** since the
-from-empty runs of all six configurations from one commit, and the release runs after them,
-have not been made. Release 1.2 at 1.2 GHz leaves +4.7 ps of setup and narrows the cfg_clk
-window's early side from 22.9 to 18.0 ps; eco2 gives back +18.2 ps and 23.4 ps (see the
-targets). Release 1.1 (dd3717d) and 1.0 (c48fcb0) stay the earlier releases; their figures
-are quoted below as they were.
+**Status: release 1.4 is signed off at 1.06 GHz and not yet at 1.2 GHz.** Both databases were
+built from empty build folders at commit 7a4db0a, and at cdef8f8, which changes no flow input,
+`make signoff` rebuilt nothing and gave SIGNOFF PASS for `dmdn` (run r6, 28 checks, WNS +57.0
+ps) and `make signoff GRADE=1g2` gave SIGNOFF OPEN for `dmdn_1g2` (run f14): 27 checks passed,
+and static drop on VSS is 2.04% against the 2% limit, at two clock buffers side by side at a
+row's end beside a macro. That item stands in `signoff/pending`; fixing it needs a change in
+placement or the grid and both grades built again. The own checks and hand-off reports passed
+on both databases. No release run (`SIGNOFF_FLAGS=--release`) has been made.
+
+Release 1.4 takes CTRL.ORDER into the RTL, fixes two faults of the earlier releases and lays
+both grades out again from an empty build folder. Releases 1.3 (f3ebb30), 1.2 (f9f5266), 1.1
+(dd3717d) and 1.0 (c48fcb0) stay the earlier releases, and their figures are quoted below
+as they were.
 
 RTL freeze is declared at commit 47bfd0a. From there an RTL change needs a reason from a
 report, a review or a failing test, named in its commit. The 1.2 GHz grade brought two, which
 serve both grades: the pixel handshake no longer crosses the die in one cycle, and the input
-row count steps a cycle after the row's last beat (design review, 1.2 GHz grade). Timing,
-insertion delay, power and drop rest on the typical-only SRAM views and are estimates.
+row count steps a cycle after the row's last beat (design review, 1.2 GHz grade). Release 1.4
+brings three, each with its row in the design review (Release 1.4): ORDER, OUT_FRAME across
+a held last beat, and the AXI response valids in cfg reset. Timing, insertion delay, power
+and drop rest on the typical-only SRAM views and are estimates.
+
+## Release 1.4
+
+- CTRL.ORDER (bit 2, RW, reset 0) is part of the RTL, model and bench. With ORDER = 1 each
+  output pixel is {B, G, R} in place of {R, G, B}, and ORDER travels with the frame like
+  CFA_PHASE (interface notes, CTRL and Output pixels).
+- OUT_FRAME stays 1 from a frame's priming pass to its last output beat also when the next
+  frame's priming pass starts while that beat still waits at the port. The sequencer counts
+  the frames between the two events (at most two).
+- `s_axi_bvalid` and `s_axi_rvalid` fall with `cfg_rst_n` itself, as an AXI slave must in
+  reset (AMBA AXI and ACE Protocol Specification, Clock and reset, Reset). The functional
+  SDC bounds that path to one core period on the die, with its reason.
+- The bench stays as released (`tb/dmdn_tb.sv`), and `tb/dmdn_tb.patch` adds the `order`
+  and `status_overlap` runs and the valid rounds of `reset_cfg`; `make bench` applies it to
+  `build/bench/tb/dmdn_tb.sv`, which both grades' design files name. Both new tests fail on
+  release 1.2's RTL and pass on this one (`runs/bench.rst`, Release 1.4 bench).
+- Placement marks test_mode's own port net as dont_touch after `insert_buffer`. The loads'
+  net was marked before, and at 1.2 GHz timing repair after global route stopped on it.
+- No ECO configuration stays in the build. The functional ECO of release 1.2 and the
+  metal-only ECO of release 1.3 (stage scripts, patches, sign-off configurations and design
+  files) are kept in `eco/` and run only from a checkout of f3ebb30, where `make signoff
+  ECO=eco1` and `ECO=eco2` build them. The layout of release 1.4 has no spare cells.
+- CI runs lock, design, bench, coverage and mutants, and the four-state run, on `rtl/`, which
+  is the delivered RTL.
+
+Each grade is built and signed off by one command:
+
+    make signoff            # dmdn, 1.06 GHz (run r6)
+    make signoff GRADE=1g2  # dmdn_1g2, 1.2 GHz (run f14)
+    make handoff            # hand-off reports, GRADE=1g2 for the other grade
+
+### Targets, release 1.4
+
+Runs r6 and f14, built from an empty build folder at 7a4db0a and signed off at cdef8f8
+(`runs/r6_f14_release.rst`). Sign-off figures come from each grade's sign-off run, the rest
+from the own checks in the same `make signoff` and from `make handoff`.
+
+| target | required | `dmdn`, 1.06 GHz, r6 | `dmdn_1g2`, 1.2 GHz, f14 | source |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | **SIGNOFF OPEN**: 27 passed, ir failed and listed in `signoff/pending` | sign-off runs |
+| core_clk setup at SS | 943.4 ps (1.06 GHz), 833.3 ps (1.2 GHz) | WNS +57.0 ps, TNS 0 (shift +3,364.5 ps) | WNS +11.9 ps, TNS 0 (shift +3,427.3 ps) | sign-off (slack) |
+| hold at TT and FF | no negative slack | +19.2 ps TT, +3.2 ps FF | +17.1 ps TT, +5.5 ps FF | sign-off (slack) |
+| clock slew at TT | at most 60 ps | 29.1 ps (`check-clock` 28.3 ps) | 33.2 ps (`check-clock` 32.3 ps) | sign-off (clocks), `check-clock` |
+| insertion delay at SS | at most 350 ps | core_clk 317.3 ps, skew 85.9; cfg_clk 159.9 ps, skew 22.5 | core_clk 318.1 ps, skew 99.3; cfg_clk 154.8 ps, skew 13.8 | `check-clock` (5% derate) |
+| SLVT share | at most 25% | 1.64% of cells | 1.62% of cells | `check-clock` |
+| static IR drop | at most 2% per rail | VDD 1.59% (10.0 mV), VSS 1.47% (9.3 mV) | VDD 1.75% (11.0 mV), **VSS 2.04% (12.8 mV)** | sign-off (ir) |
+| DRC, LVS | clean | 0 judged markers, LVS pass | 0 judged markers, LVS pass | sign-off (drc, lvs) |
+| power at SS | (reported) | 118.3 mW (macros 90.0, clock 12.5, leakage 2.9) | 126.4 mW (macros 95.0, clock 13.5, leakage 2.9) | sign-off (power) |
+| cells | at most 100,000 | 67,619 placed (57,505 logic cells), 57,599 synthesized | 68,436 placed (58,575 logic cells), 58,669 synthesized | sign-off (size) |
+| utilization, routed | (reported) | 59.8% | 60.5% | `check-floorplan-final` |
+| scan | 8 chains within 1% | 1,647 to 1,648 flops, all flushed | 1,647 to 1,648 flops, all flushed | `sim-scan-shift` |
+| cfg_clk window against core_clk | (handed off) | 21.1 ps before to 112.5 ps after | 13.3 ps before to 112.0 ps after | `domain-window` |
+| delay-line read | one cycle | setup +382.5 to +435.9 ps at SS, hold at least +221.3 ps at FF | setup +302.4 to +374.8 ps at SS, hold at least +216.4 ps at FF | `memory-map` |
+| Liberty views against the block | within 5 ps | within 0.1 ps at SS and FF, 10, 20 and 46.08 fF | within 0.1 ps at SS and FF, 10, 20 and 46.08 fF | `abstract-compare` |
+| pixel latency, rate | at most 12,544 cycles; 1.57 and 1.78 Gpixel/s | 11,072 cycles; 2.12 Gpixel/s | 11,072 cycles; 2.40 Gpixel/s | sign-off (bench, goals) |
 
 ## Release 1.3
 
-Release 1.3 repairs release 1.2's ECO with the spare cells that release 1.2 placed and metal
-only, in both grades from one script: no cell added, moved, resized or removed, fill
-included (sign-off's `frozen` check with `base_layers` kept). The core reset synchronizer's
-last stage drives its release 1.1 pins again, since the ECO's shadow bits now take the
-block's reset from a leaf of the released reset tree through a spare inverter, and ORDER
-joins `s_axi_rdata[2]` through a spare AO22 ahead of the released read logic's last gates.
-Two of release 1.2's own nets, which ran beside the path to `m_pix_valid` at 1.2 GHz, are
-routed away from it; that coupling, not moved wiring, was most of the rest of the loss
-(design review, Release 1.3).
-
-    make signoff ECO=eco2            # dmdn_eco2 from the grade's eco1 database
-    make signoff ECO=eco2 GRADE=1g2  # dmdn_1g2_eco2
-    make handoff ECO=eco2            # hand-off reports, domain-window with its floor
-
-`flow/spare_eco.tcl` compares its start with the digest of o4 or o5 (`runs/digest_o4.txt`,
-`runs/digest_o5.txt`, written by `scripts/db_digest.tcl`) and goes on after a difference;
-`ECO_FIXED_BASE=1` stops it instead. It routes only the changed nets, holding every other wire
-but those of a few neighbours that the router may move, in rounds of their own session, and
-the detailed router's checker reads each round.
-Each eco2 configuration holds a goal on sign-off's setup slack (+24.9 ps at 1.06 GHz,
-+13.0 ps at 1.2 GHz) and on `nets_rerouted`, and `make signoff` runs `domain-window` with a
-floor at release 1.1's early side (23.5 and 22.9 ps; it failed as it should on o5's 18.0 ps)
-and `order-paths` on every rewired leg with 15 ps of hold at FF.
-
-Records: `runs/m1_metal_eco_1g06.rst` (trials m1, m3, m5 and the run m7) and
-`runs/m2_metal_eco_1g2.rst` (m2, m4, m6 and m8). The first trials signed off every check but
-routing and DRC, which failed on corner and end-of-line spacing between new wires and held
-ones; the committed stage routes again until the router's checker, in a session of its own,
-finds no marker on the routed nets (three rounds at 1.06 GHz, four at 1.2 GHz). The eco2
-columns of the two tables below come from m7 and m8; `runs/layout_eco2.png` and
-`runs/layout_1g2_eco2.png` mark the three spare cells used in each grade in green.
+Release 1.3 (f3ebb30) repaired release 1.2's ECO with the spare cells that release 1.2
+placed and metal only, in both grades from one script: no cell added, moved, resized or
+removed, fill included. The core reset synchronizer's last stage drove its release 1.1 pins
+again, ORDER joined `s_axi_rdata[2]` through a spare AO22 ahead of the released read logic's
+last gates, and two of release 1.2's own nets were routed away from the path to
+`m_pix_valid` at 1.2 GHz (design review, Release 1.3). `dmdn_eco2` (run m7) and
+`dmdn_1g2_eco2` (m8) gave SIGNOFF PASS from f752b86's stage on release 1.2's eco1 databases,
+and `SIGNOFF_FLAGS=--release` passed on the same databases, but the from-empty runs of all
+six configurations were never made, so release 1.3 was not signed off. Its stage compared its
+start with a digest of o4 or o5 and went on after a difference, so a rebuild that drifted
+could have passed with metal that did not fit release 1.2's masks (design review, Release
+1.4). Records: `runs/m1_metal_eco_1g06.rst` and `runs/m2_metal_eco_1g2.rst`; its figures are
+the eco2 columns of the release 1.2 tables below.
 
 ## Release 1.2
 
-CTRL gains bit 2, ORDER (RW, reset 0): with ORDER = 1 each output pixel is {B, G, R} in
-place of {R, G, B}, for a colour-correction stage that takes that order. ORDER travels with
-the frame like CFA_PHASE, every latency in cycles is unchanged, and with ORDER = 0 the ports
-behave in functional mode cycle for cycle as in release 1.1 (interface notes, CTRL; the
-specification, Release 1.2 ECO).
-
-The released RTL, model, bench, constraints and stage scripts are untouched, so make
-rebuilds each grade's release 1.1 database with the same stage stamps. The ECO's RTL, model
-and bench changes are the patches in `eco/`, which make applies to a copy in the ECO's build
-folder. One stage, `flow/order_eco.tcl`, edits the grade's released routed database: it adds
-three flops, the red and blue select, two buffers that tap the reset synchronizers and the
-hold buffers of the new paths by name beside their loads, places 27 groups of spare cells,
-moves no released cell, and reroutes only the changed nets. `signoff/dmdn_eco1.toml` and
-`signoff/dmdn_1g2_eco1.toml` judge the ECOs against the grade's limits, with a `[frozen]`
-table on the released database (placement, pins, pin order and outline kept) and the ECO's
-own goals: no cell moved or removed, at most 334 cells added (the plan: 56 functional, at
-most 8 hold and scan-link buffers, 270 spare).
-
-    make signoff            # dmdn (run r5), then dmdn_eco1 (run o4)
-    make signoff GRADE=1g2  # dmdn_1g2 (run f13), then dmdn_1g2_eco1 (run o5)
-    make handoff ECO=eco1   # hand-off reports of the ECO, with GRADE=1g2 for the other grade
-
-The ECO builds in `build/dmdn_eco1` and `build/dmdn_1g2_eco1`, and `make views ECO=eco1`,
-`make handoff ECO=eco1` and the own checks run against those folders. Records:
-`runs/o4_eco_1g06.rst` (r5 and o4) and `runs/o5_eco_1g2.rst` (f13 and o5); the first ECO
-runs o1 to o3 are in `runs/o1_order_eco.rst`.
+Release 1.2 (f9f5266) added CTRL.ORDER to both grades as a functional ECO on each grade's
+release 1.1 database (r5 and f13, rebuilt), with the RTL, model and bench changes as patches
+applied to a copy and one stage, `flow/order_eco.tcl`, that added three flops, the red and
+blue select, two reset taps, the hold buffers of the new paths and 27 groups of spare cells
+by name, moved no released cell and rerouted only the changed nets. Each ECO had its own
+configuration with the grade's limits, a `[frozen]` table on the released database and goals
+of its own (no cell moved or removed, at most 334 added). In a checkout of f9f5266, `make
+signoff` built and signed off `dmdn` (r5) and then `dmdn_eco1` (o4), and `make signoff
+GRADE=1g2` did the same for `dmdn_1g2` (f13) and `dmdn_1g2_eco1` (o5). Records:
+`runs/o4_eco_1g06.rst`, `runs/o5_eco_1g2.rst` and `runs/o1_order_eco.rst` (the first ECO
+runs o1 to o3).
 
 ### 1.06 GHz grade, release 1.2
 
@@ -246,12 +273,15 @@ the integration notes and the memory map quote `make handoff` on the same databa
 - `runs/`: the run table and a record of each run that decided something;
   `runs/r3_release.rst` is release 1.0's run, `runs/f1_grade_synthesis.rst`,
   `runs/f9_grade_run.rst` and `runs/f12_grade_run.rst` the 1.2 GHz grade's, and
-  `runs/r4_rebuild.rst` the 1.06 GHz grade's run for release 1.1. `runs/layout.png` is r4's
-  layout and `runs/layout_1g2.png` f12's. Release 1.2: `runs/o4_eco_1g06.rst` (r5 and o4),
+  `runs/r4_rebuild.rst` the 1.06 GHz grade's run for release 1.1. Release 1.2: `runs/o4_eco_1g06.rst` (r5 and o4),
   `runs/o5_eco_1g2.rst` (f13 and o5), `runs/o1_order_eco.rst` (the first ECO runs o1 to o3);
   `runs/layout_eco1.png` marks o4's ECO cells and spare groups. Release 1.3:
   `runs/m1_metal_eco_1g06.rst` and `runs/m2_metal_eco_1g2.rst`, the digests
-  `runs/digest_o4.txt` and `runs/digest_o5.txt`.
+  `runs/digest_o4.txt` and `runs/digest_o5.txt`. Release 1.4: `runs/r6_f14_release.rst`
+  (runs r6 and f14 and the attempts stopped before them); `runs/layout.png` and
+  `runs/layout_1g2.png` are r6's and f14's layouts.
+- `eco/`: release 1.2's and 1.3's ECO patches, stage scripts, sign-off configurations and
+  design files, outside the build; they run from a checkout of f3ebb30.
 
 ## Tools
 
@@ -283,28 +313,15 @@ with that record. `make picture` redraws `runs/layout.png`. The ECO stage's repa
 same figures as at 8. `GRADE=1g2` runs any of these targets for the 1.2 GHz grade in
 `build/dmdn_1g2` against `signoff/dmdn_1g2.toml`; `make picture GRADE=1g2` draws
 `runs/layout_1g2.png`. Two detailed routes at 12 threads need about 27 GB each, so the two
-grades' routing and ECO stages do not fit side by side in 48 GB: the stages that route hold an
+grades' routing and repair stages do not fit side by side in 48 GB: the stages that route hold an
 exclusive lock (`ROUTE_LOCK`, by default `/tmp/dmdn-route.lock`) and sign-off runs a shared
 one, so `make signoff` and `make signoff GRADE=1g2` can run side by side in one checkout (build
 the kit first, or start one a minute before the other, since both build `build/kit`).
-`ECO=eco1` runs any of these targets on the grade's release 1.2 ECO in `build/dmdn_eco1` or
-`build/dmdn_1g2_eco1`; `make picture ECO=eco1` draws `runs/layout_eco1.png` (and
-`runs/layout_1g2_eco1.png` with `GRADE=1g2`), with the ECO's cells in red and the spare groups
-in violet. `ECO=eco2` runs them on release 1.3's metal-only ECO in `build/dmdn_eco2` or
-`build/dmdn_1g2_eco2`, built from the grade's eco1 database; its picture marks the spare
-cells used in green.
+`make bench` writes the patched bench that the design files name; `make ci` and `make
+signoff` build it first.
 
 ## Known weaknesses
 
-- The release 1.2 ECO costs setup at SS on the paths from the core reset synchronizer, whose
-  last stage also drives the tap buffer of the new reset gates: at 1.06 GHz the block's
-  worst path (shrink lane 2's clock-gate enable) fell from +29.5 ps on r5 to +20.3 ps on o4,
-  and at 1.2 GHz the worst path (to `m_pix_valid`) from +18.4 ps on f13 to +4.7 ps on o5.
-  At 1.2 GHz the ECO's OR gate into `s_axi_rdata[2]` also narrows the cfg_clk window's early
-  side from 22.9 to 18.0 ps. Release 1.3's eco2 repairs both (+26.5 and +18.2 ps, 24.1 and
-  23.4 ps), but is not signed off from an empty folder yet. Its 1.06 GHz worst path (+26.5
-  ps) is 1.4 ps under r5's worst and 3.0 ps under the same path in r5, mostly from the fresh
-  route of the last stage's QN net (`runs/m1_metal_eco_1g06.rst`).
 - Rebuilt from an empty folder with every stage stamp equal, the 1.06 GHz grade's database
   (r5) equals r4's up to the clock-tree stage, whose last step mirrored two adjacent flops of
   `u_fwd_l2` the other way (HPWL 337,948.2 against 337,948.3 um); the routed layouts then
@@ -314,9 +331,14 @@ cells used in green.
   freed another database, so its outcome follows the process's memory. The released scripts
   stay as they are, so a rebuild may again differ by a few mirrored cells. The 1.2 GHz
   grade's rebuild (f13) equals f12 in every figure read.
-- The detailed router keeps new wires to plain spacing against wiring held as special nets
-  but not to corner or end-of-line spacing, so the metal-only ECO's rounds depend on the
-  router's checker, run in a session of its own, to find those cases.
+- Release 1.4's layout holds no spare cells, so a later change needs placement, not metal
+  alone.
+- The bench takes at most 12 runs, so the response-valid rounds run inside `reset_cfg`.
+  `status_overlap` leaves reads within 8 cycles of an event unjudged on that field, and opens
+  its priming window 128 cycles early, the inverse path depth that the specification bounds;
+  OUT_FRAME rose 64 cycles before the tick the specification names (`INV_LEAD`).
+- Releases 1.1 to 1.3 marked test_mode's load net, not its port net, as dont_touch. Timing
+  repair never needed to join it there, so their databases are not affected.
 
 - Five mutants survive the bench in f12's sign-off run (27 of 30 and 18 of 20 caught, one in
   each group proved equivalent). The survivors of release 1.0 were each applied by hand and
@@ -350,5 +372,10 @@ cells used in green.
 - On f9's netlist, with a registered row increment in place of the current row count, the
   `rtl` check failed on 1,070 registers across the engines while `equiv` and the gate-level
   bench passed. The cause was not found; the current RTL passes the check.
-- Both rails of the 1.2 GHz grade drop 1.83 and 1.87% against the 2% limit, at clock buffers
-  in mid-die.
+- At 1.2 GHz, VSS drops 2.04% in f14 against the 2% limit (VDD 1.75%), at two clock buffers
+  side by side at a row's end beside a macro, midway between the M9 feed rows; elsewhere the
+  rail reads at most 1.74%. Release 1.2's layouts read 1.83 and 1.87% on the same grid.
+- At 1.2 GHz, `cfg_clk` may lead `core_clk` at the pins by 13.3 ps in f14 (hold at FF from
+  `reg_noise_read[10]_reg` to the front shadow set), against 22.9 ps in release 1.1; at
+  1.06 GHz by 21.1 ps (23.5 ps in release 1.1). The flow's hold margin does not single out the
+  paths between the domains.
