@@ -113,8 +113,16 @@ GRADE=1g2`` again on the same database gave::
     SIGNOFF OPEN dmdn_1g2 (not signed off): 27 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Setup at SS is +11.9 ps (``it_rows_div8[0]_reg`` to bank 0's ``ce_in``), hold +5.5 ps at
-FF. A fix needs placement to keep large clock buffers apart at row ends beside macros, or
-more vias or straps there in the grid; either rebuilds both grades, and was not tried here.
+FF.
+
+To find the cause, sign-off's own solver script for VSS was run again on a copy of f14's
+database, once as it was (2.04%, the same figure) and once with ``clkbuf_split_9`` (25.1 uW,
+beside ``clkbuf_leaf_6_core_clk`` at 11.3 uW) moved 6 um west, its wires and the legality of
+the spot left aside. The worst node then fell to 10.9 mV (1.74%), at the next spot. The
+drop is therefore the two buffers' current entering the rail at a row end that the macro
+cuts off, and the fix is for the clock-tree stage to keep large clock buffers apart at such
+row ends. It changes the clock tree, so both grades must be built again (about 3.5 hours
+with the route lock), and it was not made in this run.
 
 Own checks and hand-off
 -----------------------

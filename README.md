@@ -16,9 +16,10 @@ built from empty build folders at commit 7a4db0a, and at cdef8f8, which changes 
 `make signoff` rebuilt nothing and gave SIGNOFF PASS for `dmdn` (run r6, 28 checks, WNS +57.0
 ps) and `make signoff GRADE=1g2` gave SIGNOFF OPEN for `dmdn_1g2` (run f14): 27 checks passed,
 and static drop on VSS is 2.04% against the 2% limit, at two clock buffers side by side at a
-row's end beside a macro. That item stands in `signoff/pending`; fixing it needs a change in
-placement or the grid and both grades built again. The own checks and hand-off reports passed
-on both databases. No release run (`SIGNOFF_FLAGS=--release`) has been made.
+row's end beside a macro. That item stands in `signoff/pending`. Moving one of the two buffers
+in a copy of the database brought the spot to 1.74%, so the fix is in the clock-tree stage,
+with both grades built again. The own checks and hand-off reports passed on both databases. No
+release run (`SIGNOFF_FLAGS=--release`) has been made.
 
 Release 1.4 takes CTRL.ORDER into the RTL, fixes two faults of the earlier releases and lays
 both grades out again from an empty build folder. Releases 1.3 (f3ebb30), 1.2 (f9f5266), 1.1
@@ -374,7 +375,9 @@ signoff` build it first.
   bench passed. The cause was not found; the current RTL passes the check.
 - At 1.2 GHz, VSS drops 2.04% in f14 against the 2% limit (VDD 1.75%), at two clock buffers
   side by side at a row's end beside a macro, midway between the M9 feed rows; elsewhere the
-  rail reads at most 1.74%. Release 1.2's layouts read 1.83 and 1.87% on the same grid.
+  rail reads at most 1.74%, and with one of the two buffers moved 6 um west in a copy of the
+  database the solver read 1.74% (`runs/r6_f14_release.rst`). Release 1.2's layouts read
+  1.83 and 1.87% on the same grid.
 - At 1.2 GHz, `cfg_clk` may lead `core_clk` at the pins by 13.3 ps in f14 (hold at FF from
   `reg_noise_read[10]_reg` to the front shadow set), against 22.9 ps in release 1.1; at
   1.06 GHz by 21.1 ps (23.5 ps in release 1.1). The flow's hold margin does not single out the
