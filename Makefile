@@ -249,7 +249,7 @@ ci: $(BENCH)
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) sim-four-state
-	$(MAKE) early-synth GRADE=1g2
+	$(MAKE) early-synth GRADE=1g2 BUILD=build/dmdn_1g2
 	@echo "5 passed, 0 failed"
 
 # Every check runs even when an earlier one fails, and the target fails if
