@@ -677,6 +677,9 @@ was 245.7 ps for ``core_clk`` at SS. All are estimates.
 Release 1.2: CTRL.ORDER
 -----------------------
 
+This section records an earlier release. Its ``make`` targets with ``ECO=`` run in a
+checkout of f3ebb30, where the ECO stages still belong to the build.
+
 Release 1.2 adds ORDER to CTRL (bit 2, RW, reset 0) for a colour-correction stage that takes
 its pixels as {B, G, R}. With ORDER = 1 the block swaps the red and blue fields of every
 output pixel. A write to ORDER acts from the next start of frame, as CFA_PHASE does. ID is
@@ -922,6 +925,9 @@ folder. The cells of group ``g`` are named ``spare_<g>_*``: ``spare_<g>_tie``,
 
 Release 1.3: the metal-only ECO
 -------------------------------
+
+This section records an earlier release. Its ``make`` targets with ``ECO=`` run in a
+checkout of f3ebb30, where the ECO stages still belong to the build.
 
 Release 1.3 repairs the two costs of release 1.2's ECO with the spare cells that release 1.2
 placed and with metal alone. No cell is added, moved, resized or removed, fill included, and
