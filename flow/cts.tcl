@@ -207,6 +207,101 @@ dict for {pin root} $sram_clocks {
 }
 global_connect
 
+# ROW ENDS BESIDE MACROS
+# See clock_row_end_um in settings. Rows are cut around each macro with its
+# halo, so a row end lies within the halo plus half a micron of a macro.
+proc clock_buffer_clash {buffers name x y width gap_x gap_y} {
+  set centre [expr {$x + $width / 2}]
+  dict for {other entry} $buffers {
+    if {$other eq $name} continue
+    lassign $entry inst other_x other_y other_width
+    if {abs($other_y - $y) < $gap_y && abs($other_x + $other_width / 2 - $centre) < $gap_x} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc spread_row_end_clock_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set zone [expr {round($::clock_row_end_um * $dbu)}]
+  set gap_x [expr {round($::clock_spacing_x_um * $dbu)}]
+  set gap_y [expr {round($::clock_spacing_y_um * $dbu)}]
+  set reach [expr {round(($::macro_halo + 0.5) * $dbu)}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  # Row pieces by their lower edge, with whether a macro cuts each end.
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    set west 0
+    set east 0
+    foreach macro $macros {
+      lassign $macro macro_x0 macro_y0 macro_x1 macro_y1
+      if {$macro_y0 >= $y1 || $macro_y1 <= $y0} continue
+      if {$macro_x0 >= $x1 && $macro_x0 - $x1 <= $reach} { set east 1 }
+      if {$macro_x1 <= $x0 && $x0 - $macro_x1 <= $reach} { set west 1 }
+    }
+    dict lappend rows $y0 [list $x0 $x1 $west $east [[$row getSite] getWidth]]
+  }
+  set buffers [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]]} {
+      set box [$inst getBBox]
+      dict set buffers [$inst getName] [list $inst [$box xMin] [$box yMin] [$box getDX]]
+    }
+  }
+  set moved 0
+  set kept 0
+  foreach name [lsort [dict keys $buffers]] {
+    lassign [dict get $buffers $name] inst x y width
+    if {![dict exists $rows $y]} continue
+    set piece ""
+    foreach candidate [dict get $rows $y] {
+      lassign $candidate x0 x1
+      if {$x >= $x0 && $x < $x1} {
+        set piece $candidate
+      }
+    }
+    if {$piece eq ""} continue
+    lassign $piece x0 x1 west east site
+    set near_west [expr {$west && $x - $x0 < $zone}]
+    set near_east [expr {$east && $x1 - ($x + $width) < $zone}]
+    if {!$near_west && !$near_east} continue
+    if {![clock_buffer_clash $buffers $name $x $y $width $gap_x $gap_y]} continue
+    # Inward along the row, one site at a time, to the first site clear of
+    # both ends' zones and of every other clock buffer.
+    set step [expr {$near_east ? -$site : $site}]
+    set found ""
+    set try [expr {$x0 + (($x - $x0) / $site) * $site}]
+    while {$try >= $x0 && $try + $width <= $x1} {
+      set in_zone [expr {($west && $try - $x0 < $zone) || ($east && $x1 - ($try + $width) < $zone)}]
+      if {!$in_zone && ![clock_buffer_clash $buffers $name $try $y $width $gap_x $gap_y]} {
+        set found $try
+        break
+      }
+      incr try $step
+    }
+    if {$found eq ""} {
+      incr kept
+      puts "cts: $name stays at a row end beside a macro: no clear site in its row"
+      continue
+    }
+    $inst setLocation $found $y
+    dict set buffers $name [list $inst $found $y $width]
+    incr moved
+    puts [format "cts: %s moved %.2f um from a row end beside a macro" $name [expr {($found - $x) / double($dbu)}]]
+  }
+  puts "cts: $moved clock buffers moved from row ends beside macros, $kept without a clear site"
+}
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the mean arrival at the registers, so the SDC
 # is read again with the tree in place.
@@ -215,6 +310,9 @@ set ::clock_tree_built 1
 read_sdc_checked $func_sdc
 estimate_parasitics -placement
 detailed_placement
+spread_row_end_clock_buffers
+detailed_placement
+estimate_parasitics -placement
 
 # TIMING REPAIR
 # The hold delay cells are let in here, for the paths that need them.

@@ -117,6 +117,17 @@ set clock_clusters     [list -sink_clustering_enable -sink_clustering_size $cloc
                           -sink_clustering_max_diameter $clock_leaf_diameter_um -distance_between_buffers 100]
 set clock_trunk_layers {M5 M6}
 
+# A row that a macro cuts ends in the macro's halo, where the core grid's M5
+# strap that would serve its end is dropped, so the rail there is fed from one
+# side, up to one strap pitch (5.4 um) away. Legalization stacks clock buffers
+# whose tree location falls in a macro at those row ends: in f14, four of them
+# within four rows at one end drew 2.04% of drop on VSS. A clock buffer within
+# 2 um of such an end keeps 3 um (centre to centre) from any other clock
+# buffer in the two rows above and below it, or moves inward along its row.
+set clock_row_end_um     2.0
+set clock_spacing_x_um   3.0
+set clock_spacing_y_um   0.6
+
 # The tree balances its branches with delay buffers of the root's size. One
 # that drives a single pin gives about the same delay as a BUFx4 at a sixth of
 # the current (at SS, 20 ps a stage either way), and r3's worst drop sat on a
