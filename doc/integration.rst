@@ -616,7 +616,7 @@ Release 1.4
 
 Release 1.4 lays both grades out again with CTRL.ORDER in the RTL. The outline, pins,
 supplies, port budgets and every latency in cycles stay as in release 1.1, and the views and
-hand-off reports come from the new databases (runs r6 and f14, ``make
+hand-off reports come from the new databases (runs r7 and f15, ``make
 handoff`` with and without ``GRADE=1g2``). ``s_axi_bvalid`` and ``s_axi_rvalid`` now fall
 with ``cfg_rst_n`` (see Resets).
 The layout holds no spare cells. All figures are estimates.
@@ -625,40 +625,40 @@ The layout holds no spare cells. All figures are estimates.
    :header-rows: 1
 
    * - figure
-     - 1.06 GHz (r6)
-     - 1.2 GHz (f14)
+     - 1.06 GHz (r7)
+     - 1.2 GHz (f15)
    * - ``core_clk`` insertion delay, min / mean / max (skew), SS
-     - 220.3 / 257.1 / 302.2 (81.9) ps
-     - 208.4 / 251.7 / 303.0 (94.5) ps
+     - 224.1 / 257.8 / 304.1 (80.0) ps
+     - 208.8 / 250.4 / 297.8 (89.0) ps
    * - the same at TT
-     - 169.9 / 202.8 / 240.5 (70.7) ps
-     - 164.8 / 198.4 / 242.8 (78.1) ps
+     - 172.9 / 203.3 / 242.4 (69.5) ps
+     - 165.0 / 197.0 / 238.2 (73.2) ps
    * - the same at FF
-     - 143.9 / 175.1 / 209.9 (66.0) ps
-     - 140.1 / 171.5 / 213.4 (73.3) ps
+     - 146.7 / 175.6 / 211.7 (65.1) ps
+     - 140.4 / 169.9 / 208.8 (68.4) ps
    * - ``cfg_clk`` insertion delay at SS, TT, FF (skew)
-     - 152.3 (21.5), 116.4 (17.2), 98.3 (15.0) ps
-     - 147.4 (13.1), 112.6 (11.5), 95.0 (11.2) ps
+     - 152.0 (22.2), 116.0 (17.7), 97.8 (15.6) ps
+     - 146.9 (12.3), 112.2 (10.7), 94.6 (10.3) ps
    * - ``cfg_clk`` at its pin against ``core_clk``
-     - 21.1 ps before to 112.5 ps after
-     - 13.3 ps before to 112.0 ps after
+     - 23.0 ps before to 110.9 ps after
+     - 11.2 ps before to 110.2 ps after
    * - path setting the early side (hold at FF, cfg_clk to core_clk)
-     - ``clear_mask[2]_reg`` to ``status_error[2]_reg``
+     - ``u_cfg_rst_sync.stage2_q_reg`` to ``u_pix_in.write_slot_reg``
      - ``reg_noise_read[10]_reg`` to ``front_noise_read[10]_reg``
    * - delay-line read, setup at SS / worst hold at FF
-     - +382.5 to +435.9 / +221.3 ps
-     - +302.4 to +374.8 / +216.4 ps
+     - +389.4 to +434.6 / +220.5 ps
+     - +317.9 to +383.5 / +217.1 ps
    * - Liberty views against the block, SS and FF, late and early
      - within 0.1 ps at 10, 20 and 46.08 fF
      - within 0.1 ps at 10, 20 and 46.08 fF
    * - mean ``core_clk`` arrival for the port budgets, SS (sign-off)
-     - 250.8 ps
-     - 245.8 ps
+     - 251.5 ps
+     - 244.6 ps
 
 The insertion delays above are without derate, from ``make insertion-delay``; with the 5%
-derate ``check-clock`` reads 317.3 ps (skew 85.9) at 1.06 GHz and 318.1 ps (skew 99.3) at 1.2 GHz for
-``core_clk``. The early side of the window at 1.2 GHz is 9.6 ps narrower than release 1.1's
-(22.9 ps), so a chip that uses more than 13.3 ps of it must take the figure from here.
+derate ``check-clock`` reads 319.3 ps (skew 84.0) at 1.06 GHz and 312.7 ps (skew 93.5) at 1.2 GHz for
+``core_clk``. The early side of the window at 1.2 GHz is 11.7 ps narrower than release 1.1's
+(22.9 ps), so a chip that uses more than 11.2 ps of it must take the figure from here.
 
 Release 1.1, 1.06 GHz grade
 ---------------------------

@@ -142,9 +142,9 @@ In r1 (commit 599a59d) the same report gave +378.8 to +394.6 ps of setup and at 
 +212.5 ps of hold. The banks and the select are the same in both runs; the placement and
 the clock tree were rebuilt between them.
 
-On release 1.4's databases (runs r6 and f14, ``make memory-map`` with and without
-``GRADE=1g2``) the banks read with setup +382.5 to +435.9 ps at SS and hold at least
-+221.3 ps at FF at 1.06 GHz, and +302.4 to +374.8 ps and at least +216.4 ps at 1.2 GHz
+On release 1.4's databases (runs r7 and f15, ``make memory-map`` with and without
+``GRADE=1g2``) the banks read with setup +389.4 to +434.6 ps at SS and hold at least
++220.5 ps at FF at 1.06 GHz, and +317.9 to +383.5 ps and at least +217.1 ps at 1.2 GHz
 (estimates).
 
 The script also checks that each bank reaches exactly the 126 capture bits and nothing else,

@@ -790,6 +790,25 @@ their own beside the nearest leaf, so they see a leaf's delay without its wire. 
 350 ps must hold on the routed wires, and the tree is built for at most 330 ps in the flow's
 estimate.
 
+Row ends beside macros
+^^^^^^^^^^^^^^^^^^^^^^
+
+A row that a macro cuts ends in the macro's halo, and the core M5 strap that would fall in the
+halo is left out, so the rails at that end are fed from one side, up to one strap pitch
+(5.4 um) away. Legalization moves a clock buffer whose tree location falls inside a macro to
+the nearest row end, where several can stack. Clock buffers switch every cycle and draw the
+most current of any cells; in f14, four of them within four rows at the east end of the
+channel between delay-line banks 0 and 1 gave the worst static drop on VSS, 2.04%.
+
+After the tree is legalized, a clock buffer within 2 um of a row end beside a macro keeps
+3 um, centre to centre, from every other clock buffer in the two rows above and below it. If it
+does not, it moves inward along its row to the first site that is 2 um clear of both ends and
+3 um clear of the others, and the cells are legalized again ahead of timing repair. A buffer
+with no such site in its row stays, and the stage log names it. On a copy of f14's signed-off
+database the rule moved 18 buffers, and sign-off's VSS solver read 1.77% (wires left as they
+were). Built with the rule, run f15 moved 18 and left 11, and its drop on VSS is 1.75%; run
+r7, at 1.06 GHz, moved 25 and left 15, with 1.55% (estimates, as every drop figure).
+
 Floorplan
 ---------
 

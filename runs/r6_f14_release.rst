@@ -122,7 +122,8 @@ the spot left aside. The worst node then fell to 10.9 mV (1.74%), at the next sp
 drop is therefore the two buffers' current entering the rail at a row end that the macro
 cuts off, and the fix is for the clock-tree stage to keep large clock buffers apart at such
 row ends. It changes the clock tree, so both grades must be built again (about 3.5 hours
-with the route lock), and it was not made in this run.
+with the route lock), and it was not made in this run. Runs r7 and f15 carry it
+(:doc:`r7_f15_release`).
 
 Own checks and hand-off
 -----------------------

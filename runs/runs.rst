@@ -430,7 +430,7 @@ breaks the synchronizer rule.
    * - r6
      - 7a4db0a
      - 1.06 GHz
-     - release 1.4: SIGNOFF PASS, 28 checks, at cdef8f8
+     - first layout of release 1.4: SIGNOFF PASS, 28 checks, at cdef8f8
      - +57.0
      - 0.0
      - +3.2 (TT +19.2)
@@ -441,7 +441,7 @@ breaks the synchronizer rule.
    * - f14
      - 7a4db0a
      - 1.2 GHz
-     - release 1.4: SIGNOFF OPEN, 27 checks passed, ir on VSS 2.04% in pending
+     - first layout of release 1.4: SIGNOFF OPEN, 27 checks passed, ir on VSS 2.04% in pending
      - +11.9
      - 0.0
      - +5.5 (TT +17.1)
@@ -449,3 +449,25 @@ breaks the synchronizer rule.
      - 0 judged
      - 10,581
      - :doc:`r6_f14_release`
+   * - r7
+     - 9916575
+     - 1.06 GHz
+     - release 1.4, clock buffers kept apart at row ends beside macros: SIGNOFF PASS, 28 checks, at 18ae961; drop 1.60% VDD, 1.55% VSS
+     - +60.9
+     - 0.0
+     - +5.0 (TT +18.8)
+     - 0
+     - 0 judged
+     - 10,462
+     - :doc:`r7_f15_release`
+   * - f15
+     - 9916575
+     - 1.2 GHz
+     - release 1.4, clock buffers kept apart at row ends beside macros: SIGNOFF PASS, 28 checks, at 18ae961; drop 1.77% VDD, 1.75% VSS
+     - +16.3
+     - 0.0
+     - +5.1 (TT +14.9)
+     - 0
+     - 0 judged
+     - 10,579
+     - :doc:`r7_f15_release`

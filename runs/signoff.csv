@@ -2,39 +2,39 @@ name,figure,value
 dmdn,bench_latency_cycles,11072
 dmdn,bench_pixels_per_cycle,2
 dmdn,bench_shrink_lanes,3
-dmdn,cell_area_um2,10464.3
+dmdn,cell_area_um2,10462.2
 dmdn,core_area_um2,30841.9
 dmdn,die_area_um2,34154.5
 dmdn,excepted_endpoints,2562
 dmdn,exceptions,9
-dmdn,hold_slack_ns,0.003205
+dmdn,hold_slack_ns,0.00498
 dmdn,max_delays_ns,12.8268
 dmdn,period_ns,0.9434
 dmdn,pixel_rate_gpix_s,2.11999
 dmdn,pixels_per_lane_pair,1.33333
-dmdn,power_mw,118.297
-dmdn,setup_slack_ns,0.056959
+dmdn,power_mw,118.303
+dmdn,setup_slack_ns,0.060855
 dmdn,synth_cells,57599
 dmdn,timed_endpoints,55692
-dmdn,wire_length_um,399821
+dmdn,wire_length_um,399718
 dmdn_1g2,bench_latency_cycles,11072
 dmdn_1g2,bench_pixels_per_cycle,2
 dmdn_1g2,bench_shrink_lanes,3
-dmdn_1g2,cell_area_um2,10580.5
+dmdn_1g2,cell_area_um2,10578.7
 dmdn_1g2,core_area_um2,30841.9
 dmdn_1g2,die_area_um2,34154.5
 dmdn_1g2,excepted_endpoints,2558
 dmdn_1g2,exceptions,9
-dmdn_1g2,hold_slack_ns,0.005454
+dmdn_1g2,hold_slack_ns,0.005118
 dmdn_1g2,max_delays_ns,12.6066
 dmdn_1g2,period_ns,0.8333
 dmdn_1g2,pixel_rate_gpix_s,2.4001
 dmdn_1g2,pixels_per_lane_pair,1.33333
-dmdn_1g2,power_mw,126.379
-dmdn_1g2,setup_slack_ns,0.011924
+dmdn_1g2,power_mw,126.378
+dmdn_1g2,setup_slack_ns,0.016338
 dmdn_1g2,synth_cells,58669
 dmdn_1g2,timed_endpoints,55690
-dmdn_1g2,wire_length_um,401974
+dmdn_1g2,wire_length_um,401724
 dmdn_1g2_eco1,bench_latency_cycles,11072
 dmdn_1g2_eco1,bench_pixels_per_cycle,2
 dmdn_1g2_eco1,bench_shrink_lanes,3

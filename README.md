@@ -9,17 +9,17 @@ one flat level, `dmdn`, in ASAP7, built from one RTL and one flow in two speed g
 same outline and pins: core_clk at 1.06 GHz (sign-off configuration `dmdn`, the default) and
 at 1.2 GHz (`dmdn_1g2`, `make ... GRADE=1g2`).
 
-![routed layout, 1.06 GHz grade, release 1.4 (run r6)](runs/layout.png)
+![routed layout, 1.06 GHz grade, release 1.4 (run r7)](runs/layout.png)
 
-**Status: release 1.4 is signed off at 1.06 GHz and not yet at 1.2 GHz.** Both databases were
-built from empty build folders at commit 7a4db0a, and at cdef8f8, which changes no flow input,
-`make signoff` rebuilt nothing and gave SIGNOFF PASS for `dmdn` (run r6, 28 checks, WNS +57.0
-ps) and `make signoff GRADE=1g2` gave SIGNOFF OPEN for `dmdn_1g2` (run f14): 27 checks passed,
-and static drop on VSS is 2.04% against the 2% limit, at two clock buffers side by side at a
-row's end beside a macro. That item stands in `signoff/pending`. Moving one of the two buffers
-in a copy of the database brought the spot to 1.74%, so the fix is in the clock-tree stage,
-with both grades built again. The own checks and hand-off reports passed on both databases. No
-release run (`SIGNOFF_FLAGS=--release`) has been made.
+**Status: release 1.4 is signed off in both grades.** Both databases were built from empty
+build folders at commit 9916575, and at 18ae961, which changes no flow input and removes the
+earlier static-drop row from `signoff/pending`, `make signoff` rebuilt nothing and gave
+SIGNOFF PASS for `dmdn` (run r7, 28 checks, WNS +60.9 ps) and `make signoff GRADE=1g2` gave
+SIGNOFF PASS for `dmdn_1g2` (run f15, 28 checks, WNS +16.3 ps, drop on VSS 1.75%).
+No item is pending. The own checks and hand-off reports passed on both databases, and the
+release runs (`make signoff SIGNOFF_FLAGS=--release`, with and without `GRADE=1g2`: nothing
+may be open, and the figures must match the record in `runs/signoff.csv`) gave SIGNOFF PASS
+with 29 checks in both grades, on the same databases at 18ae961.
 
 Release 1.4 takes CTRL.ORDER into the RTL, fixes two faults of the earlier releases and lays
 both grades out again from an empty build folder. Releases 1.3 (f3ebb30), 1.2 (f9f5266), 1.1
@@ -49,6 +49,11 @@ and drop rest on the typical-only SRAM views and are estimates.
   and `status_overlap` runs and the valid rounds of `reset_cfg`; `make bench` applies it to
   `build/bench/tb/dmdn_tb.sv`, which both grades' design files name. Both new tests fail on
   release 1.2's RTL and pass on this one (`runs/bench.rst`, Release 1.4 bench).
+- The clock-tree stage keeps clock buffers apart at row ends beside macros, where the rail
+  is fed from one side: within 2 um of such an end, a clock buffer keeps 3 um from the other
+  clock buffers of the two rows above and below, or moves inward along its row
+  (specification, Row ends beside macros). Four buffers stacked at one such end had given
+  2.04% of drop on VSS at 1.2 GHz in the first layout of this release (f14).
 - Placement marks test_mode's own port net as dont_touch after `insert_buffer`. The loads'
   net was marked before, and at 1.2 GHz timing repair after global route stopped on it.
 - No ECO configuration stays in the build. The functional ECO of release 1.2 and the
@@ -60,32 +65,33 @@ and drop rest on the typical-only SRAM views and are estimates.
 
 Each grade is built and signed off by one command:
 
-    make signoff            # dmdn, 1.06 GHz (run r6)
-    make signoff GRADE=1g2  # dmdn_1g2, 1.2 GHz (run f14)
+    make signoff            # dmdn, 1.06 GHz (run r7)
+    make signoff GRADE=1g2  # dmdn_1g2, 1.2 GHz (run f15)
     make handoff            # hand-off reports, GRADE=1g2 for the other grade
 
 ### Targets, release 1.4
 
-Runs r6 and f14, built from an empty build folder at 7a4db0a and signed off at cdef8f8
-(`runs/r6_f14_release.rst`). Sign-off figures come from each grade's sign-off run, the rest
-from the own checks in the same `make signoff` and from `make handoff`.
+Runs r7 and f15, built from an empty build folder at 9916575 and signed off at 18ae961
+(`runs/r7_f15_release.rst`). Sign-off figures come from each grade's sign-off run, the rest
+from the own checks in the same `make signoff` and from `make handoff`. The first layout of
+this release (r6 and f14, `runs/r6_f14_release.rst`) missed the drop limit on VSS at 1.2 GHz.
 
-| target | required | `dmdn`, 1.06 GHz, r6 | `dmdn_1g2`, 1.2 GHz, f14 | source |
+| target | required | `dmdn`, 1.06 GHz, r7 | `dmdn_1g2`, 1.2 GHz, f15 | source |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | **SIGNOFF OPEN**: 27 passed, ir failed and listed in `signoff/pending` | sign-off runs |
-| core_clk setup at SS | 943.4 ps (1.06 GHz), 833.3 ps (1.2 GHz) | WNS +57.0 ps, TNS 0 (shift +3,364.5 ps) | WNS +11.9 ps, TNS 0 (shift +3,427.3 ps) | sign-off (slack) |
-| hold at TT and FF | no negative slack | +19.2 ps TT, +3.2 ps FF | +17.1 ps TT, +5.5 ps FF | sign-off (slack) |
-| clock slew at TT | at most 60 ps | 29.1 ps (`check-clock` 28.3 ps) | 33.2 ps (`check-clock` 32.3 ps) | sign-off (clocks), `check-clock` |
-| insertion delay at SS | at most 350 ps | core_clk 317.3 ps, skew 85.9; cfg_clk 159.9 ps, skew 22.5 | core_clk 318.1 ps, skew 99.3; cfg_clk 154.8 ps, skew 13.8 | `check-clock` (5% derate) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | sign-off runs |
+| core_clk setup at SS | 943.4 ps (1.06 GHz), 833.3 ps (1.2 GHz) | WNS +60.9 ps, TNS 0 (shift +3,370.4 ps) | WNS +16.3 ps, TNS 0 (shift +3,423.4 ps) | sign-off (slack) |
+| hold at TT and FF | no negative slack | +18.8 ps TT, +5.0 ps FF | +14.9 ps TT, +5.1 ps FF | sign-off (slack) |
+| clock slew at TT | at most 60 ps | 29.1 ps (`check-clock` 28.3 ps) | 33.4 ps (`check-clock` 32.5 ps) | sign-off (clocks), `check-clock` |
+| insertion delay at SS | at most 350 ps | core_clk 319.3 ps, skew 84.0; cfg_clk 159.6 ps, skew 23.3 | core_clk 312.7 ps, skew 93.5; cfg_clk 154.3 ps, skew 12.9 | `check-clock` (5% derate) |
 | SLVT share | at most 25% | 1.64% of cells | 1.62% of cells | `check-clock` |
-| static IR drop | at most 2% per rail | VDD 1.59% (10.0 mV), VSS 1.47% (9.3 mV) | VDD 1.75% (11.0 mV), **VSS 2.04% (12.8 mV)** | sign-off (ir) |
+| static IR drop | at most 2% per rail | VDD 1.60% (10.1 mV), VSS 1.55% (9.8 mV) | VDD 1.77% (11.1 mV), VSS 1.75% (11.0 mV) | sign-off (ir) |
 | DRC, LVS | clean | 0 judged markers, LVS pass | 0 judged markers, LVS pass | sign-off (drc, lvs) |
 | power at SS | (reported) | 118.3 mW (macros 90.0, clock 12.5, leakage 2.9) | 126.4 mW (macros 95.0, clock 13.5, leakage 2.9) | sign-off (power) |
-| cells | at most 100,000 | 67,619 placed (57,505 logic cells), 57,599 synthesized | 68,436 placed (58,575 logic cells), 58,669 synthesized | sign-off (size) |
+| cells | at most 100,000 | 67,604 placed (57,505 logic cells), 57,599 synthesized | 68,418 placed (58,575 logic cells), 58,669 synthesized | sign-off (size) |
 | utilization, routed | (reported) | 59.8% | 60.5% | `check-floorplan-final` |
 | scan | 8 chains within 1% | 1,647 to 1,648 flops, all flushed | 1,647 to 1,648 flops, all flushed | `sim-scan-shift` |
-| cfg_clk window against core_clk | (handed off) | 21.1 ps before to 112.5 ps after | 13.3 ps before to 112.0 ps after | `domain-window` |
-| delay-line read | one cycle | setup +382.5 to +435.9 ps at SS, hold at least +221.3 ps at FF | setup +302.4 to +374.8 ps at SS, hold at least +216.4 ps at FF | `memory-map` |
+| cfg_clk window against core_clk | (handed off) | 23.0 ps before to 110.9 ps after | 11.2 ps before to 110.2 ps after | `domain-window` |
+| delay-line read | one cycle | setup +389.4 to +434.6 ps at SS, hold at least +220.5 ps at FF | setup +317.9 to +383.5 ps at SS, hold at least +217.1 ps at FF | `memory-map` |
 | Liberty views against the block | within 5 ps | within 0.1 ps at SS and FF, 10, 20 and 46.08 fF | within 0.1 ps at SS and FF, 10, 20 and 46.08 fF | `abstract-compare` |
 | pixel latency, rate | at most 12,544 cycles; 1.57 and 1.78 Gpixel/s | 11,072 cycles; 2.12 Gpixel/s | 11,072 cycles; 2.40 Gpixel/s | sign-off (bench, goals) |
 
@@ -278,9 +284,10 @@ the integration notes and the memory map quote `make handoff` on the same databa
   `runs/o5_eco_1g2.rst` (f13 and o5), `runs/o1_order_eco.rst` (the first ECO runs o1 to o3);
   `runs/layout_eco1.png` marks o4's ECO cells and spare groups. Release 1.3:
   `runs/m1_metal_eco_1g06.rst` and `runs/m2_metal_eco_1g2.rst`, the digests
-  `runs/digest_o4.txt` and `runs/digest_o5.txt`. Release 1.4: `runs/r6_f14_release.rst`
-  (runs r6 and f14 and the attempts stopped before them); `runs/layout.png` and
-  `runs/layout_1g2.png` are r6's and f14's layouts.
+  `runs/digest_o4.txt` and `runs/digest_o5.txt`. Release 1.4: `runs/r7_f15_release.rst`
+  (runs r7 and f15, the release) and `runs/r6_f14_release.rst` (its first layout, r6 and
+  f14, and the attempts stopped before them); `runs/layout.png` and `runs/layout_1g2.png`
+  are r7's and f15's layouts.
 - `eco/`: release 1.2's and 1.3's ECO patches, stage scripts, sign-off configurations and
   design files, outside the build; they run from a checkout of f3ebb30.
 
@@ -373,12 +380,7 @@ signoff` build it first.
 - On f9's netlist, with a registered row increment in place of the current row count, the
   `rtl` check failed on 1,070 registers across the engines while `equiv` and the gate-level
   bench passed. The cause was not found; the current RTL passes the check.
-- At 1.2 GHz, VSS drops 2.04% in f14 against the 2% limit (VDD 1.75%), at two clock buffers
-  side by side at a row's end beside a macro, midway between the M9 feed rows; elsewhere the
-  rail reads at most 1.74%, and with one of the two buffers moved 6 um west in a copy of the
-  database the solver read 1.74% (`runs/r6_f14_release.rst`). Release 1.2's layouts read
-  1.83 and 1.87% on the same grid.
-- At 1.2 GHz, `cfg_clk` may lead `core_clk` at the pins by 13.3 ps in f14 (hold at FF from
+- At 1.2 GHz, `cfg_clk` may lead `core_clk` at the pins by 11.2 ps in f15 (hold at FF from
   `reg_noise_read[10]_reg` to the front shadow set), against 22.9 ps in release 1.1; at
-  1.06 GHz by 21.1 ps (23.5 ps in release 1.1). The flow's hold margin does not single out the
+  1.06 GHz by 23.0 ps (23.5 ps in release 1.1). The flow's hold margin does not single out the
   paths between the domains.
