@@ -59,13 +59,13 @@ $(BUILD)/stamps/scan.sha: FORCE
 $(BUILD)/stamps/place.sha: FORCE
 	@$(STAMP) $@ flow/place.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)" "grade $(GRADE)"
 $(BUILD)/stamps/cts.sha: FORCE
-	@$(STAMP) $@ flow/cts.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)" "grade $(GRADE)"
+	@$(STAMP) $@ flow/cts.tcl flow/clock_slew.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)" "grade $(GRADE)"
 $(BUILD)/stamps/route.sha: FORCE
-	@$(STAMP) $@ flow/route.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)" "grade $(GRADE)" "route threads $(ROUTE_THREADS)"
+	@$(STAMP) $@ flow/route.tcl flow/clock_slew.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)" "grade $(GRADE)" "route threads $(ROUTE_THREADS)"
 $(BUILD)/stamps/extract.sha: FORCE
 	@$(STAMP) $@ flow/extract.tcl $(COMMON) -- "$(OPENROAD_VERSION)"
 $(BUILD)/stamps/eco.sha: FORCE
-	@$(STAMP) $@ flow/eco.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)" "grade $(GRADE)" "route threads $(ROUTE_THREADS)" "repair $(ECO_REPAIR)"
+	@$(STAMP) $@ flow/eco.tcl flow/clock_slew.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)" "grade $(GRADE)" "route threads $(ROUTE_THREADS)" "repair $(ECO_REPAIR)"
 $(BUILD)/stamps/finish.sha: FORCE
 	@$(STAMP) $@ flow/finish.tcl flow/gds.py $(COMMON) -- "$(OPENROAD_VERSION)"
 $(BUILD)/stamps/shift_view.sha: FORCE

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/checks.tcl
 source flow/report.tcl
+source flow/clock_slew.tcl
 set_thread_count $threads
 
 read_db $build/place.odb
@@ -73,22 +74,7 @@ if {$clock_delay_buffer ne ""} {
 # first gets a copy of the leaf buffer, fed from the same net, so that the
 # sinks keep their level.
 proc sink_groups {sinks} {
-  set xs {}
-  set ys {}
-  foreach sink $sinks {
-    lassign $sink iterm x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {($width + $height <= $::clock_leaf_diameter && [llength $sinks] <= $::clock_leaf_sinks) || [llength $sinks] < 2} {
-    return [list $sinks]
-  }
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -real -index $axis $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]]] [sink_groups [lrange $sorted $half end]]]
+  return [group_by_span $sinks $::clock_leaf_diameter $::clock_leaf_sinks]
 }
 
 proc centre {group} {
@@ -310,9 +296,31 @@ set ::clock_tree_built 1
 read_sdc_checked $func_sdc
 estimate_parasitics -placement
 detailed_placement
+
+# CLOCK PIN SLEW
+# See clock_slew.tcl. Judged here on placement estimates with the trunk's
+# wire, below the limits by the placement margin; every net over gets one
+# more level, and a net of that level can get another in the next round.
+set clock_slew_cell [lindex [get_lib_cells */$clock_leaf_buffer] 0]
+for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
+  estimate_parasitics -placement
+  set survey [clock_slew_survey $clock_slew_margin_placement]
+  puts "cts: clock slew, round $round: [clock_slew_summary $survey $clock_slew_margin_placement]"
+  if {![llength [dict get $survey nets]]} break
+  set added [add_clock_slew_level [dict get $survey nets] $clock_slew_cell $clock_leaf_diameter_um $clock_leaf_sinks clkbuf_slew]
+  puts "cts: clock slew, round $round: [llength $added] buffers on [llength [dict get $survey nets]] nets"
+}
+detailed_placement
+
 spread_row_end_clock_buffers
 detailed_placement
 estimate_parasitics -placement
+set survey [clock_slew_survey $clock_slew_margin_placement]
+set clock_slew_line "after legalization: [clock_slew_summary $survey $clock_slew_margin_placement]"
+puts "cts: clock slew $clock_slew_line"
+if {[llength [dict get $survey nets]]} {
+  puts "FLOW WARNING: clock pins over the placement margin after $clock_slew_rounds rounds; routing repairs again"
+}
 
 # TIMING REPAIR
 # The hold delay cells are let in here, for the paths that need them.
@@ -336,6 +344,10 @@ check_macros
 report_clock_latency -scenes ss > $reports/cts_latency_ss.rpt
 report_cts -out_file $reports/cts_tree.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+set f [open $reports/cts_clock_slew.rpt w]
+puts $f "clock pin slew before timing repair, placement estimates, $clock_slew_line"
+puts $f "clock pin slew after timing repair: [clock_slew_summary [clock_slew_survey 1.0] 1.0]"
+close $f
 report_clock_skew -setup -scenes ss > $reports/cts_skew_ss.rpt
 report_clock_skew -hold -scenes ff > $reports/cts_skew_ff.rpt
 write_path_reports cts

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/checks.tcl
 source flow/report.tcl
+source flow/clock_slew.tcl
 set_thread_count $threads
 
 read_db $build/route.odb
@@ -101,51 +102,21 @@ foreach bterm [$block getBTerms] {
 }
 puts "ECO: $port_count ports without a buffer of their own, buffered"
 
-# CLOCK LEAVES
-# The tree stage sizes the leaves for the 60 ps limit at TT, so this finds
-# nothing on a current database. Sinks that a leaf still reaches over long
-# low-metal wire get a buffer of their own at their centre, fed from the
-# leaf.
-set clock_slew_max_ps 60.0
-proc tt_slew_ps {pin} {
-  set scene [list [sta::find_scene tt]]
-  set worst 0.0
-  foreach vertex [$pin vertices] {
-    foreach edge {rise fall} {
-      set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scene max 0 4])}]
-    }
-  }
-  return $worst
-}
-
-set slow_sinks [dict create]
-foreach pin [all_registers -clock_pins] {
-  if {[tt_slew_ps $pin] > $clock_slew_max_ps} {
-    set leaf [get_full_name [get_nets -of_objects $pin]]
-    dict lappend slow_sinks $leaf $pin
-  }
-}
-set clock_buffer [lindex [get_lib_cells */BUFx12_ASAP7_75t_SL] 0]
-set split_count 0
-dict for {leaf pins} $slow_sinks {
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    lassign [$inst getLocation] inst_x inst_y
-    set x [expr {$x + $inst_x}]
-    set y [expr {$y + $inst_y}]
-  }
-  set x [expr {$x / [llength $pins] / $dbu}]
-  set y [expr {$y / [llength $pins] / $dbu}]
-  set buffer [insert_buffer -buffer_cell $clock_buffer -net [get_nets $leaf] -load_pins $pins \
-    -buffer_name clock_split_$split_count -net_name clock_split_net_$split_count -location [list $x $y]]
+# CLOCK PIN SLEW
+# See clock_slew.tcl. The tree and routing stages keep clock pins under the
+# limits by margins on estimates, so this finds nothing on a current
+# database. A net whose extracted slew is over a limit at any corner gets one
+# more level, as in the tree stage.
+set survey [clock_slew_survey $clock_slew_margin_extracted]
+puts "ECO: clock slew on the routed extraction: [clock_slew_summary $survey $clock_slew_margin_extracted]"
+set added [add_clock_slew_level [dict get $survey nets] [lindex [get_lib_cells */$clock_leaf_buffer] 0] \
+  $clock_leaf_diameter_um $clock_leaf_sinks clkbuf_eco_slew]
+foreach name $added {
+  set buffer [get_cells $name]
   set_dont_touch $buffer
   lappend protected $buffer
-  puts "ECO: [llength $pins] sinks of $leaf over $clock_slew_max_ps ps at TT, split at ([format %.1f $x] [format %.1f $y])"
-  incr split_count
 }
-puts "ECO: $split_count clock leaves split"
+puts "ECO: clock slew: [llength $added] buffers on [llength [dict get $survey nets]] nets"
 
 # REPAIR
 # Here hold is judged on the routed database's own extraction, which gave

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/checks.tcl
 source flow/report.tcl
+source flow/clock_slew.tcl
 set_thread_count $threads
 
 read_db $build/cts.odb
@@ -24,6 +25,20 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/route_co
 # REPAIR ON ROUTED PARASITICS
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# CLOCK PIN SLEW ON GLOBAL ROUTES
+# See clock_slew.tcl. A net still over a limit on its global route gets one
+# more level before timing repair.
+set survey [clock_slew_survey $clock_slew_margin_groute]
+puts "route: clock slew on global routes: [clock_slew_summary $survey $clock_slew_margin_groute]"
+set added [add_clock_slew_level [dict get $survey nets] [lindex [get_lib_cells */$clock_leaf_buffer] 0] \
+  $clock_leaf_diameter_um $clock_leaf_sinks clkbuf_groute_slew]
+puts "route: clock slew: [llength $added] buffers on [llength [dict get $survey nets]] nets"
+set f [open $reports/groute_clock_slew.rpt w]
+puts $f "clock pin slew on global routes, before repair: [clock_slew_summary $survey $clock_slew_margin_groute]"
+puts $f "buffers added: [llength $added]"
+close $f
+
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps

@@ -16,6 +16,7 @@ set leaf_wire_layers [option CHECK_LEAF_LAYERS "M2 M3"]
 set corner [option CHECK_CORNER SS]
 set slew_corner [option CHECK_SLEW_CORNER TT]
 set slew_max_ps [option CHECK_SLEW_MAX 60.0]
+set slow_slew_max_ps [option CHECK_SLOW_SLEW_MAX 85.0]
 set latency_max_ps [option CHECK_LATENCY_MAX 350.0]
 set slvt_max_pct [option CHECK_SLVT_MAX 25.0]
 set clock_names [option CHECK_CLOCKS "core_clk cfg_clk"]
@@ -69,15 +70,15 @@ proc arrival_ps {pin} {
   return $best
 }
 
-# Worst transition at a pin at the slew corner, rise or fall, in picoseconds.
-proc slew_ps {pin} {
-  set scene [list [sta::find_scene $::slew_corner]]
+# Worst transition at a pin at a corner, rise or fall, in picoseconds.
+proc slew_ps {pin corner} {
+  set scene [list [sta::find_scene $corner]]
   set worst ""
   foreach vertex [$pin vertices] {
     foreach edge {rise fall} {
       set value [$vertex slew_scenes_string $edge $scene max 0 4]
       if {![string is double -strict $value]} {
-        error "no $::slew_corner slew at [get_full_name $pin]"
+        error "no $corner slew at [get_full_name $pin]"
       }
       if {$worst eq "" || $value > $worst} {
         set worst $value
@@ -85,6 +86,42 @@ proc slew_ps {pin} {
     }
   }
   return $worst
+}
+
+# Every input pin on a net of the clock network, found from each clock's
+# source port through buffers, inverters and clock gates.
+proc network_pins {} {
+  set block [ord::get_db_block]
+  set pins {}
+  set seen [dict create]
+  set queue {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "no net at the source of [get_name $clock]"
+      }
+      lappend queue [get_nets [[$bterm getNet] getName]]
+    }
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [get_full_name $net]]} continue
+    dict set seen [get_full_name $net] 1
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      lappend pins $pin
+      set cell [get_cells -of_objects $pin]
+      if {![regexp {^(BUF|INV|ICG)} [get_property $cell ref_name]]} continue
+      foreach output [get_pins -quiet -of_objects $cell -filter "direction==output"] {
+        set next [get_nets -quiet -of_objects $output]
+        if {[llength $next]} {
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return $pins
 }
 
 proc clock_driver {pin} {
@@ -137,7 +174,7 @@ proc plant {fault} {
 }
 
 proc body {} {
-  global db_file sdc_file spef_file kit rc_file clock_wire_layers leaf_wire_layers corner slew_corner slew_max_ps latency_max_ps slvt_max_pct clock_names faults
+  global db_file sdc_file spef_file kit rc_file clock_wire_layers leaf_wire_layers corner slew_corner slew_max_ps slow_slew_max_ps latency_max_ps slvt_max_pct clock_names faults
 
   if {![file exists $db_file]} {
     error "no database at $db_file"
@@ -330,33 +367,47 @@ proc body {} {
   }
 
   # CLOCK PIN SLEW
-  # Leaves are routed on low metal, so before routing the slew is judged with
-  # every clock wire on the leaf layers. Clock gates count here, since their
-  # clock pins hang on the tree too.
+  # Every pin on a clock path: registers, macros, clock gates and the tree's
+  # own buffers, at the slew corner against its limit and at the check corner
+  # against its own. Leaves are routed on low metal, so before routing the
+  # registers, macros and gates are judged with every clock wire on the leaf
+  # layers, and the other pins, which the trunk feeds, with it on the trunk
+  # layers.
+  set slews [dict create]
+  set network [network_pins]
+  foreach pin $network {
+    dict set slews [get_full_name $pin] [list $pin [slew_ps $pin $slew_corner] [slew_ps $pin $corner]]
+  }
+  set trunk_fed [expr {[llength $network] - [llength $sinks] - [llength $gate_pins]}]
   if {$spef_file eq ""} {
     set_wire_rc -clock -layers $leaf_wire_layers
     estimate_parasitics -placement
-    puts "  note  clock slew       clock wires on $leaf_wire_layers"
+    puts "  note  clock slew       registers, macros and gates with clock wires on $leaf_wire_layers, buffers on $clock_wire_layers"
   }
-  set slew_pins [concat $sinks $gate_pins]
-  set over 0
-  set worst_slew ""
-  foreach pin $slew_pins {
-    set slew [slew_ps $pin]
-    if {$slew > $slew_max_ps} {
-      incr over
-    }
-    if {$worst_slew eq "" || $slew > [lindex $worst_slew 0]} {
-      set worst_slew [list $slew $pin]
-    }
+  foreach pin [concat $sinks $gate_pins] {
+    dict set slews [get_full_name $pin] [list $pin [slew_ps $pin $slew_corner] [slew_ps $pin $corner]]
   }
-  if {$worst_slew eq ""} {
+  if {[dict size $slews] == 0} {
     error "no clock pin to judge for slew"
   }
-  lassign $worst_slew slew pin
-  item clock_slew [expr {$over == 0}] \
-    [format "%d clock pins at %s: worst %.1f ps at %s from %s, %d over %.0f ps" \
-      [llength $slew_pins] $slew_corner $slew [get_full_name $pin] [clock_driver $pin] $over $slew_max_ps]
+  foreach {label index limit} [list clock_slew 1 $slew_max_ps clock_slew_slow 2 $slow_slew_max_ps] {
+    set over 0
+    set worst_slew ""
+    dict for {name entry} $slews {
+      set slew [lindex $entry $index]
+      if {$slew > $limit} {
+        incr over
+      }
+      if {$worst_slew eq "" || $slew > [lindex $worst_slew 0]} {
+        set worst_slew [list $slew [lindex $entry 0]]
+      }
+    }
+    lassign $worst_slew slew pin
+    set at [expr {$index == 1 ? $slew_corner : $corner}]
+    item $label [expr {$over == 0}] \
+      [format "%d clock pins (%d besides registers, macros and gates) at %s: worst %.1f ps at %s from %s, %d over %.0f ps" \
+        [dict size $slews] $trunk_fed $at $slew [get_full_name $pin] [clock_driver $pin] $over $limit]
+  }
 }
 
 # RUN
