@@ -17,10 +17,11 @@ create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Clock pins are held to 60 ps at TT. The buffer's share of a clock slew is
-# 1.41 times larger at SS, so 85 ps at SS and FF is the same bar and never
-# fails a tree that meets it. The flow times every corner at once, with SS
-# the slowest, and takes 85 ps.
+# Clock pins are held to 60 ps at TT and to 85 ps at SS and FF. A clock
+# slew set by a long wire is nearly the same at TT as at SS, so each corner
+# is judged against its own value. The flow times every corner at once and
+# takes 85 ps here; its tree, routing and repair stages judge every clock pin
+# at TT against 60 ps as well (flow/clock_slew.tcl).
 set clock_transition 85
 if {[info exists ::env(SIGNOFF_CORNER)] && $::env(SIGNOFF_CORNER) eq "TT"} {
   set clock_transition 60
