@@ -748,10 +748,38 @@ wires that route 30% longer than the estimate. The tree builder clusters only br
 about 200 sinks or more, so the bottom nets of smaller branches are split after the build into
 parts that meet the same rule, each part with a copy of its buffer at the same level.
 
-The tree's transition target is the same bar. The SDC sets it on the clock paths at 60 ps at
-TT, and at 85 ps at SS and FF and in the flow, which times every corner at once. The buffer's
-share of a transition grows by 1.41 from TT to SS, so a tree that meets 60 ps at TT meets
-85 ps at SS.
+Clock pin slew at each corner
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The SDC holds every pin on a clock path, the tree's own buffer inputs included, to 60 ps at TT
+and to 85 ps at SS and FF. The flow times all three corners in one session under one SDC,
+which then takes 85 ps, so neither the tree builder nor timing repair sees the TT limit. Nor
+does the SS limit cover it: on the tree's upper nets, which span up to 170 um, the slew at a
+buffer input is set by the wire and is nearly the same at TT as at SS. On release 1.4's routed
+database 35 clock pins were over 60 ps at TT (worst clkbuf_sram_7/A, 81.6 ps) and one over
+85 ps at SS (clkbuf_split_12/A, 85.3 ps).
+
+Two kinds of load made those nets long. The copies of a split leaf buffer hang on the net that
+fed the leaf, up to 100 um from its driver; where a gate-level net is split, the copies are
+BUFx24 spread over the die on the root net. The SRAM clock buffers stand at the macros' clock
+pins and are fed from the net above their nearest leaf, up to 95 um away.
+
+The flow's survey (flow/clock_slew.tcl) judges every input pin of the clock network, found
+from the clock ports through buffers and gates, at TT, SS and FF against its own corner's
+limit. A net with a pin over gets one more level for all its loads: the loads are grouped by
+the leaf rule (at most 20 within 30 um, width plus height), and each group gets a BUFx12 SLVT
+halfway between the net's driver and the group's centre. Both wires are then about half as
+long, and every load of the net passes one buffer more, so the net's loads stay balanced among
+themselves. The survey runs three times:
+
+- in the tree stage, on placement estimates with the trunk's wire, at 85% of the limits, up
+  to three rounds, before the row-end rule and legalization. Against release 1.4's
+  extraction, these estimates read buffer inputs from 7 ps high to 5 ps low;
+- in the route stage, on global-route parasitics at the limits, before timing repair. These
+  read up to 20 ps high against the same extraction;
+- in the repair round, on the routed extraction at the limits.
+
+``check-clock`` judges the same pins, at TT against 60 ps and at SS against 85 ps.
 
 Insertion delay
 ^^^^^^^^^^^^^^^
@@ -786,7 +814,8 @@ the root. Its budget at SS, with stage delays as the flow estimates them:
 
 The tree builder then delays the shallower branches ahead of their gates to meet the deepest
 one, so the latest pins come later than this path. The macro clock pins hang on a buffer of
-their own beside the nearest leaf, so they see a leaf's delay without its wire. The cap of
+their own beside the pin, fed from the net that feeds the nearest leaf, so they see a leaf's
+delay without its wire. The cap of
 350 ps must hold on the routed wires, and the tree is built for at most 330 ps in the flow's
 estimate.
 

@@ -155,9 +155,11 @@ proc net_driver {net} {
   return ""
 }
 
-# Each SRAM gets a buffer of its own beside the nearest leaf buffer, fed from
-# the same net, so it sees the latency of a leaf without loading one. Three
-# SRAMs on one leaf put 75 fF on it and their clocks 330 ps after the flops.
+# Each SRAM gets a buffer of its own at its clock pin, fed from the net that
+# feeds the nearest leaf buffer, so it sees the latency of a leaf without
+# loading one. Three SRAMs on one leaf put 75 fF on it and their clocks
+# 330 ps after the flops. The buffer's input wire can be long; the clock
+# slew survey below gives its net a level where it is.
 set index 0
 dict for {pin root} $sram_clocks {
   lassign [[$pin getInst] getLocation] x y
