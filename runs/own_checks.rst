@@ -215,3 +215,32 @@ records of them, and the script ended ``db_digest: FAIL, no match``, exit 1. It 
 on a missing variable, a missing database or digest, a digest line it could not parse (``row
 12 x 7 zz``) and a digest without a header line. Two digests of o4 written in turn were byte
 for byte equal.
+
+Clock pin slew at each corner
+-----------------------------
+
+``scripts/check_clock.tcl`` judges every input pin of the clock network, found from each
+clock port through every cell whose output carries a clock, at TT against 60 ps
+(``clock_slew``) and at SS against 85 ps (``clock_slew_slow``). Before routing, registers,
+macros and gates are estimated with the clock wires on M2 and M3 and the other pins with them
+on M5 and M6. Before commit 6b5a4d0 the check judged register, macro and gate clock pins at
+TT only.
+
+On the tree-stage database of commit 5cb1ec6 (release 1.4's flow, rebuilt from an empty
+folder at 1.06 GHz), exit 1::
+
+    FAIL  clock_slew       14309 clock pins (1109 besides registers, macros and gates) at TT: worst 87.8 ps at clkbuf_split_12/A from clkbuf_0_core_clk/Y, 34 over 60 ps
+    FAIL  clock_slew_slow  14309 clock pins (1109 besides registers, macros and gates) at SS: worst 94.2 ps at clkbuf_split_12/A from clkbuf_0_core_clk/Y, 5 over 85 ps
+
+On the tree-stage database of the current flow (run r8), exit 0::
+
+    PASS  clock_slew       14381 clock pins (1181 besides registers, macros and gates) at TT: worst 49.3 ps at clkbuf_4_1__f_u_haar.engine_clk/A from clkbuf_0_u_haar.engine_clk/Y, 0 over 60 ps
+    PASS  clock_slew_slow  14381 clock pins (1181 besides registers, macros and gates) at SS: worst 66.4 ps at clkbuf_0_cfg_clk/A from port cfg_clk, 0 over 85 ps
+
+``make check-selftest`` does not run the clock case; ``scripts/check_selftest.sh clock``
+plants six delay cells ahead of each clock root, SLVT on every third cell and BUFx2 leaves,
+and now expects ``clock_slew_slow`` to fail as well. On r8's tree-stage database it passed
+(every expected item failed; worst TT slew 182.3 ps at ``clkbuf_0_cfg_clk/A`` behind the
+planted cells, 14,393 clock pins). A first version of the pin search followed only buffers,
+inverters and clock gates, and behind the planted delay cells it found 4 pins; the search now
+follows every cell whose output carries a clock.

@@ -89,7 +89,8 @@ proc slew_ps {pin corner} {
 }
 
 # Every input pin on a net of the clock network, found from each clock's
-# source port through buffers, inverters and clock gates.
+# source port through every cell whose output carries a clock: buffers,
+# inverters, delay cells and clock gates alike.
 proc network_pins {} {
   set block [ord::get_db_block]
   set pins {}
@@ -112,8 +113,8 @@ proc network_pins {} {
     foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
       lappend pins $pin
       set cell [get_cells -of_objects $pin]
-      if {![regexp {^(BUF|INV|ICG)} [get_property $cell ref_name]]} continue
       foreach output [get_pins -quiet -of_objects $cell -filter "direction==output"] {
+        if {[llength [get_property $output clocks]] == 0} continue
         set next [get_nets -quiet -of_objects $output]
         if {[llength $next]} {
           lappend queue $next
@@ -127,6 +128,9 @@ proc network_pins {} {
 proc clock_driver {pin} {
   foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
     return [get_full_name $other]
+  }
+  foreach port [get_ports -quiet -of_objects [get_nets -of_objects $pin]] {
+    return "port [get_full_name $port]"
   }
   return "none"
 }
@@ -378,7 +382,16 @@ proc body {} {
   foreach pin $network {
     dict set slews [get_full_name $pin] [list $pin [slew_ps $pin $slew_corner] [slew_ps $pin $corner]]
   }
-  set trunk_fed [expr {[llength $network] - [llength $sinks] - [llength $gate_pins]}]
+  set leaf_pins [dict create]
+  foreach pin [concat $sinks $gate_pins] {
+    dict set leaf_pins [get_full_name $pin] 1
+  }
+  set trunk_fed 0
+  foreach pin $network {
+    if {![dict exists $leaf_pins [get_full_name $pin]]} {
+      incr trunk_fed
+    }
+  }
   if {$spef_file eq ""} {
     set_wire_rc -clock -layers $leaf_wire_layers
     estimate_parasitics -placement
