@@ -74,6 +74,12 @@ foreach inst [$block getInsts] {
 }
 set protected {}
 
+# insert_buffer legalizes each new buffer with the detailed placer, which
+# stops with a floating-point exception until it has run once in the
+# session. The routed placement is legal, and a cell that this moved would
+# count as changed below and have its nets routed again.
+detailed_placement
+
 # PORT BUFFERS
 # Placement buffers the ports, so this finds nothing on a current database.
 # A port that switches and still meets logic directly gets a buffer at its

@@ -31,6 +31,13 @@ global_route -start_incremental
 # more level before timing repair.
 set survey [clock_slew_survey $clock_slew_margin_groute]
 puts "route: clock slew on global routes: [clock_slew_summary $survey $clock_slew_margin_groute]"
+# insert_buffer legalizes each new buffer with the detailed placer, which
+# stops with a floating-point exception (in pointOffMacro) until it has run
+# once in the session: f16's first route stage did. The placement is legal
+# here, so this moves nothing.
+if {[llength [dict get $survey nets]]} {
+  detailed_placement
+}
 set added [add_clock_slew_level [dict get $survey nets] [lindex [get_lib_cells */$clock_leaf_buffer] 0] \
   $clock_leaf_diameter_um $clock_leaf_sinks clkbuf_groute_slew]
 puts "route: clock slew: [llength $added] buffers on [llength [dict get $survey nets]] nets"
