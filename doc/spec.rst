@@ -781,6 +781,17 @@ themselves. The survey runs three times:
 
 ``check-clock`` judges the same pins, at TT against 60 ps and at SS against 85 ps.
 
+In runs r8 and f16 the tree stage put a level on 12 and 10 nets (72 and 60 buffers) and took
+the worst estimated TT slew from 87.1 ps to 49.2 and 50.9 ps. Two gate roots with 16 and 17
+BUFx24 loads, ``clknet_0_u_haar.engine_clk`` and ``clknet_0_u_seq.front_clk``, read under
+the margin there and over 60 ps later: at 1.06 GHz ``clknet_0_u_haar.engine_clk`` read
+49.2 ps on placement estimates, 58.1 ps on global routes and 74.4 ps extracted. On such nets
+the estimates read about 25 ps low, so the later surveys added their levels: in f16 the
+route stage on ``clknet_0_u_haar.engine_clk`` and the repair round on
+``clknet_0_u_seq.front_clk``, in r8 the repair round on ``clknet_0_u_haar.engine_clk``. A
+level added in the repair round is timed there without wires, and in f16 hold at FF then
+missed by 2.0 ps on six scan-input endpoints in sign-off (``runs/r8_f16_release.rst``).
+
 Insertion delay
 ^^^^^^^^^^^^^^^
 

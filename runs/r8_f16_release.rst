@@ -1,0 +1,173 @@
+Runs r8 and f16: release 1.5, both grades
+=========================================
+
+Runs r8 (1.06 GHz) and f16 (1.2 GHz) lay both grades out again after r7 and f15, with one
+change to the flow: every pin on a clock path is held to the SDC's slew limit at each corner,
+60 ps at TT and 85 ps at SS and FF (specification, Clock pin slew at each corner). The RTL,
+bench, floorplan, placement and every other rule are those of release 1.4.
+
+Why
+---
+
+Release 1.4's flow timed all corners in one session under one SDC, which then takes 85 ps,
+and no stage judged the TT limit. On release 1.4's routed 1.06 GHz database (r7), 35 clock
+pins were over 60 ps at TT, the worst ``clkbuf_sram_7/A`` at 81.6 ps and
+``clkbuf_split_12/A`` at 80.5 ps, and ``clkbuf_split_12/A`` was 85.3 ps at SS, over 85 ps,
+in both modes. All are clock buffer inputs. ``check-clock`` judged register, macro and gate
+clock pins only, at TT only, and passed.
+
+The tree stage of release 1.4's flow, rebuilt from an empty folder in this session (the
+placement and tree of r7), read on placement estimates: 34 clock pins over 60 ps at TT
+(worst ``clkbuf_split_12/A``, 87.8 ps) and 5 over 85 ps at SS (94.2 ps). The nets over were
+of three kinds:
+
+- the root net of ``core_clk``, ``clknet_0_core_clk``: its driver at (118.5, 92.9) fed nine
+  BUFx24, seven of them copies of a split gate-level buffer, from x = 32 to 206 um;
+- the nets above a leaf that feed SRAM clock buffers, which stand at the macros' clock pins:
+  ``clknet_1_0__leaf_u_delay.engine_clk`` drove four of them at y = 88 um from (111.0, 43.2);
+- gate-level branch nets with 10 to 20 BUFx12 loads spread over 60 to 100 um.
+
+How they ran
+------------
+
+The cache folder started empty and first built release 1.4's flow up to the tree stage
+(5cb1ec6), for the figures under Why; synthesis, floorplan, grid and scan kept those stamps.
+Placement and the tree stage of both runs ran at e863257 (two earlier starts, at 6b5a4d0 and
+87d8d35, were stopped before their tree stage ended, since comments of the SDC and the tree
+stage had to change). The first route stage of f16 stopped (below); at f509c03 both
+grades ran ``make views`` again, which rebuilt route and repair round in both, under the
+route lock in the order f16 route, r8 route, f16 repair round, r8 repair round. Each grade
+then ran ``make handoff``, ``make picture`` and ``make signoff`` (with ``--record``) at
+f509c03 and later commits that change no stage input.
+
+Stage times at 8 threads (routing at 12), from the make logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - r8, 1.06 GHz
+     - f16, 1.2 GHz
+   * - placement
+     - 364 s
+     - 392 s
+   * - clock tree
+     - 335 s
+     - 322 s
+   * - route
+     - 3,381 s
+     - 3,680 s
+   * - repair round (``eco``)
+     - see below
+     - 2,261 s
+   * - finish
+     - see below
+     - 78 s
+
+The first route stage of f16 stopped with a floating-point exception inside
+``insert_buffer`` (``Opendp::pointOffMacro``), on the first buffer of the level that its
+survey put on ``clknet_0_u_haar.engine_clk``: the detailed placer legalizes a new buffer but
+had not yet run in that session. The route and repair-round stages now run it once before
+they insert (f509c03).
+
+Clock slew, stage by stage
+--------------------------
+
+Worst clock pin slew over every input pin of the clock network, as each stage's survey read
+it (estimates before routing, then the routed extraction; ``check-clock`` on the final
+database with its SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - r8, 1.06 GHz
+     - f16, 1.2 GHz
+   * - tree, before the level (placement estimates)
+     - TT 87.1 ps, SS 93.6 ps; 69 pins over 51 ps at TT
+     - TT 87.1 ps, SS 92.4 ps; 87 pins over 51 ps at TT
+   * - level added in the tree stage
+     - 72 buffers on 12 nets
+     - 60 buffers on 10 nets
+   * - tree, after (placement estimates)
+     - TT 49.2 ps, SS 67.7 ps
+     - TT 50.9 ps, SS 63.2 ps
+   * - global routes, before repair
+     - TT 58.1 ps, SS 69.0 ps; none added
+     - TT 75.1 ps (8 pins over 60 ps), SS 77.6 ps; 4 buffers on
+       ``clknet_0_u_haar.engine_clk``
+   * - routed extraction, repair round
+     - TT 74.4 ps (7 pins over 60 ps), SS 75.1 ps; 4 buffers on
+       ``clknet_0_u_haar.engine_clk``
+     - TT 67.7 ps (6 pins over 60 ps), SS 69.1 ps; 2 buffers on
+       ``clknet_0_u_seq.front_clk``
+   * - final, ``check-clock``
+     - not run when this was written
+     - TT 55.5 ps at ``clkbuf_leaf_68_u_fwd_l2.engine_clk/A``, SS 59.2 ps; 0 of 14,365 pins
+       over
+
+The nets that the tree stage passed and the later stages caught are gate roots with 16 or 17
+BUFx24 loads, ``clknet_0_u_haar.engine_clk`` and ``clknet_0_u_seq.front_clk``. On them the
+placement estimate reads about 25 ps low against extraction (r8: 49.2 ps estimated, 58.1 ps
+on global routes, 74.4 ps extracted), while on the long wire-bound nets it read up to 7 ps
+high. The tree stage's margin of 15% does not cover such nets.
+
+Stage by stage
+--------------
+
+Setup and hold WNS in ps from each stage's own summary (estimated wires up to global route,
+then the routed database's extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - r8 setup at SS
+     - r8 hold at FF
+     - f16 setup at SS
+     - f16 hold at FF
+   * - placement
+     - +56.2
+     - -13.6 (ideal clocks)
+     - +11.1
+     - -13.3 (ideal clocks)
+   * - clock tree and repair
+     - +5.6
+     - +13.1
+     - +1.2
+     - +14.2
+   * - global route and repair
+     - +31.8
+     - +15.0
+     - +0.6
+     - +15.0
+   * - detailed route, extracted
+     - +54.1
+     - +3.8
+     - +6.4
+     - -0.3
+
+Sign-off
+--------
+
+``make signoff GRADE=1g2`` on f16 failed two checks (all others passed; the verdict line is
+below when the run has ended)::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst u_fwd_l1_y.u_gate.u_icg/ENA 0.3202 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst u_fwd_l1_y.u_gate.u_icg/ENA 0.3202 ns (at most 0.32)
+    FAIL  slack        34 of 36 items passed
+            fail hold/func/FF: -0.001965 ns (at least 0), back_gain_l1[56]_reg/QN to front_gain_l2[8]_reg/SI; 6 of 27721 endpoints miss, by 0.006655 ns in all
+            fail hold/shift/FF: -0.001965 ns (at least 0), back_gain_l1[56]_reg/QN to front_gain_l2[8]_reg/SI; 6 of 27721 endpoints miss, by 0.006655 ns in all
+
+Both follow the level of two clock buffers that f16's repair round put on
+``clknet_0_u_seq.front_clk`` ahead of its hold repair: the round times the two new nets
+without wires, so the later clock at ``front_gain_l2`` and its neighbours read earlier there
+than in sign-off, and the round found no hold miss. r8's repair round did the same on
+``clknet_0_u_haar.engine_clk``; r8's sign-off had not ended when this was written.
+
+Hand-off on f16 (``make handoff GRADE=1g2``): ``cfg_clk`` may reach its pin from 6.2 ps before
+to 112.4 ps after ``core_clk`` (f15: 11.2 ps before); the delay-line banks read with setup
++318.7 to +374.1 ps at SS and hold at least +215.3 ps at FF; every Liberty view agreed with the
+block within 0.1 ps (12 of 12); ``core_clk`` insertion delay 222.9 / 260.4 / 301.4 ps at SS
+(min / mean / max, skew 78.6). All are estimates.

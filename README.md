@@ -11,15 +11,17 @@ at 1.2 GHz (`dmdn_1g2`, `make ... GRADE=1g2`).
 
 ![routed layout, 1.06 GHz grade, release 1.4 (run r7)](runs/layout.png)
 
-**Status: release 1.4 is signed off in both grades.** Both databases were built from empty
-build folders at commit 9916575, and at 18ae961, which changes no flow input and removes the
-earlier static-drop row from `signoff/pending`, `make signoff` rebuilt nothing and gave
-SIGNOFF PASS for `dmdn` (run r7, 28 checks, WNS +60.9 ps) and `make signoff GRADE=1g2` gave
-SIGNOFF PASS for `dmdn_1g2` (run f15, 28 checks, WNS +16.3 ps, drop on VSS 1.75%).
-No item is pending. The own checks and hand-off reports passed on both databases, and the
-release runs (`make signoff SIGNOFF_FLAGS=--release`, with and without `GRADE=1g2`: nothing
-may be open, and the figures must match the record in `runs/signoff.csv`) gave SIGNOFF PASS
-with 29 checks in both grades, on the same databases at 18ae961.
+**Status: release 1.5 is being laid out, and is not signed off.** Release 1.4's databases
+(runs r7 and f15) gave SIGNOFF PASS in both grades, but their clock buffer inputs break the
+SDC's clock slew limit, which the sign-off command does not show (see Known weaknesses):
+at 1.06 GHz 35 clock pins are over 60 ps at TT and one is over 85 ps at SS. Release 1.5
+holds every clock pin to its limit at each corner (below). Its 1.2 GHz layout, run f16, meets
+the clock slew limits on every clock pin (`check-clock`: worst 55.5 ps at TT, 59.2 ps at SS)
+but fails sign-off on two other checks: hold at FF misses by 2.0 ps on 6 scan-input endpoints,
+and one clock-gate enable has 320.2 ps of slew against 320 ps at SS. Both come from the two
+clock buffers that the repair round put on `clknet_0_u_seq.front_clk` after routing, whose
+new nets that round times without wires. The 1.06 GHz layout, run r8, is built to its views
+and its sign-off had not ended when this was written (`runs/r8_f16_release.rst`).
 
 Release 1.4 takes CTRL.ORDER into the RTL, fixes two faults of the earlier releases and lays
 both grades out again from an empty build folder. Releases 1.3 (f3ebb30), 1.2 (f9f5266), 1.1
@@ -33,6 +35,30 @@ row count steps a cycle after the row's last beat (design review, 1.2 GHz grade)
 brings three, each with its row in the design review (Release 1.4): ORDER, OUT_FRAME across
 a held last beat, and the AXI response valids in cfg reset. Timing, insertion delay, power
 and drop rest on the typical-only SRAM views and are estimates.
+
+## Release 1.5
+
+Release 1.5 lays both grades out again with one change to the flow: every pin on a clock path
+is held to the SDC's slew limit at each corner, 60 ps at TT and 85 ps at SS and FF. In
+release 1.4 the flow judged clock slews only against 85 ps, the value it takes when it times
+all corners at once, and read the TT limit as covered by it. On the upper nets of the tree,
+where the slew is the wire's and nearly the same at TT as at SS, that does not hold: release
+1.4's routed 1.06 GHz database had 35 clock pins over 60 ps at TT (worst
+`clkbuf_sram_7/A`, 81.6 ps) and one over 85 ps at SS (`clkbuf_split_12/A`, 85.3 ps), all of
+them clock buffer inputs, which `check-clock` did not judge.
+
+- `flow/clock_slew.tcl` surveys every input pin of the clock network at TT, SS and FF, each
+  against its own limit. A net with a pin over gets one more level for all its loads: the
+  loads are grouped by the leaf rule, and each group gets a BUFx12 SLVT halfway between the
+  driver and the group's centre (specification, Clock pin slew at each corner).
+- The tree stage runs it on placement estimates at 85% of the limits, the route stage on
+  global-route parasitics and the repair round on the routed extraction, both at the limits.
+  The route and repair-round stages run the detailed placer once before inserting, without
+  which `insert_buffer` stopped the first 1.2 GHz route stage.
+- `check-clock` judges every clock network pin, buffers included, at TT against 60 ps
+  (`clock_slew`) and at SS against 85 ps (`clock_slew_slow`); before, it judged register,
+  macro and gate clock pins at TT only (`runs/own_checks.rst`, Clock pin slew at each corner).
+- The RTL, bench, floorplan and every other rule are those of release 1.4.
 
 ## Release 1.4
 
@@ -287,7 +313,7 @@ the integration notes and the memory map quote `make handoff` on the same databa
   `runs/digest_o4.txt` and `runs/digest_o5.txt`. Release 1.4: `runs/r7_f15_release.rst`
   (runs r7 and f15, the release) and `runs/r6_f14_release.rst` (its first layout, r6 and
   f14, and the attempts stopped before them); `runs/layout.png` and `runs/layout_1g2.png`
-  are r7's and f15's layouts.
+  are r7's and f15's layouts. Release 1.5: `runs/r8_f16_release.rst` (runs r8 and f16).
 - `eco/`: release 1.2's and 1.3's ECO patches, stage scripts, sign-off configurations and
   design files, outside the build; they run from a checkout of f3ebb30.
 
@@ -330,6 +356,23 @@ signoff` build it first.
 
 ## Known weaknesses
 
+- Release 1.4's layouts break the SDC's clock slew limits on clock buffer inputs, which the
+  sign-off command does not report. On r7 (1.06 GHz), by check name (f15 was not judged
+  this way):
+  - `dmdn:electrical:slew/func/SS` and `dmdn:electrical:slew/shift/SS`: 1 pin over,
+    `clkbuf_split_12/A` 85.26 ps (at most 85 ps);
+  - `dmdn:electrical:slew/func/TT` and `dmdn:electrical:slew/shift/TT`: 35 pins over, worst
+    `clkbuf_sram_7/A` 81.61 ps and `clkbuf_split_12/A` 80.54 ps (at most 60 ps).
+
+  Release 1.5's flow holds every clock pin to its limit (f16: worst 55.5 ps at TT), but no
+  release 1.5 layout is signed off yet.
+- In f16 the repair round put a level of two clock buffers on `clknet_0_u_seq.front_clk`,
+  whose extracted slew read 67.7 ps at TT, and timed the new nets without wires; sign-off then
+  found hold at FF 2.0 ps short on 6 scan-input endpoints (worst `back_gain_l1[56]_reg` to
+  `front_gain_l2[8]_reg/SI`) and `u_fwd_l1_y.u_gate.u_icg/ENA` at 320.2 ps of slew (at most
+  320 ps at SS). Placement estimates read such root nets, with 16 or 17 BUFx24 loads, about
+  25 ps low against extraction (`clknet_0_u_haar.engine_clk` in r8: 49.2 ps estimated, 74.4 ps
+  extracted), so the tree stage passed them.
 - Rebuilt from an empty folder with every stage stamp equal, the 1.06 GHz grade's database
   (r5) equals r4's up to the clock-tree stage, whose last step mirrored two adjacent flops of
   `u_fwd_l2` the other way (HPWL 337,948.2 against 337,948.3 um); the routed layouts then
