@@ -789,8 +789,10 @@ the margin there and over 60 ps later: at 1.06 GHz ``clknet_0_u_haar.engine_clk`
 the estimates read about 25 ps low, so the later surveys added their levels: in f16 the
 route stage on ``clknet_0_u_haar.engine_clk`` and the repair round on
 ``clknet_0_u_seq.front_clk``, in r8 the repair round on ``clknet_0_u_haar.engine_clk``. A
-level added in the repair round is timed there without wires, and in f16 hold at FF then
-missed by 2.0 ps on six scan-input endpoints in sign-off (``runs/r8_f16_release.rst``).
+level added in the repair round is timed there without wires and routed in the round's
+incremental pass: in f16 hold at FF then missed by 2.0 ps on six scan-input endpoints in
+sign-off, and in r8 one of the new nets stayed open (``runs/r8_f16_release.rst``). The
+levels must therefore come before routing; the repair round's survey stays as a last check.
 
 Insertion delay
 ^^^^^^^^^^^^^^^

@@ -58,10 +58,10 @@ Stage times at 8 threads (routing at 12), from the make logs:
      - 3,381 s
      - 3,680 s
    * - repair round (``eco``)
-     - see below
+     - about 2,000 s (the log of the stage's own timer is not kept)
      - 2,261 s
    * - finish
-     - see below
+     - not read
      - 78 s
 
 The first route stage of f16 stopped with a floating-point exception inside
@@ -102,7 +102,7 @@ database with its SPEF):
      - TT 67.7 ps (6 pins over 60 ps), SS 69.1 ps; 2 buffers on
        ``clknet_0_u_seq.front_clk``
    * - final, ``check-clock``
-     - not run when this was written
+     - TT 56.4 ps at ``clkbuf_4_5__f_u_seq.back_clk/A``, SS 62.4 ps; 0 of 14,385 pins over
      - TT 55.5 ps at ``clkbuf_leaf_68_u_fwd_l2.engine_clk/A``, SS 59.2 ps; 0 of 14,365 pins
        over
 
@@ -150,9 +150,9 @@ then the routed database's extraction):
 Sign-off
 --------
 
-``make signoff GRADE=1g2`` on f16 failed two checks (all others passed; the verdict line is
-below when the run has ended)::
+``make signoff GRADE=1g2`` on f16::
 
+    SIGNOFF FAIL dmdn_1g2 (not signed off): 26 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
     FAIL  electrical   11 of 13 items passed
             fail slew/func/SS: 1 pins over; worst u_fwd_l1_y.u_gate.u_icg/ENA 0.3202 ns (at most 0.32)
             fail slew/shift/SS: 1 pins over; worst u_fwd_l1_y.u_gate.u_icg/ENA 0.3202 ns (at most 0.32)
@@ -163,8 +163,36 @@ below when the run has ended)::
 Both follow the level of two clock buffers that f16's repair round put on
 ``clknet_0_u_seq.front_clk`` ahead of its hold repair: the round times the two new nets
 without wires, so the later clock at ``front_gain_l2`` and its neighbours read earlier there
-than in sign-off, and the round found no hold miss. r8's repair round did the same on
-``clknet_0_u_haar.engine_clk``; r8's sign-off had not ended when this was written.
+than in sign-off, and the round found no hold miss.
+
+``make signoff`` on r8 failed three checks; setup and hold (``slack``, 36 of 36) and every
+other check that had ended passed::
+
+    FAIL  parasitics   0 of 3 items passed
+            fail SS: 1 of 68697 loaded nets have no or partial parasitics (unrouted or open?): clkbuf_eco_slew_net_110844
+    FAIL  lvs          6 of 7 items passed
+            fail opens: 1 of 68747 nets open: clkbuf_eco_slew_net_110844 (clkbuf_4_1__f_u_haar.engine_clk/A on M1 at 12.565 99.594 um does not reach clkbuf_4_0__f_u_haar.engine_clk/A)
+    FAIL  routing      5 of 6 items passed
+            fail opens: 1 of 68745 signal nets open: clkbuf_eco_slew_net_110844 (...)
+
+The open net is one of the four that r8's repair round made for its level on
+``clknet_0_u_haar.engine_clk``; the round reported no routing violation. The level was
+created before the round opened its incremental global route, which is one suspect; the
+cause was not found in this session.
+
+The sign-off runs rewrote ``runs/signoff.csv`` with these figures; the committed record stays
+release 1.4's, since neither run passed.
+
+Global routes against extraction
+--------------------------------
+
+Run on the routed databases of r8 and f16 before their repair rounds, a fresh global route
+in a session of its own read every clock pin within 30% of the extraction (largest ratio of
+extracted to global-route slew 1.29 over pins above 40 ps), and the gate roots high, not low:
+``clkbuf_split_72/A`` 76.2 ps against 72.8 ps extracted, ``clkbuf_4_14__f_u_seq.front_clk/A``
+71.7 against 67.7 ps. The route stage's own survey, on its global routes ahead of repair,
+had read ``clknet_0_u_haar.engine_clk`` at 58.1 ps in r8; why the two global routes differ
+was not found in this session.
 
 Hand-off on f16 (``make handoff GRADE=1g2``): ``cfg_clk`` may reach its pin from 6.2 ps before
 to 112.4 ps after ``core_clk`` (f15: 11.2 ps before); the delay-line banks read with setup

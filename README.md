@@ -11,17 +11,18 @@ at 1.2 GHz (`dmdn_1g2`, `make ... GRADE=1g2`).
 
 ![routed layout, 1.06 GHz grade, release 1.4 (run r7)](runs/layout.png)
 
-**Status: release 1.5 is being laid out, and is not signed off.** Release 1.4's databases
-(runs r7 and f15) gave SIGNOFF PASS in both grades, but their clock buffer inputs break the
-SDC's clock slew limit, which the sign-off command does not show (see Known weaknesses):
-at 1.06 GHz 35 clock pins are over 60 ps at TT and one is over 85 ps at SS. Release 1.5
-holds every clock pin to its limit at each corner (below). Its 1.2 GHz layout, run f16, meets
-the clock slew limits on every clock pin (`check-clock`: worst 55.5 ps at TT, 59.2 ps at SS)
-but fails sign-off on two other checks: hold at FF misses by 2.0 ps on 6 scan-input endpoints,
-and one clock-gate enable has 320.2 ps of slew against 320 ps at SS. Both come from the two
-clock buffers that the repair round put on `clknet_0_u_seq.front_clk` after routing, whose
-new nets that round times without wires. The 1.06 GHz layout, run r8, is built to its views
-and its sign-off had not ended when this was written (`runs/r8_f16_release.rst`).
+**Status: release 1.5 is not signed off; release 1.4 stays the signed-off release.** Release
+1.4's databases (runs r7 and f15) gave SIGNOFF PASS in both grades, but their clock buffer
+inputs break the SDC's clock slew limit, which the sign-off command does not show (see Known
+weaknesses): at 1.06 GHz 35 clock pins are over 60 ps at TT and one is over 85 ps at SS.
+Release 1.5 holds every clock pin to its limit at each corner (below), and both of its
+layouts meet the clock slew limits on every clock pin (`check-clock` on runs r8 and f16:
+worst 56.4 and 55.5 ps at TT, 62.4 and 59.2 ps at SS, none over). Both fail sign-off,
+through the clock buffers that the repair round added after routing: in f16 (1.2 GHz) hold
+at FF misses by 2.0 ps on 6 scan-input endpoints and one clock-gate enable has 320.2 ps of
+slew against 320 ps; in r8 (1.06 GHz) one of the new clock nets,
+`clkbuf_eco_slew_net_110844`, is left open (parasitics, lvs and routing fail; setup and hold
+pass). `runs/signoff.csv` keeps release 1.4's record. Record: `runs/r8_f16_release.rst`.
 
 Release 1.4 takes CTRL.ORDER into the RTL, fixes two faults of the earlier releases and lays
 both grades out again from an empty build folder. Releases 1.3 (f3ebb30), 1.2 (f9f5266), 1.1
@@ -366,13 +367,18 @@ signoff` build it first.
 
   Release 1.5's flow holds every clock pin to its limit (f16: worst 55.5 ps at TT), but no
   release 1.5 layout is signed off yet.
-- In f16 the repair round put a level of two clock buffers on `clknet_0_u_seq.front_clk`,
-  whose extracted slew read 67.7 ps at TT, and timed the new nets without wires; sign-off then
-  found hold at FF 2.0 ps short on 6 scan-input endpoints (worst `back_gain_l1[56]_reg` to
-  `front_gain_l2[8]_reg/SI`) and `u_fwd_l1_y.u_gate.u_icg/ENA` at 320.2 ps of slew (at most
-  320 ps at SS). Placement estimates read such root nets, with 16 or 17 BUFx24 loads, about
-  25 ps low against extraction (`clknet_0_u_haar.engine_clk` in r8: 49.2 ps estimated, 74.4 ps
-  extracted), so the tree stage passed them.
+- The repair round's clock level breaks the layout: it is added after routing, timed without
+  wires and routed in the round's incremental pass. In f16 it went on
+  `clknet_0_u_seq.front_clk` (extracted 67.7 ps at TT): hold at FF then missed by 2.0 ps on
+  6 scan-input endpoints (worst `back_gain_l1[56]_reg` to `front_gain_l2[8]_reg/SI`) and
+  `u_fwd_l1_y.u_gate.u_icg/ENA` had 320.2 ps of slew (at most 320 ps at SS). In r8 it went on
+  `clknet_0_u_haar.engine_clk` (74.4 ps), and the new net `clkbuf_eco_slew_net_110844` stayed
+  open between `clkbuf_4_1__f_u_haar.engine_clk/A` and `clkbuf_4_0__f_u_haar.engine_clk/A`,
+  with no routing violation reported. Those gate roots, with 16 or 17 BUFx24 loads, read
+  about 25 ps low on placement estimates (49.2 ps against 74.4 ps extracted) and, on the
+  route stage's global routes, 58.1 ps at 1.06 GHz, so neither earlier survey added their
+  level.
+
 - Rebuilt from an empty folder with every stage stamp equal, the 1.06 GHz grade's database
   (r5) equals r4's up to the clock-tree stage, whose last step mirrored two adjacent flops of
   `u_fwd_l2` the other way (HPWL 337,948.2 against 337,948.3 um); the routed layouts then
