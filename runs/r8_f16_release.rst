@@ -183,8 +183,49 @@ cause was not found in this session.
 The sign-off runs rewrote ``runs/signoff.csv`` with these figures; the committed record stays
 release 1.4's, since neither run passed.
 
-Global routes against extraction
---------------------------------
+Estimates against extraction
+----------------------------
+
+On r8's and f16's routed databases (before their repair rounds), the worst TT slew of each
+clock net over 40 ps, extracted against the tree stage's placement estimate (clock wires on
+M5 and M6) on the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - loads
+     - extracted (ps)
+     - placement estimate (ps)
+   * - ``clknet_0_u_seq.front_clk`` (f16)
+     - 16 buffers
+     - 67.7
+     - 36.4
+   * - ``clknet_0_u_haar.engine_clk`` (r8)
+     - 17 buffers
+     - 74.4
+     - 49.2
+   * - ``clknet_0_u_seq.back_clk`` (r8)
+     - 16 buffers
+     - 56.0
+     - 41.7
+   * - ``clknet_3_6__leaf_u_fwd_l2.engine_clk`` (f16)
+     - 12 buffers
+     - 57.3
+     - 45.8
+   * - every other net over 40 ps (r8: 75 nets, f16: 49)
+     - 2 to 19
+     - 40.0 to 50.7
+     - within 13 ps of the extraction
+
+The three gate roots that read 14 to 31 ps low drive 16 or 17 BUFx24 each. On
+``clknet_0_u_haar.engine_clk`` the extraction holds 9.4 fF of wire (15.4 fF estimated) but
+about 2.9 kOhm of resistance for 86 um of wire, 80 of it on M5 and M6, whose layer values
+give about 1.2 kOhm: the rest is in vias and pin access, which the estimate leaves out. A
+global route with the route stage's settings read the same pin at 58.1 ps on r8's tree-stage
+database and at 76.4 ps on its routed database (the extraction: 74.4 ps), where the
+estimate follows the detailed wires.
+
 
 Run on the routed databases of r8 and f16 before their repair rounds, a fresh global route
 in a session of its own read every clock pin within 30% of the extraction (largest ratio of
