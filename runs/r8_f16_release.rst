@@ -227,13 +227,13 @@ database and at 76.4 ps on its routed database (the extraction: 74.4 ps), where 
 estimate follows the detailed wires.
 
 
-Run on the routed databases of r8 and f16 before their repair rounds, a fresh global route
-in a session of its own read every clock pin within 30% of the extraction (largest ratio of
+Run on the routed databases of r8 and f16 before their repair rounds, a global route in a
+session of its own read every clock pin within 30% of the extraction (largest ratio of
 extracted to global-route slew 1.29 over pins above 40 ps), and the gate roots high, not low:
 ``clkbuf_split_72/A`` 76.2 ps against 72.8 ps extracted, ``clkbuf_4_14__f_u_seq.front_clk/A``
-71.7 against 67.7 ps. The route stage's own survey, on its global routes ahead of repair,
-had read ``clknet_0_u_haar.engine_clk`` at 58.1 ps in r8; why the two global routes differ
-was not found in this session.
+71.7 against 67.7 ps. On a routed database that estimate follows the detailed wires (above),
+so it does not stand for the route stage's survey, which read 58.1 ps on r8's tree-stage
+database.
 
 Hand-off on f16 (``make handoff GRADE=1g2``): ``cfg_clk`` may reach its pin from 6.2 ps before
 to 112.4 ps after ``core_clk`` (f15: 11.2 ps before); the delay-line banks read with setup
