@@ -180,6 +180,11 @@ The open net is one of the four that r8's repair round made for its level on
 created before the round opened its incremental global route, which is one suspect; the
 cause was not found in this session.
 
+Sign-off figures: r8 setup +54.0 ps at SS (shift +3,367.2 ps), hold +6.5 ps at FF and
++18.9 ps at TT, cell area 10,455.8 um2, 398,989 um of wire; f16 setup +7.0 ps at SS (shift
++3,411.4 ps), hold -2.0 ps at FF and +4.9 ps at TT, cell area 10,575.3 um2, 401,904 um of
+wire (estimates).
+
 The sign-off runs rewrote ``runs/signoff.csv`` with these figures; the committed record stays
 release 1.4's, since neither run passed.
 

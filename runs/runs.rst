@@ -471,3 +471,25 @@ breaks the synchronizer rule.
      - 0 judged
      - 10,579
      - :doc:`r7_f15_release`
+   * - r8
+     - f509c03
+     - 1.06 GHz
+     - release 1.5, clock pins held to each corner's slew limit (every pin under it): SIGNOFF FAIL, 25 passed; one clock net of the repair round open (routing, lvs, parasitics)
+     - +54.0
+     - 0.0
+     - +6.5 (TT +18.9)
+     - 0
+     - 0 judged
+     - 10,456
+     - :doc:`r8_f16_release`
+   * - f16
+     - f509c03
+     - 1.2 GHz
+     - release 1.5, clock pins held to each corner's slew limit (every pin under it): SIGNOFF FAIL, 26 passed; hold and one enable slew after the repair round's clock level
+     - +7.0
+     - 0.0
+     - -2.0 (TT +4.9; 6 scan-input endpoints at FF)
+     - 0
+     - 0 judged
+     - 10,575
+     - :doc:`r8_f16_release`
