@@ -36,7 +36,7 @@ OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
 COMMON := flow/settings.tcl flow/checks.tcl flow/report.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: all kit synth floorplan pdn scan place cts route eco finish gds views \
+.PHONY: all kit synth floorplan pdn scan place cts route clock eco finish gds views \
         lef liberty netlist spef sdc ci-place early clean FORCE ci signoff picture \
         check-floorplan check-clock check-clock-cts sim-four-state sim-scan-shift \
         sim-scan-shift-scan check-selftest check-grid-drc early-synth bench
@@ -64,6 +64,8 @@ $(BUILD)/stamps/route.sha: FORCE
 	@$(STAMP) $@ flow/route.tcl flow/clock_slew.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)" "grade $(GRADE)" "route threads $(ROUTE_THREADS)"
 $(BUILD)/stamps/extract.sha: FORCE
 	@$(STAMP) $@ flow/extract.tcl $(COMMON) -- "$(OPENROAD_VERSION)"
+$(BUILD)/stamps/clock.sha: FORCE
+	@$(STAMP) $@ flow/clock.tcl flow/eco.tcl flow/clock_slew.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)" "grade $(GRADE)" "route threads $(ROUTE_THREADS)"
 $(BUILD)/stamps/eco.sha: FORCE
 	@$(STAMP) $@ flow/eco.tcl flow/clock_slew.tcl $(COMMON) constraints/dmdn_func.sdc -- "$(OPENROAD_VERSION)" "grade $(GRADE)" "route threads $(ROUTE_THREADS)" "repair $(ECO_REPAIR)"
 $(BUILD)/stamps/finish.sha: FORCE
@@ -83,12 +85,12 @@ $(KIT)/.complete: $(KIT).sha
 
 # MEMORY
 # A whole-block detailed route at 12 threads takes about 27 GB, and two do not
-# fit in 48 GB. The stages that route (route and eco) hold an
+# fit in 48 GB. The stages that route (route, clock and eco) hold an
 # exclusive lock on ROUTE_LOCK, and a sign-off run a shared one, so that both
 # grades can build side by side (make signoff & make signoff GRADE=1g2) and
 # their routes run one after the other. ROUTE_LOCK= turns the lock off.
 ROUTE_LOCK   ?= $(TMPDIR)/dmdn-route.lock
-ROUTE_STAGES := route eco
+ROUTE_STAGES := route clock eco
 # Sign-off runs also take ROUTE_LOCK.record in turn, since each rewrites
 # runs/signoff.csv. A stage's run time counts from when it holds the lock.
 LOCK_ROUTE   := $(if $(ROUTE_LOCK),exec 9>$(ROUTE_LOCK); flock -x 9;)
@@ -135,13 +137,20 @@ route: $(BUILD)/route.odb
 $(BUILD)/route.odb: $(BUILD)/stamps/route.sha $(BUILD)/cts.odb
 	$(call run_openroad,route)
 
-# Timing is judged on the routed database's own extraction, and an ECO
-# repairs what is left, if anything.
+# Clock slews are judged on the routed database's own extraction, where a
+# clock round adds the levels that the estimates missed, and timing on the
+# clock round's extraction, where an ECO repairs what is left, if anything.
+clock: $(BUILD)/clock.odb
 eco: $(BUILD)/eco.odb
 $(BUILD)/route.spef: $(BUILD)/stamps/extract.sha $(BUILD)/route.odb
 	EXTRACT_DB=$(BUILD)/route.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl > $(LOGS)/route_extract.log 2>&1 \
 	  || { tail -40 $(LOGS)/route_extract.log; exit 1; }
-$(BUILD)/eco.odb: $(BUILD)/stamps/eco.sha $(BUILD)/route.spef
+$(BUILD)/clock.odb: $(BUILD)/stamps/clock.sha $(BUILD)/route.spef
+	$(call run_openroad,clock)
+$(BUILD)/clock.spef: $(BUILD)/stamps/extract.sha $(BUILD)/clock.odb
+	EXTRACT_DB=$(BUILD)/clock.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl > $(LOGS)/clock_extract.log 2>&1 \
+	  || { tail -40 $(LOGS)/clock_extract.log; exit 1; }
+$(BUILD)/eco.odb: $(BUILD)/stamps/eco.sha $(BUILD)/clock.spef
 	$(call run_openroad,eco)
 
 finish gds: $(BUILD)/final.gds

@@ -4,7 +4,20 @@ source flow/report.tcl
 source flow/clock_slew.tcl
 set_thread_count $threads
 
-read_db $build/route.odb
+# TWO ROUNDS
+# This script serves two stages. The clock round (flow/clock.tcl sets
+# eco_mode to clock) reads the routed database and its extraction, gives a
+# clock net over its slew limit one more level and routes the changed nets
+# again; it repairs no timing, so that the repair round after it times the
+# new clock nets on their own extracted wires. The repair round (eco_mode
+# full) reads the clock round's database and extraction.
+if {![info exists eco_mode]} {
+  set eco_mode full
+}
+set eco_input  [dict get {clock route full clock} $eco_mode]
+set eco_output [dict get {clock clock full eco} $eco_mode]
+
+read_db $build/$eco_input.odb
 read_missing_lefs $place_vts
 read_corners $place_vts
 set_parasitics_model
@@ -14,14 +27,14 @@ read_sdc_checked $func_sdc
 # EXTRACTED TIMING
 # The routed database's own extraction, read for each corner.
 foreach corner {ss tt ff} {
-  read_spef -corner $corner $build/route.spef
+  read_spef -corner $corner $build/$eco_input.spef
 }
-write_path_reports route
-write_summary $reports/route_summary.txt
+write_path_reports $eco_input
+write_summary $reports/${eco_input}_summary.txt
 
 set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
 set hold_wns  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
-puts "ECO: setup $setup_wns ps at SS, hold $hold_wns ps at FF on the routed database"
+puts "ECO: setup $setup_wns ps at SS, hold $hold_wns ps at FF on $eco_input.odb ($eco_mode round)"
 
 # NET NAMES
 # The scan stage gave each enable buffer and its output net one name, which
@@ -41,8 +54,8 @@ puts "ECO: $renamed nets renamed"
 # with renamed nets only.
 if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
   puts "ECO: repair round off, database written with renamed nets only"
-  write_db $build/eco.odb.tmp
-  file rename -force $build/eco.odb.tmp $build/eco.odb
+  write_db $build/$eco_output.odb.tmp
+  file rename -force $build/$eco_output.odb.tmp $build/$eco_output.odb
   exit 0
 }
 
@@ -73,6 +86,11 @@ foreach inst [$block getInsts] {
   dict set before_insts [$inst getName] [inst_signature $inst]
 }
 set protected {}
+
+# Every edit below comes after the incremental global route opens, so that
+# each new or changed net gets guides. r8's repair round made its clock
+# level before, and one new net stayed open after routing.
+global_route -start_incremental
 
 # insert_buffer legalizes each new buffer with the detailed placer, which
 # stops with a floating-point exception until it has run once in the
@@ -109,20 +127,29 @@ foreach bterm [$block getBTerms] {
 puts "ECO: $port_count ports without a buffer of their own, buffered"
 
 # CLOCK PIN SLEW
-# See clock_slew.tcl. The tree and routing stages keep clock pins under the
-# limits by margins on estimates, so this finds nothing on a current
-# database. A net whose extracted slew is over a limit at any corner gets one
-# more level, as in the tree stage.
+# See clock_slew.tcl. A net whose extracted slew is over a limit at any
+# corner gets one more level, as in the tree stage. The tree and route stages
+# judge on estimates, which read gate roots with 16 or 17 BUFx24 loads 14 to
+# 31 ps low (runs r8 and f16), so the clock round can find such nets; the
+# repair round after it then finds none.
 set survey [clock_slew_survey $clock_slew_margin_extracted]
 puts "ECO: clock slew on the routed extraction: [clock_slew_summary $survey $clock_slew_margin_extracted]"
 set added [add_clock_slew_level [dict get $survey nets] [lindex [get_lib_cells */$clock_leaf_buffer] 0] \
-  $clock_leaf_diameter_um $clock_leaf_sinks clkbuf_eco_slew]
+  $clock_leaf_diameter_um $clock_leaf_sinks clkbuf_${eco_output}_slew]
 foreach name $added {
   set buffer [get_cells $name]
   set_dont_touch $buffer
   lappend protected $buffer
 }
 puts "ECO: clock slew: [llength $added] buffers on [llength [dict get $survey nets]] nets"
+
+# A clock round that changed nothing writes the routed database as it is.
+if {$eco_mode eq "clock" && [llength $added] == 0 && $port_count == 0} {
+  puts "ECO: clock round: nothing to change, routed database written as it is"
+  write_db $build/$eco_output.odb.tmp
+  file rename -force $build/$eco_output.odb.tmp $build/$eco_output.odb
+  exit 0
+}
 
 # REPAIR
 # Here hold is judged on the routed database's own extraction, which gave
@@ -141,13 +168,14 @@ set eco_hold_margin_ps 5
 keep_out_cells $repair_dont_use
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $eco_hold_margin_ps
-estimate_parasitics -placement
-repair_design
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+if {$eco_mode eq "full"} {
+  repair_design
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin $eco_hold_margin_ps
+  estimate_parasitics -placement
+  repair_design
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
 
 # global_connect skips dont_touch cells, which would leave the new buffers
 # without supply pins.
@@ -282,19 +310,19 @@ global_connect
 
 set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 12}]
 set_thread_count $route_threads
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/${eco_output}_drc.rpt -droute_end_iter 64 -verbose 1
 set_thread_count $threads
 
 set violations 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set violations [regexp -all {violation type} [exec cat $reports/eco_drc.rpt]]
+if {[file exists $reports/${eco_output}_drc.rpt]} {
+  set violations [regexp -all {violation type} [exec cat $reports/${eco_output}_drc.rpt]]
 }
-set f [open $reports/eco_drc_count.txt w]
+set f [open $reports/${eco_output}_drc_count.txt w]
 puts $f "detailed routing violations after the ECO: $violations"
 close $f
 if {$violations} {
-  puts "FLOW WARNING: $violations detailed routing violations after the ECO, see $reports/eco_drc.rpt"
+  puts "FLOW WARNING: $violations detailed routing violations after the $eco_mode round, see $reports/${eco_output}_drc.rpt"
 }
 
-write_db $build/eco.odb.tmp
-file rename -force $build/eco.odb.tmp $build/eco.odb
+write_db $build/$eco_output.odb.tmp
+file rename -force $build/$eco_output.odb.tmp $build/$eco_output.odb
