@@ -777,7 +777,10 @@ themselves. The survey runs three times:
   extraction, these estimates read buffer inputs from 7 ps high to 5 ps low;
 - in the route stage, on global-route parasitics at the limits, before timing repair. These
   read up to 20 ps high against the same extraction;
-- in the repair round, on the routed extraction at the limits.
+- in the clock round after routing, on the routed extraction at the limits. The round routes
+  the changed nets again and repairs no timing, so that the repair round after it times the
+  new clock nets on their own extracted wires;
+- in the repair round, on the clock round's extraction at the limits, as a last check.
 
 ``check-clock`` judges the same pins, at TT against 60 ps and at SS against 85 ps.
 
@@ -792,7 +795,8 @@ route stage on ``clknet_0_u_haar.engine_clk`` and the repair round on
 level added in the repair round is timed there without wires and routed in the round's
 incremental pass: in f16 hold at FF then missed by 2.0 ps on six scan-input endpoints in
 sign-off, and in r8 one of the new nets stayed open (``runs/r8_f16_release.rst``). The
-levels must therefore come before routing; the repair round's survey stays as a last check.
+clock round (above) now adds such levels ahead of the repair round; runs r8 and f16 were built
+before it existed.
 
 Insertion delay
 ^^^^^^^^^^^^^^^

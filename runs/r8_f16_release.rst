@@ -245,3 +245,14 @@ to 112.4 ps after ``core_clk`` (f15: 11.2 ps before); the delay-line banks read 
 +318.7 to +374.1 ps at SS and hold at least +215.3 ps at FF; every Liberty view agreed with the
 block within 0.1 ps (12 of 12); ``core_clk`` insertion delay 222.9 / 260.4 / 301.4 ps at SS
 (min / mean / max, skew 78.6). All are estimates.
+
+After these runs
+----------------
+
+Commit 2b514e6 adds a clock round between routing and the repair round (``make clock``,
+``flow/clock.tcl``, which runs the repair round's script without its timing repair): it gives
+the nets that the routed extraction reads over a limit their level and routes them again, and
+the repair round then reads the clock round's extraction. Both rounds now make every edit after
+the incremental global route opens. On f16's routed database the clock round put the same two
+buffers on ``clknet_0_u_seq.front_clk`` and routed three nets again; no run has yet gone from
+it to sign-off.

@@ -53,9 +53,14 @@ them clock buffer inputs, which `check-clock` did not judge.
   loads are grouped by the leaf rule, and each group gets a BUFx12 SLVT halfway between the
   driver and the group's centre (specification, Clock pin slew at each corner).
 - The tree stage runs it on placement estimates at 85% of the limits, the route stage on
-  global-route parasitics and the repair round on the routed extraction, both at the limits.
-  The route and repair-round stages run the detailed placer once before inserting, without
-  which `insert_buffer` stopped the first 1.2 GHz route stage.
+  global-route parasitics, and a clock round after routing (`make clock`, `flow/clock.tcl`)
+  on the routed extraction, both at the limits. The clock round routes the changed nets again
+  and repairs no timing, so that the repair round times any new clock net on its own
+  extracted wires; the repair round runs the survey once more. The route stage and both
+  rounds run the detailed placer once before inserting, without which `insert_buffer`
+  stopped the first 1.2 GHz route stage. Runs r8 and f16 were built before the clock round
+  existed, with the level added in the repair round; the clock round has not yet been run to
+  sign-off.
 - `check-clock` judges every clock network pin, buffers included, at TT against 60 ps
   (`clock_slew`) and at SS against 85 ps (`clock_slew_slow`); before, it judged register,
   macro and gate clock pins at TT only (`runs/own_checks.rst`, Clock pin slew at each corner).
@@ -335,7 +340,7 @@ global placement, runs `signoff --early` on the placed database and holds the pl
 to the floorplan and scan rules. The 1.2 GHz grade is synthesized and its constraints are
 held by `signoff --early` on that netlist.
 
-Other targets: `make synth`, `make place`, `make cts`, `make route`, `make eco`, `make finish`
+Other targets: `make synth`, `make place`, `make cts`, `make route`, `make clock`, `make eco`, `make finish`
 (GDS), `make views` (LEF, Liberty per corner in a session each, netlist, SPEF, SDC) and `make
 signoff` (everything from a clean checkout to GDS, then the project's own checks and the
 sign-off command, each run even if an earlier one fails). `make check-grid-drc` judges the
