@@ -254,5 +254,7 @@ Commit 2b514e6 adds a clock round between routing and the repair round (``make c
 the nets that the routed extraction reads over a limit their level and routes them again, and
 the repair round then reads the clock round's extraction. Both rounds now make every edit after
 the incremental global route opens. On f16's routed database the clock round put the same two
-buffers on ``clknet_0_u_seq.front_clk`` and routed three nets again; no run has yet gone from
-it to sign-off.
+buffers on ``clknet_0_u_seq.front_clk`` and routed three nets again, with 0 routing violations,
+in 2,479 s. Its extraction annotates every driver fully, but the flow's extraction of r8's
+final database did the same despite the open net, so that says nothing about opens. No run
+has yet gone from the clock round to sign-off.
