@@ -217,10 +217,16 @@ check-grid-drc: $(BUILD)/pdn.odb
 	sed -e 's|^odb = .*|odb = "$(GRID_CHECK)/grid.odb"|' -e 's|^gds = .*|gds = "$(GRID_CHECK)/grid.gds"|' \
 	  signoff/$(CONFIG).toml > $(GRID_CHECK)/grid.toml
 	signoff run $(GRID_CHECK)/grid.toml --only drc --out $(GRID_CHECK)/signoff
+# check-clock loads one corner a session, as sign-off does: SS with every
+# item, then TT for the clock slew alone. Both run even if the first fails.
+CHECK_CLOCK = status=0; \
+	$(1) $(OPENROAD) -threads 4 scripts/check_clock.tcl || status=1; \
+	$(1) CHECK_CORNER=TT CHECK_ITEMS=slew $(OPENROAD) -threads 4 scripts/check_clock.tcl || status=1; \
+	exit $$status
 check-clock-cts: cts
-	CHECK_DB=$(BUILD)/cts.odb $(OPENROAD) -threads 4 scripts/check_clock.tcl
+	@$(call CHECK_CLOCK,CHECK_DB=$(BUILD)/cts.odb)
 check-clock: $(VIEWS)/$(DESIGN).spef
-	CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(VIEWS)/$(DESIGN).spef $(OPENROAD) -threads 4 scripts/check_clock.tcl
+	@$(call CHECK_CLOCK,CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(VIEWS)/$(DESIGN).spef)
 sim-four-state:
 	SIM_OUT=$(CHECKS)/four_state scripts/sim_four_state.sh
 sim-scan-shift-scan: scan

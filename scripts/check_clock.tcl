@@ -13,8 +13,12 @@ set kit [option CHECK_KIT build/kit]
 set rc_file [option CHECK_RC_TCL $kit/setRC.tcl]
 set clock_wire_layers [option CHECK_CLOCK_LAYERS "M5 M6"]
 set leaf_wire_layers [option CHECK_LEAF_LAYERS "M2 M3"]
+# One corner is loaded in a session: with several, OpenSTA gave clock buffer
+# inputs at TT slews up to 3.3 ps below a TT-only session's (run r9, the
+# corner sign-off reads alone). make check-clock runs SS with every item and
+# TT with the clock slew alone (CHECK_ITEMS=slew).
 set corner [option CHECK_CORNER SS]
-set slew_corner [option CHECK_SLEW_CORNER TT]
+set check_items [option CHECK_ITEMS all]
 set slew_max_ps [option CHECK_SLEW_MAX 60.0]
 set slow_slew_max_ps [option CHECK_SLOW_SLEW_MAX 85.0]
 set latency_max_ps [option CHECK_LATENCY_MAX 350.0]
@@ -178,14 +182,17 @@ proc plant {fault} {
 }
 
 proc body {} {
-  global db_file sdc_file spef_file kit rc_file clock_wire_layers leaf_wire_layers corner slew_corner slew_max_ps slow_slew_max_ps latency_max_ps slvt_max_pct clock_names faults
+  global db_file sdc_file spef_file kit rc_file clock_wire_layers leaf_wire_layers corner check_items slew_max_ps slow_slew_max_ps latency_max_ps slvt_max_pct clock_names faults
 
   if {![file exists $db_file]} {
     error "no database at $db_file"
   }
   read_db $db_file
   set block [ord::get_db_block]
-  puts "check_clock: $db_file (latency at $corner, clock slew at $slew_corner)"
+  if {$check_items ni {all slew}} {
+    error "CHECK_ITEMS is all or slew, not $check_items"
+  }
+  puts "check_clock: $db_file (corner $corner alone, items: $check_items)"
   foreach fault $faults {
     plant $fault
   }
@@ -215,9 +222,11 @@ proc body {} {
       lappend flavours "$tag [dict get $counts $tag]"
     }
   }
-  item slvt_share [expr {$total > 0 && $share <= $slvt_max_pct && $logic_share <= $slvt_max_pct}] \
-    [format "%.2f%% of %d instances, %.2f%% of %d without taps, fill and decap (at most %.1f%%); %s" \
-      $share $total $logic_share $logic_total $slvt_max_pct [join $flavours ", "]]
+  if {$check_items eq "all"} {
+    item slvt_share [expr {$total > 0 && $share <= $slvt_max_pct && $logic_share <= $slvt_max_pct}] \
+      [format "%.2f%% of %d instances, %.2f%% of %d without taps, fill and decap (at most %.1f%%); %s" \
+        $share $total $logic_share $logic_total $slvt_max_pct [join $flavours ", "]]
+  }
 
   # LIBRARIES
   set tags {}
@@ -233,7 +242,7 @@ proc body {} {
       }
     }
   }
-  set corners [lsort -unique [list $corner $slew_corner]]
+  set corners [list $corner]
   define_corners {*}$corners
   foreach lib_corner $corners {
     foreach tag [dict keys $tags] {
@@ -323,7 +332,7 @@ proc body {} {
   }
 
   # INSERTION DELAY
-  foreach name $clock_names {
+  foreach name [expr {$check_items eq "all" ? $clock_names : {}}] {
     set clock [get_clocks -quiet $name]
     if {[llength $clock] == 0} {
       error "the constraints define no clock $name"
@@ -372,15 +381,16 @@ proc body {} {
 
   # CLOCK PIN SLEW
   # Every pin on a clock path: registers, macros, clock gates and the tree's
-  # own buffers, at the slew corner against its limit and at the check corner
-  # against its own. Leaves are routed on low metal, so before routing the
+  # own buffers, at the session's corner against that corner's limit: TT
+  # against CHECK_SLEW_MAX (item clock_slew), SS and FF against
+  # CHECK_SLOW_SLEW_MAX (item clock_slew_slow). Leaves are routed on low metal, so before routing the
   # registers, macros and gates are judged with every clock wire on the leaf
   # layers, and the other pins, which the trunk feeds, with it on the trunk
   # layers.
   set slews [dict create]
   set network [network_pins]
   foreach pin $network {
-    dict set slews [get_full_name $pin] [list $pin [slew_ps $pin $slew_corner] [slew_ps $pin $corner]]
+    dict set slews [get_full_name $pin] [list $pin [slew_ps $pin $corner]]
   }
   set leaf_pins [dict create]
   foreach pin [concat $sinks $gate_pins] {
@@ -398,16 +408,21 @@ proc body {} {
     puts "  note  clock slew       registers, macros and gates with clock wires on $leaf_wire_layers, buffers on $clock_wire_layers"
   }
   foreach pin [concat $sinks $gate_pins] {
-    dict set slews [get_full_name $pin] [list $pin [slew_ps $pin $slew_corner] [slew_ps $pin $corner]]
+    dict set slews [get_full_name $pin] [list $pin [slew_ps $pin $corner]]
   }
   if {[dict size $slews] == 0} {
     error "no clock pin to judge for slew"
   }
-  foreach {label index limit} [list clock_slew 1 $slew_max_ps clock_slew_slow 2 $slow_slew_max_ps] {
+  if {$corner eq "TT"} {
+    set checks [list clock_slew $slew_max_ps]
+  } else {
+    set checks [list clock_slew_slow $slow_slew_max_ps]
+  }
+  foreach {label limit} $checks {
     set over 0
     set worst_slew ""
     dict for {name entry} $slews {
-      set slew [lindex $entry $index]
+      set slew [lindex $entry 1]
       if {$slew > $limit} {
         incr over
       }
@@ -416,10 +431,9 @@ proc body {} {
       }
     }
     lassign $worst_slew slew pin
-    set at [expr {$index == 1 ? $slew_corner : $corner}]
     item $label [expr {$over == 0}] \
       [format "%d clock pins (%d besides registers, macros and gates) at %s: worst %.1f ps at %s from %s, %d over %.0f ps" \
-        [dict size $slews] $trunk_fed $at $slew [get_full_name $pin] [clock_driver $pin] $over $limit]
+        [dict size $slews] $trunk_fed $corner $slew [get_full_name $pin] [clock_driver $pin] $over $limit]
   }
 }
 

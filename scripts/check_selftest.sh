@@ -32,7 +32,11 @@ expect_failure() {
 
 case $check in
   clock)
-    CHECK_FAULT="latency slvt slew" expect_failure clock "latency_core_clk latency_cfg_clk slvt_share clock_slew clock_slew_slow" \
+    # Two sessions, as make check-clock runs them: SS with every item, TT
+    # with the clock slew alone.
+    CHECK_FAULT="latency slvt slew" expect_failure clock "latency_core_clk latency_cfg_clk slvt_share clock_slew_slow" \
+      openroad -exit -no_splash -no_init -threads 4 scripts/check_clock.tcl
+    CHECK_FAULT="slew" CHECK_CORNER=TT CHECK_ITEMS=slew expect_failure clock_tt "clock_slew" \
       openroad -exit -no_splash -no_init -threads 4 scripts/check_clock.tcl ;;
   scan_shift)
     expect_failure scan_shift "chain_" \
