@@ -611,6 +611,45 @@ The lengths are those of r3's final netlist (13,174 scan flops, the same as r1).
 release run ``make sim-scan-shift`` shifted 400 or 401 bits through each of the eight chains
 of the final netlist in Icarus, with no mismatch and no unknown bit.
 
+Release 1.5
+-----------
+
+Release 1.5 lays both grades out again with every clock pin held to its slew limit at each
+corner. The outline, pins, supplies, port budgets, registers and every latency in cycles stay
+as in release 1.4; the views and hand-off reports come from the new databases (``make
+handoff`` with and without ``GRADE=1g2``). The layout holds no spare cells. All figures are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.06 GHz (r9)
+   * - ``core_clk`` insertion delay, min / mean / max (skew), SS
+     - 232.7 / 268.1 / 309.1 (76.4) ps
+   * - the same at TT
+     - 179.5 / 209.1 / 243.3 (63.8) ps
+   * - the same at FF
+     - 151.8 / 178.5 / 211.1 (59.3) ps
+   * - ``cfg_clk`` insertion delay at SS, TT, FF (skew)
+     - 150.3 (23.2), 114.8 (18.9), 96.8 (16.7) ps
+   * - ``cfg_clk`` at its pin against ``core_clk``
+     - 19.3 ps before to 112.5 ps after
+   * - path setting the early side (hold at FF, cfg_clk to core_clk)
+     - ``u_cfg_rst_sync.stage2_q_reg`` to ``u_pix_in.write_slot_reg``
+   * - delay-line read, setup at SS / worst hold at FF
+     - +381.0 to +449.3 / +208.7 ps
+   * - Liberty views against the block, SS and FF, late and early
+     - within 0.1 ps at 10, 20 and 46.08 fF
+   * - mean ``core_clk`` arrival for the port budgets, SS (sign-off)
+     - 262.2 ps
+
+The insertion delays above are without derate, from ``make insertion-delay``; with the 5%
+derate ``check-clock`` reads 324.5 ps (skew 80.2) for ``core_clk`` at 1.06 GHz. The early
+side of the window at 1.06 GHz is 3.7 ps narrower than release 1.4's (23.0 ps), so a chip
+that uses more than 19.3 ps of it must take the figure from here. Record:
+``runs/r9_f17_release.rst``.
+
 Release 1.4
 -----------
 

@@ -147,5 +147,8 @@ On release 1.4's databases (runs r7 and f15, ``make memory-map`` with and withou
 +220.5 ps at FF at 1.06 GHz, and +317.9 to +383.5 ps and at least +217.1 ps at 1.2 GHz
 (estimates).
 
+On release 1.5's 1.06 GHz database (run r9, ``make memory-map``) the banks read with setup
++381.0 to +449.3 ps at SS and hold at least +208.7 ps at FF (estimates).
+
 The script also checks that each bank reaches exactly the 126 capture bits and nothing else,
 and it fails on a negative slack.

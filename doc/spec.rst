@@ -782,7 +782,11 @@ themselves. The survey runs three times:
   new clock nets on their own extracted wires;
 - in the repair round, on the clock round's extraction at the limits, as a last check.
 
-``check-clock`` judges the same pins, at TT against 60 ps and at SS against 85 ps.
+``check-clock`` judges the same pins, at TT against 60 ps and at SS against 85 ps, each
+corner in a session of its own, as sign-off times them. The flow's surveys load all three
+corners in one session, whose readings are not those of a session with one corner: on r9's
+database the repair round read the worst TT pin 3.3 ps above the TT-only reading, and a
+session with SS and TT loaded read it 3.3 ps below (``runs/r9_f17_release.rst``).
 
 In runs r8 and f16 the tree stage put a level on 12 and 10 nets (72 and 60 buffers) and took
 the worst estimated TT slew from 87.1 ps to 49.2 and 50.9 ps. Two gate roots with 16 and 17
@@ -797,6 +801,13 @@ incremental pass: in f16 hold at FF then missed by 2.0 ps on six scan-input endp
 sign-off, and in r8 one of the new nets stayed open (``runs/r8_f16_release.rst``). The
 clock round (above) now adds such levels ahead of the repair round; runs r8 and f16 were built
 before it existed.
+
+In run r9 (1.06 GHz, with the clock round) the tree and route stages repeated r8's, the clock
+round put 4 buffers on ``clknet_0_u_haar.engine_clk`` (74.4 ps extracted at TT) and routed
+its 5 changed nets again, and the repair round found no clock pin over. On the final
+database the worst clock pin reads 56.6 ps at TT and 59.5 ps at SS, both at
+``clkbuf_4_5__f_u_seq.back_clk/A``, a load of the gate root ``clknet_0_u_seq.back_clk``
+(16 BUFx24), and r9 gave SIGNOFF PASS.
 
 Insertion delay
 ^^^^^^^^^^^^^^^

@@ -224,7 +224,12 @@ clock port through every cell whose output carries a clock, at TT against 60 ps
 (``clock_slew``) and at SS against 85 ps (``clock_slew_slow``). Before routing, registers,
 macros and gates are estimated with the clock wires on M2 and M3 and the other pins with them
 on M5 and M6. Before commit 6b5a4d0 the check judged register, macro and gate clock pins at
-TT only.
+TT only. Since commit 5368d41 each corner is loaded in a session of its own, as sign-off
+times them: ``make check-clock`` runs SS with every item and then TT with the clock slew alone
+(``CHECK_CORNER=TT CHECK_ITEMS=slew``), and fails if either fails. With SS and TT in one
+session, OpenSTA read r9's worst TT pin, ``clkbuf_4_5__f_u_seq.back_clk/A``, at 53.3 ps; alone,
+TT reads 56.6 ps there, on the flow's extraction and on the sign-off command's TT extraction
+alike. SS and the latency items read the same either way.
 
 On the tree-stage database of commit 5cb1ec6 (release 1.4's flow, rebuilt from an empty
 folder at 1.06 GHz), exit 1::
@@ -239,8 +244,18 @@ On the tree-stage database of the current flow (run r8), exit 0::
 
 ``make check-selftest`` does not run the clock case; ``scripts/check_selftest.sh clock``
 plants six delay cells ahead of each clock root, SLVT on every third cell and BUFx2 leaves,
-and now expects ``clock_slew_slow`` to fail as well. On r8's tree-stage database it passed
+and now expects ``clock_slew_slow`` to fail as well. Since 5368d41 it runs the two sessions
+of ``make check-clock``: the SS session with all three faults must fail on
+``latency_core_clk``, ``latency_cfg_clk``, ``slvt_share`` and ``clock_slew_slow``, the TT
+session with the BUFx2 leaves on ``clock_slew``. On r9's tree-stage database both did (SS:
+worst 272.0 ps at ``clkbuf_0_cfg_clk/A`` behind the planted cells, SLVT 32.18%; TT: worst
+66.5 ps at a register pin behind a BUFx2 leaf), in 118 s. On r8's tree-stage database it passed
 (every expected item failed; worst TT slew 182.3 ps at ``clkbuf_0_cfg_clk/A`` behind the
 planted cells, 14,393 clock pins). A first version of the pin search followed only buffers,
 inverters and clock gates, and behind the planted delay cells it found 4 pins; the search now
 follows every cell whose output carries a clock.
+
+On r9's final database (``make check-clock`` at 5368d41), exit 0::
+
+    PASS  clock_slew_slow  14385 clock pins (1185 besides registers, macros and gates) at SS: worst 59.5 ps at clkbuf_4_5__f_u_seq.back_clk/A from clkbuf_0_u_seq.back_clk/Y, 0 over 85 ps
+    PASS  clock_slew       14385 clock pins (1185 besides registers, macros and gates) at TT: worst 56.6 ps at clkbuf_4_5__f_u_seq.back_clk/A from clkbuf_0_u_seq.back_clk/Y, 0 over 60 ps

@@ -493,3 +493,14 @@ breaks the synchronizer rule.
      - 0 judged
      - 10,575
      - :doc:`r8_f16_release`
+   * - r9
+     - 88c80f0
+     - 1.06 GHz
+     - release 1.5 with the clock round (4 buffers on ``clknet_0_u_haar.engine_clk`` routed before the repair round): SIGNOFF PASS, 29 checks; every clock pin under its limit (56.6 ps at TT, 59.5 ps at SS); drop 1.52% VDD, 1.37% VSS
+     - +54.1
+     - 0.0
+     - +7.2 (TT +18.8)
+     - 0
+     - 0 judged
+     - 10,456
+     - :doc:`r9_f17_release`

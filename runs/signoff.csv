@@ -2,21 +2,21 @@ name,figure,value
 dmdn,bench_latency_cycles,11072
 dmdn,bench_pixels_per_cycle,2
 dmdn,bench_shrink_lanes,3
-dmdn,cell_area_um2,10462.2
+dmdn,cell_area_um2,10455.8
 dmdn,core_area_um2,30841.9
 dmdn,die_area_um2,34154.5
 dmdn,excepted_endpoints,2562
 dmdn,exceptions,9
-dmdn,hold_slack_ns,0.00498
+dmdn,hold_slack_ns,0.00719
 dmdn,max_delays_ns,12.8268
 dmdn,period_ns,0.9434
 dmdn,pixel_rate_gpix_s,2.11999
 dmdn,pixels_per_lane_pair,1.33333
-dmdn,power_mw,118.303
-dmdn,setup_slack_ns,0.060855
+dmdn,power_mw,118.737
+dmdn,setup_slack_ns,0.054059
 dmdn,synth_cells,57599
 dmdn,timed_endpoints,55692
-dmdn,wire_length_um,399718
+dmdn,wire_length_um,399016
 dmdn_1g2,bench_latency_cycles,11072
 dmdn_1g2,bench_pixels_per_cycle,2
 dmdn_1g2,bench_shrink_lanes,3

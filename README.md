@@ -9,20 +9,19 @@ one flat level, `dmdn`, in ASAP7, built from one RTL and one flow in two speed g
 same outline and pins: core_clk at 1.06 GHz (sign-off configuration `dmdn`, the default) and
 at 1.2 GHz (`dmdn_1g2`, `make ... GRADE=1g2`).
 
-![routed layout, 1.06 GHz grade, release 1.4 (run r7)](runs/layout.png)
+![routed layout, 1.06 GHz grade, release 1.5 (run r9)](runs/layout.png)
 
-**Status: release 1.5 is not signed off; release 1.4 stays the signed-off release.** Release
-1.4's databases (runs r7 and f15) gave SIGNOFF PASS in both grades, but their clock buffer
-inputs break the SDC's clock slew limit, which the sign-off command does not show (see Known
-weaknesses): at 1.06 GHz 35 clock pins are over 60 ps at TT and one is over 85 ps at SS.
-Release 1.5 holds every clock pin to its limit at each corner (below), and both of its
-layouts meet the clock slew limits on every clock pin (`check-clock` on runs r8 and f16:
-worst 56.4 and 55.5 ps at TT, 62.4 and 59.2 ps at SS, none over). Both fail sign-off,
-through the clock buffers that the repair round added after routing: in f16 (1.2 GHz) hold
-at FF misses by 2.0 ps on 6 scan-input endpoints and one clock-gate enable has 320.2 ps of
-slew against 320 ps; in r8 (1.06 GHz) one of the new clock nets,
-`clkbuf_eco_slew_net_110844`, is left open (parasitics, lvs and routing fail; setup and hold
-pass). `runs/signoff.csv` keeps release 1.4's record. Record: `runs/r8_f16_release.rst`.
+**Status: release 1.5 is signed off at 1.06 GHz (run r9); at 1.2 GHz release 1.4 (run f15)
+stays the signed-off layout.** Release 1.4's databases (runs r7 and f15) gave SIGNOFF PASS
+in both grades, but their clock buffer inputs break the SDC's clock slew limit, which the
+sign-off command does not show (see Known weaknesses): at 1.06 GHz 35 clock pins are over
+60 ps at TT and one is over 85 ps at SS. Release 1.5 holds every clock pin to its limit at
+each corner (below). Its 1.06 GHz layout, r9, gave SIGNOFF PASS, and
+`check-clock`, which loads each corner alone as sign-off does, reads its worst clock pin at
+56.6 ps at TT and 59.5 ps at SS, none over. The first layouts of release 1.5, r8 and f16,
+were built before the clock round and failed sign-off (`runs/r8_f16_release.rst`); the
+1.2 GHz grade has not yet been signed off with the clock round. `runs/signoff.csv` holds
+r9's record for `dmdn` and f15's for `dmdn_1g2`. Record: `runs/r9_f17_release.rst`.
 
 Release 1.4 takes CTRL.ORDER into the RTL, fixes two faults of the earlier releases and lays
 both grades out again from an empty build folder. Releases 1.3 (f3ebb30), 1.2 (f9f5266), 1.1
@@ -59,12 +58,49 @@ them clock buffer inputs, which `check-clock` did not judge.
   extracted wires; the repair round runs the survey once more. The route stage and both
   rounds run the detailed placer once before inserting, without which `insert_buffer`
   stopped the first 1.2 GHz route stage. Runs r8 and f16 were built before the clock round
-  existed, with the level added in the repair round; the clock round has not yet been run to
-  sign-off.
+  existed, with the level added in the repair round. In r9 the clock round put 4 buffers on
+  `clknet_0_u_haar.engine_clk` (74.4 ps extracted at TT) and the repair round found no pin
+  over.
 - `check-clock` judges every clock network pin, buffers included, at TT against 60 ps
-  (`clock_slew`) and at SS against 85 ps (`clock_slew_slow`); before, it judged register,
-  macro and gate clock pins at TT only (`runs/own_checks.rst`, Clock pin slew at each corner).
+  (`clock_slew`) and at SS against 85 ps (`clock_slew_slow`), each corner in a session of its
+  own, as sign-off times them; before, it judged register, macro and gate clock pins at TT
+  only, and then both corners in one session, which read r9's worst TT pin 3.3 ps low
+  (`runs/own_checks.rst`, Clock pin slew at each corner).
 - The RTL, bench, floorplan and every other rule are those of release 1.4.
+
+At this commit each grade is built and signed off by one command:
+
+    make signoff            # dmdn, 1.06 GHz (run r9)
+    make signoff GRADE=1g2  # dmdn_1g2, 1.2 GHz (not yet signed off with this flow)
+    make handoff            # hand-off reports, GRADE=1g2 for the other grade
+
+### Targets, release 1.5
+
+Run r9, built from an empty build folder at 88c80f0 and signed off there: `make signoff
+SIGNOFF_FLAGS=` (own checks and sign-off, no record) and then `signoff run signoff/dmdn.toml
+--record -j 6` on the same database, with the same figures; `check-clock` figures from
+5368d41 on that database (`runs/r9_f17_release.rst`). At 1.2 GHz the signed-off layout is still release 1.4's f15
+(table below).
+
+| target | required | `dmdn`, 1.06 GHz, r9 | source |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`--record`; 29 with the record check) | sign-off runs |
+| core_clk setup at SS | 943.4 ps (1.06 GHz) | WNS +54.1 ps, TNS 0 (shift +3,366.9 ps) | sign-off (slack) |
+| hold at TT and FF | no negative slack | +18.8 ps TT, +7.2 ps FF | sign-off (slack) |
+| clock slew at TT, every clock pin | at most 60 ps | 56.6 ps at `clkbuf_4_5__f_u_seq.back_clk/A`, 0 of 14,385 over (register pins: 29.8 ps in sign-off) | `check-clock`, sign-off (clocks) |
+| clock slew at SS, every clock pin | at most 85 ps | 59.5 ps, 0 of 14,385 over | `check-clock` |
+| insertion delay at SS | at most 350 ps | core_clk 324.5 ps, skew 80.2; cfg_clk 157.8 ps, skew 24.4 | `check-clock` (5% derate) |
+| SLVT share | at most 25% | 1.61% of cells | `check-clock` |
+| static IR drop | at most 2% per rail | VDD 1.52% (9.6 mV), VSS 1.37% (8.6 mV) | sign-off (ir) |
+| DRC, LVS | clean | 0 judged markers, LVS pass, 0 of 68,745 signal nets open | sign-off (drc, lvs, routing) |
+| power at SS | (reported) | 118.7 mW (macros 90.0, clock 12.9, leakage 2.9) | sign-off (power) |
+| cells | at most 100,000 | 67,422 placed (57,505 logic cells), 57,599 synthesized | sign-off (size) |
+| utilization, routed | (reported) | 59.7% | `check-floorplan-final` |
+| scan | 8 chains within 1% | 1,647 to 1,648 flops, all flushed | `sim-scan-shift` |
+| cfg_clk window against core_clk | (handed off) | 19.3 ps before to 112.5 ps after | `domain-window` |
+| delay-line read | one cycle | setup +381.0 to +449.3 ps at SS, hold at least +208.7 ps at FF | `memory-map` |
+| Liberty views against the block | within 5 ps | within 0.1 ps at SS and FF, 10, 20 and 46.08 fF | `abstract-compare` |
+| pixel latency, rate | at most 12,544 cycles; 1.57 Gpixel/s | 11,072 cycles; 2.12 Gpixel/s | sign-off (bench, goals) |
 
 ## Release 1.4
 
@@ -318,8 +354,10 @@ the integration notes and the memory map quote `make handoff` on the same databa
   `runs/m1_metal_eco_1g06.rst` and `runs/m2_metal_eco_1g2.rst`, the digests
   `runs/digest_o4.txt` and `runs/digest_o5.txt`. Release 1.4: `runs/r7_f15_release.rst`
   (runs r7 and f15, the release) and `runs/r6_f14_release.rst` (its first layout, r6 and
-  f14, and the attempts stopped before them); `runs/layout.png` and `runs/layout_1g2.png`
-  are r7's and f15's layouts. Release 1.5: `runs/r8_f16_release.rst` (runs r8 and f16).
+  f14, and the attempts stopped before them); `runs/layout_1g2.png` is f15's layout, and
+  `runs/layout.png` was r7's. Release 1.5: `runs/r9_f17_release.rst` (run r9, with the clock
+  round) and `runs/r8_f16_release.rst` (runs r8 and f16, before it); `runs/layout.png` is r9's
+  layout.
 - `eco/`: release 1.2's and 1.3's ECO patches, stage scripts, sign-off configurations and
   design files, outside the build; they run from a checkout of f3ebb30.
 
@@ -370,19 +408,27 @@ signoff` build it first.
   - `dmdn:electrical:slew/func/TT` and `dmdn:electrical:slew/shift/TT`: 35 pins over, worst
     `clkbuf_sram_7/A` 81.61 ps and `clkbuf_split_12/A` 80.54 ps (at most 60 ps).
 
-  Release 1.5's flow holds every clock pin to its limit (f16: worst 55.5 ps at TT), but no
-  release 1.5 layout is signed off yet.
-- The repair round's clock level breaks the layout: it is added after routing, timed without
-  wires and routed in the round's incremental pass. In f16 it went on
+  Release 1.5's 1.06 GHz layout, r9, meets both limits on every clock pin (worst 56.6 ps at
+  TT and 59.5 ps at SS, `clkbuf_4_5__f_u_seq.back_clk/A`) and is signed off. At 1.2 GHz the
+  signed-off layout is still f15, which was not judged this way; f16 met both limits (55.5
+  and 59.2 ps) but failed sign-off (below).
+- In release 1.5's first layouts the repair round added the clock level after routing,
+  timed it without wires and routed it in the round's incremental pass. In f16 it went on
   `clknet_0_u_seq.front_clk` (extracted 67.7 ps at TT): hold at FF then missed by 2.0 ps on
   6 scan-input endpoints (worst `back_gain_l1[56]_reg` to `front_gain_l2[8]_reg/SI`) and
   `u_fwd_l1_y.u_gate.u_icg/ENA` had 320.2 ps of slew (at most 320 ps at SS). In r8 it went on
   `clknet_0_u_haar.engine_clk` (74.4 ps), and the new net `clkbuf_eco_slew_net_110844` stayed
-  open between `clkbuf_4_1__f_u_haar.engine_clk/A` and `clkbuf_4_0__f_u_haar.engine_clk/A`,
-  with no routing violation reported. Those gate roots, with 16 or 17 BUFx24 loads, read
-  about 25 ps low on placement estimates (49.2 ps against 74.4 ps extracted) and, on the
-  route stage's global routes, 58.1 ps at 1.06 GHz, so neither earlier survey added their
-  level.
+  open, with no routing violation reported. The clock round now adds such levels and routes
+  them before the repair round, with every edit after the incremental global route opens; in
+  r9 its 4 buffers on `clknet_0_u_haar.engine_clk` were routed and connected (0 of 68,745
+  signal nets open in sign-off). The gate roots with 16 or 17 BUFx24 loads still read about
+  25 ps low on placement estimates and up to 16 ps low on the route stage's global routes,
+  so each layout relies on the clock round for them.
+- The flow's clock slew surveys load all three corners in one session, and OpenSTA's readings
+  there are not those of a session with one corner, which sign-off and `check-clock` use: on
+  r9 the repair round read the worst TT pin 3.3 ps high (59.9 against 56.6 ps). The surveys
+  work at the limits themselves, so a net that a survey reads just under 60 ps at TT could be
+  over it in sign-off's reading; `check-clock` judges the final database.
 
 - Rebuilt from an empty folder with every stage stamp equal, the 1.06 GHz grade's database
   (r5) equals r4's up to the clock-tree stage, whose last step mirrored two adjacent flops of
