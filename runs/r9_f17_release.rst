@@ -123,6 +123,13 @@ Sign-off
     SIGNOFF PASS dmdn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS dmdn: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+At 5b972e5, which changes no stage input, ``make signoff SIGNOFF_FLAGS="--release -j 6"``
+on the same database ran the own checks again (``check-clock`` one corner a session, both
+sessions passed; ``sim-scan-shift``, ``sim-four-state``, ``check-floorplan-final``) and then
+the release bars, which allow nothing open and compare the figures with the record::
+
+    SIGNOFF PASS dmdn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Figures: setup +54.1 ps at SS (shift +3,366.9 ps), hold +7.2 ps at FF and +18.8 ps at TT;
 0 of 68,745 signal nets open, 0 routing violations, 0 judged DRC markers, LVS pass; static
 drop 1.52% on VDD (9.6 mV) and 1.37% on VSS (8.6 mV); power at SS 118.7 mW (macros 90.0,

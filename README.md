@@ -78,8 +78,10 @@ At this commit each grade is built and signed off by one command:
 
 Run r9, built from an empty build folder at 88c80f0 and signed off there: `make signoff
 SIGNOFF_FLAGS=` (own checks and sign-off, no record) and then `signoff run signoff/dmdn.toml
---record -j 6` on the same database, with the same figures; `check-clock` figures from
-5368d41 on that database (`runs/r9_f17_release.rst`). At 1.2 GHz the signed-off layout is still release 1.4's f15
+--record -j 6` on the same database, with the same figures. At 5b972e5, `make signoff
+SIGNOFF_FLAGS="--release -j 6"` on the same database ran the own checks again
+(`check-clock` one corner a session) and the release bars against that record: SIGNOFF
+PASS, 29 passed (`runs/r9_f17_release.rst`). At 1.2 GHz the signed-off layout is still release 1.4's f15
 (table below).
 
 | target | required | `dmdn`, 1.06 GHz, r9 | source |
