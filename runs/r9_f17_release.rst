@@ -146,3 +146,56 @@ to +449.3 ps at SS and hold at least +208.7 ps at FF; every Liberty view agreed 
 block within 0.1 ps (12 of 12); ``core_clk`` insertion delay 232.7 / 268.1 / 309.1 ps at SS
 (min / mean / max over registers and SRAMs, skew 76.4 ps), ``cfg_clk`` 127.1 / 142.0 /
 150.3 ps. All are estimates.
+
+Run f17, 1.2 GHz
+----------------
+
+f17 ran ``make views GRADE=1g2`` from its tree stage (built beside r9 at 88c80f0) at 5368d41,
+which changes no stage input, then ``make handoff``, ``make picture`` and ``make signoff``
+(``--record``) with ``GRADE=1g2``. Its route stage ran beside r9's sign-off runs and took
+5,334 s; the clock round 3,419 s, the repair round 3,004 s, finish 111 s.
+
+Up to the clock round f17 repeats f16: the tree stage added 60 buffers on 10 nets, the route
+stage's survey 4 buffers on ``clknet_0_u_haar.engine_clk`` (75.1 ps on global routes), and
+the clock round read 6 pins over 60 ps at TT on the routed extraction (worst
+``clkbuf_4_14__f_u_seq.front_clk/A``, 67.7 ps), put 2 buffers on
+``clknet_0_u_seq.front_clk`` and routed 3 changed nets and 94 split nets again with 0
+violations. On the clock round's extraction the repair round read hold at FF -2.0 ps (f16's
+sign-off miss, now seen before repair) and setup +7.0 ps at SS, and no clock pin over (worst
+57.3 ps at TT). It then
+
+- mended the one slew miss, the enable net of ``u_fwd_l1_y.u_gate.u_icg`` (320.2 ps in f16's
+  sign-off), with 2 buffers (``repair_design``);
+- found 2 setup misses at ``u_inv_l2.u_gate.u_icg/ENA`` (-2.6 ps) and resized 2 cells, after
+  which it read +14.4 ps;
+- inserted 17 hold buffers (hold at FF -2.0 to +5.1 ps on its figures);
+- routed 40 changed nets and 54 split nets again, with 0 violations.
+
+The round times nets that it creates without wires (``EST-0027``, wire load models), and the
+sign-off reading of the repaired enable path is 23 ps worse than the round's:
+
+``make signoff GRADE=1g2`` on f17::
+
+    SIGNOFF FAIL dmdn_1g2 (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.008842 ns (at least 0), u_pix_in.count[0]_reg/QN to u_inv_l2.u_gate.u_icg/ENA; 2 of 27725 endpoints miss, by 0.01722 ns in all
+
+On the failing path the net from ``_97643_`` (which the round sized from AO21x1 to AO21x2)
+now passes ``wire10732``, an HB1xp67 that
+``repair_design`` took for its buffer, with 228 ps of output slew and 125.8 ps of delay
+into 9.9 fF, then ``place2716`` and two BUFx16f to the gate's enable (arrival 895.2 ps
+against 886.3 ps required). Hold (both corners), the clock slews and every other check that
+ended passed (27 passed): hold +5.0 ps at FF and +11.5 ps at TT, shift setup +3,409.8 ps,
+drop 1.40% on VDD and 1.63% on VSS, 126.7 mW at SS, 68,319 placed cells, cell area
+10,577.2 um2, 402,127 um of wire (estimates). ``check-clock`` read the worst clock pin at
+57.3 ps at TT and 59.3 ps at SS (``clkbuf_leaf_68_u_fwd_l2.engine_clk/A``), none over. f17 is not signed off, and the
+1.2 GHz grade's signed-off layout stays release 1.4's f15. The sign-off run rewrote
+``runs/signoff.csv``; the committed record keeps f15's figures for ``dmdn_1g2``.
+
+Hand-off on f17 (``make handoff GRADE=1g2``, estimates): ``cfg_clk`` may reach its pin from
+5.5 ps before to 112.5 ps after ``core_clk`` (f15: 11.2 ps before); the delay-line banks read
+with setup +318.7 to +374.1 ps at SS and hold at least +215.3 ps at FF.
+
+What would close it: a second repair round on the first round's routed extraction, so that
+the round's own buffers are timed on their wires, or keeping the delay cells (HB*) out of
+``repair_design``'s buffer choice. Neither has been run.

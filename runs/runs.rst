@@ -504,3 +504,14 @@ breaks the synchronizer rule.
      - 0 judged
      - 10,456
      - :doc:`r9_f17_release`
+   * - f17
+     - 88c80f0
+     - 1.2 GHz
+     - release 1.5 with the clock round (2 buffers on ``clknet_0_u_seq.front_clk``): SIGNOFF FAIL, setup at SS -8.8 ps at ``u_inv_l2.u_gate.u_icg/ENA`` behind a repair-round buffer timed without wires; every clock pin under its limit (57.3 ps at TT)
+     - -8.8
+     - -0.017
+     - +5.0 (TT +11.5)
+     - 0
+     - 0 judged
+     - 10,577
+     - :doc:`r9_f17_release`

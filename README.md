@@ -19,8 +19,11 @@ sign-off command does not show (see Known weaknesses): at 1.06 GHz 35 clock pins
 each corner (below). Its 1.06 GHz layout, r9, gave SIGNOFF PASS, and
 `check-clock`, which loads each corner alone as sign-off does, reads its worst clock pin at
 56.6 ps at TT and 59.5 ps at SS, none over. The first layouts of release 1.5, r8 and f16,
-were built before the clock round and failed sign-off (`runs/r8_f16_release.rst`); the
-1.2 GHz grade has not yet been signed off with the clock round. `runs/signoff.csv` holds
+were built before the clock round and failed sign-off (`runs/r8_f16_release.rst`). At
+1.2 GHz the clock round's layout, f17, meets the clock slew limits (57.3 ps at TT, 59.3 ps at
+SS) but misses setup at SS by 8.8 ps on 2 endpoints, at the clock-gate enable
+`u_inv_l2.u_gate.u_icg/ENA` behind a buffer that the repair round added (see Known
+weaknesses). `runs/signoff.csv` holds
 r9's record for `dmdn` and f15's for `dmdn_1g2`. Record: `runs/r9_f17_release.rst`.
 
 Release 1.4 takes CTRL.ORDER into the RTL, fixes two faults of the earlier releases and lays
@@ -71,7 +74,7 @@ them clock buffer inputs, which `check-clock` did not judge.
 At this commit each grade is built and signed off by one command:
 
     make signoff            # dmdn, 1.06 GHz (run r9)
-    make signoff GRADE=1g2  # dmdn_1g2, 1.2 GHz (not yet signed off with this flow)
+    make signoff GRADE=1g2  # dmdn_1g2, 1.2 GHz (run f17: setup misses by 8.8 ps)
     make handoff            # hand-off reports, GRADE=1g2 for the other grade
 
 ### Targets, release 1.5
@@ -82,7 +85,7 @@ SIGNOFF_FLAGS=` (own checks and sign-off, no record) and then `signoff run signo
 SIGNOFF_FLAGS="--release -j 6"` on the same database ran the own checks again
 (`check-clock` one corner a session) and the release bars against that record: SIGNOFF
 PASS, 29 passed (`runs/r9_f17_release.rst`). At 1.2 GHz the signed-off layout is still release 1.4's f15
-(table below).
+(table below); f17 failed sign-off on setup (-8.8 ps at SS).
 
 | target | required | `dmdn`, 1.06 GHz, r9 | source |
 |---|---|---|---|
@@ -426,6 +429,15 @@ signoff` build it first.
   signal nets open in sign-off). The gate roots with 16 or 17 BUFx24 loads still read about
   25 ps low on placement estimates and up to 16 ps low on the route stage's global routes,
   so each layout relies on the clock round for them.
+- At 1.2 GHz release 1.5's layout with the clock round, f17, fails sign-off on one item:
+  `dmdn_1g2:slack:setup/func/SS`, -8.8 ps, `u_pix_in.count[0]_reg/QN` to
+  `u_inv_l2.u_gate.u_icg/ENA`, 2 of 27,725 endpoints (17.2 ps in all). The repair round
+  mended the slew of the enable net of `u_fwd_l1_y.u_gate.u_icg` (f16's miss) with two
+  buffers, one an HB1xp67 (`wire10732`, 228 ps of output slew), timed them without wires
+  (`EST-0027`) and read the path at +14.4 ps after resizing two cells; sign-off reads it
+  23 ps worse. Hold, clock slews and every other check passed. A second repair round on the
+  first one's routed extraction, or keeping the HB delay cells out of `repair_design`, has
+  not been run. The 1.2 GHz grade's signed-off layout stays release 1.4's f15.
 - The flow's clock slew surveys load all three corners in one session, and OpenSTA's readings
   there are not those of a session with one corner, which sign-off and `check-clock` use: on
   r9 the repair round read the worst TT pin 3.3 ps high (59.9 against 56.6 ps). The surveys
